@@ -1,0 +1,214 @@
+Honeyguide-DPD interface
+========================
+
+This document gives what is seen at the ports and in the registers of
+``honeyguide_dpd``: the transmit and observation streams on ``clk_core``, the
+register port on ``clk_cfg``, and the outcome wherever two requests can meet on
+one address or resource. Numbers and formats are those of the specification
+(``doc/spec.rst``).
+
+Ports
+-----
+
+==========  ======================  ===  =====  =====  ==========================================
+Edge        Port                    Dir  Width  Clock  Meaning
+==========  ======================  ===  =====  =====  ==========================================
+West        ``tx_in_valid``         in   1      core   carrier sample strobe
+West        ``tx_in_c0_i``          in   16     core   carrier 0, real, Q1.15
+West        ``tx_in_c0_q``          in   16     core   carrier 0, imaginary
+West        ``tx_in_c1_i``          in   16     core   carrier 1, real
+West        ``tx_in_c1_q``          in   16     core   carrier 1, imaginary
+West        ``tx_corr_valid``       out  1      core   correction strobe, 64 cycles after the input
+West        ``tx_corr_up_i``        out  16     core   upper band correction, real, Q1.15
+West        ``tx_corr_up_q``        out  16     core   upper band correction, imaginary
+West        ``tx_corr_lo_i``        out  16     core   lower band correction, real
+West        ``tx_corr_lo_q``        out  16     core   lower band correction, imaginary
+East        ``obs_valid``           in   1      core   residual sample strobe
+East        ``obs_i``, ``obs_q``    in   16     core   residual spur, Q1.15
+South       ``reg_req``             in   1      cfg    request, held until ``reg_ack``
+South       ``reg_we``              in   1      cfg    1 for a write
+South       ``reg_addr``            in   12     cfg    register number (one per 32-bit word)
+South       ``reg_wdata``           in   32     cfg    write data
+South       ``reg_ack``             out  1      cfg    one-cycle acknowledge
+South       ``reg_err``             out  1      cfg    error response, valid with ``reg_ack``
+South       ``reg_rdata``           out  32     cfg    read data, valid with ``reg_ack``
+South       ``reg_irq``             out  1      cfg    interrupt, active high, level
+South       ``clk_core``            in   1             core clock, 1228.8 MHz
+South       ``clk_cfg``             in   1             configuration clock, 250 MHz
+South       ``rst_core_n``          in   1             core reset, active low, asynchronous
+South       ``rst_cfg_n``           in   1             configuration reset, active low, asynchronous
+South       ``scan_en``             in   1             scan shift enable
+South       ``test_mode``           in   1             test mode (reset and clock-gate control)
+South       ``scan_in``             in   12            scan chain inputs
+South       ``scan_out``            out  12            scan chain outputs
+==========  ======================  ===  =====  =====  ==========================================
+
+Every west port is registered at the pin with no logic in between, in both
+directions. ``obs_*`` and the register port are registered at their pins too.
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Transmit stream
+---------------
+
+The source drives ``tx_in_valid`` high for one cycle together with the four
+carrier words. Strobes are at least 20 cycles apart; 20 is the normal rate.
+The corrections of that sample appear on the ``tx_corr_*`` outputs with
+``tx_corr_valid`` high for one cycle, 64 cycles after the edge that accepted
+the strobe. Between strobes the data outputs hold their last value.
+
+A strobe less than 20 cycles after an accepted strobe is dropped, and sets
+``STROBE_ERR``. Strobes are also dropped while the core is in reset and during
+the 300 cycles of initialization that follow it.
+
+Observation stream
+------------------
+
+``obs_valid`` is high for one cycle with a residual sample. Samples may come at
+any rate; capture keeps the most recent one (spec, Capture). They are ignored
+while the core is in reset or initializing.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until it sees ``reg_ack``. ``reg_ack`` is high for exactly
+one ``clk_cfg`` cycle; ``reg_err`` and ``reg_rdata`` are valid in that cycle.
+The host drops ``reg_req`` in the cycle after ``reg_ack`` at the latest, or
+raises it again for the next access; the port serves one access at a time,
+in order. ``reg_rdata`` is 0 on a write and on an error.
+
+An access to an address that is not in the map, a write to a read-only
+register, and a read of a write-only register complete with ``reg_err``.
+
+Register map
+~~~~~~~~~~~~
+
+=======  =============  ====  ==============================================
+Address  Name           Access  Contents
+=======  =============  ====  ==============================================
+0x000    ``ID``         RO    0x48474450
+0x001    ``STATUS``     RO    see below
+0x002    ``CONTROL``    WO    bit 0: ``COMMIT``
+0x003    ``IRQ_MASK``   RW    bits 3:0 enable the sticky flags onto ``reg_irq``
+0x010    ``THETA1``     RW    bits 17:0
+0x011    ``THETA2``     RW    bits 17:0
+0x012    ``THETA3``     RW    bits 17:0
+0x013    ``THETA4``     RW    bits 17:0
+0x014    ``ADAPT_CFG``  RW    0 ``ADAPT``, 1 ``BAND``, 5:2 ``LAMBDA_N``, 6 ``FREEZE``
+0x015    ``LOOP_DELAY`` RW    bits 7:0
+0x016    ``ITER_CFG``   RW    7:0 ``FIRST``, 15:8 ``STRIDE``, 18:16 ``COUNT``
+0x020    ``CORE_ADDR``  RW    15:12 target, 11:0 index
+0x021    ``CORE_WDATA0`` RW   write data, word 0
+0x022    ``CORE_WDATA1`` RW   write data, word 1
+0x024    ``CORE_RDATA0`` RO   read data of the last core access, word 0
+0x025    ``CORE_RDATA1`` RO   word 1
+0x026    ``CORE_RDATA2`` RO   word 2
+0x027    ``CORE_RDATA3`` RO   word 3
+0x028    ``CORE_CMD``   WO    bits 2:0: operation
+=======  =============  ====  ==============================================
+
+Unused bits read as 0 and are ignored on writes. The reset values of the
+settings are those of the specification's settings table; ``IRQ_MASK``,
+``CORE_ADDR``, ``CORE_WDATA*`` and ``CORE_RDATA*`` reset to 0.
+
+``STATUS`` bits: 0 ``CORE_READY`` (core out of reset and initialized),
+1 ``COMMIT_BUSY``, 2 ``ADAPTING``, 3 ``FROZEN`` (active ``FREEZE``),
+7:4 the sticky flags ``PRELOAD_U``, ``PRELOAD_L``, ``STROBE_ERR``, ``WINDOW``.
+Bits 0 and 2 to 7 are core signals seen through synchronizers, so they lag
+the core by up to three ``clk_cfg`` cycles.
+
+Writing the settings registers changes nothing in the core. Writing 1 to
+``CONTROL.COMMIT`` sends all seven settings registers to the core. The
+configuration side sets ``COMMIT_BUSY`` and holds the request; the core checks
+the values (spec, Settings), copies them into its pending set and answers, and
+only then does ``reg_ack`` pulse, with ``reg_err`` set if the core refused them
+or was in reset. The pending set becomes active at the next window boundary.
+A later commit before that boundary replaces the pending set. A write to a
+settings register while ``COMMIT_BUSY`` is set completes with ``reg_err``;
+since the port serves one access at a time and the commit's own ``reg_ack``
+waits for the core, this can happen only if the commit is the access in
+flight, and it is listed for completeness.
+
+Core accesses
+~~~~~~~~~~~~~
+
+Coefficients, capture banks, the matrices and core status are reached through
+``CORE_ADDR``, ``CORE_WDATA*`` and ``CORE_CMD``. A write to ``CORE_CMD`` is
+sent to the core, and its ``reg_ack`` comes when the core has finished the
+operation, with ``reg_err`` if it was refused. Read data is then in
+``CORE_RDATA0`` to ``CORE_RDATA3``; a refused read leaves them unchanged.
+Every core access completes at once with ``reg_err`` while ``CORE_READY`` is 0.
+
+========  ===========  =============================================================
+``op``    Name         Action
+========  ===========  =============================================================
+0         ``READ``     read the target word
+1         ``WRITE``    write the target word (coefficients only)
+2         ``SWAP``     invert the active set of band ``CORE_ADDR[0]``
+3         ``PINIT``    load the initial matrix of band ``CORE_ADDR[0]``
+4         ``CLEAR``    clear the sticky flags set in ``CORE_WDATA0[3:0]``
+5 to 7    reserved     ``reg_err``
+========  ===========  =============================================================
+
+========  =============  ===============================  ===============================================
+Target    Resource       Index (``CORE_ADDR[11:0]``)      Data
+========  =============  ===============================  ===============================================
+0         coefficients   6 lane, 5 set, 4 band, 3:0 term  word 0 real, word 1 imaginary, sign-extended
+1         capture        7:0 entry                        words 0 to 3: entry bits 31:0 to 127:96
+2         matrix         10 band, 9:5 row, 4:0 column     word 0 real, word 1 imaginary, word 2 ``E``
+3         core status    0                                see below
+========  =============  ===============================  ===============================================
+
+Core status words: word 0 the sticky flags (bit 0 ``PRELOAD_U`` to bit 3
+``WINDOW``), word 1 the active bits (bit 0 upper, bit 1 lower), word 2
+``UPDATE_MAX``, word 3 the window count since the core reset (16 bits,
+wrapping).
+
+A capture read returns the entry of the bank that capture is not writing.
+A matrix read of a row greater than its column, or outside ``TERMS``, is
+refused. A coefficient access with a term of 10 or more, or lane 1 when
+``LANES = 1``, is refused. Words of a write are taken from the low 18 bits of
+``CORE_WDATA0`` and ``CORE_WDATA1``.
+
+Where requests meet
+-------------------
+
+================================  =======================================================================
+Case                              Outcome
+================================  =======================================================================
+Coefficient write, adaptation     Served only while adaptation is stopped, and only to the shadow set of
+running or active set             the band; otherwise ``reg_err`` and nothing is written. The engine and
+                                  the port therefore never write a coefficient memory in the same cycle.
+Coefficient read                  Served from the lane's own read of that address as a kernel frame
+                                  passes, or from the memory's read port in a cycle that no kernel frame
+                                  uses. If neither happens within 64 core cycles the read completes with
+                                  ``reg_err``. In continuous traffic every active word is read by the
+                                  lanes within 40 cycles, so a read of the active set returns data and a
+                                  read of the shadow set completes with ``reg_err``. With no traffic both
+                                  return data. Between the two, either outcome is allowed, and returned
+                                  data is always the word's value at some cycle of the access.
+Capture read                      Served only while adaptation is stopped, from the bank that capture is
+                                  not writing. Without ``FREEZE`` that bank can change at a window
+                                  boundary between two reads; with ``FREEZE`` active it holds one
+                                  complete window.
+Matrix read, ``PINIT``            Served only while adaptation is stopped; otherwise ``reg_err``.
+``SWAP``                          Served only while adaptation is stopped. The first sample accepted after
+                                  the ``reg_ack`` uses the new set. A sample accepted in the cycles
+                                  between the command's arrival in the core and its ``reg_ack`` may use
+                                  either set (the order is free), but both lanes and all terms of a band
+                                  use the same one.
+Commit during an iteration        Allowed. The pending set waits for the next window boundary, and the
+                                  running engine uses only its bank's tag.
+Commit while ``COMMIT_BUSY``      ``reg_err`` (see above).
+Engine swap and sample input      The swap happens at the output edge of a sample; the first sample
+                                  accepted after that edge uses the new set.
+Core reset during an access       The access completes with ``reg_err``; nothing is repeated after the
+                                  reset.
+Configuration reset during a      The core finishes or abandons the operation; no ``reg_ack`` is given,
+core access                       and nothing is repeated after the reset. A commit that reached the core
+                                  before the reset stays committed.
+Core access while core in reset   ``reg_err`` at once.
+Access in the first cycle after   After ``rst_cfg_n`` rises: served normally, registers at reset values.
+a reset                           After ``rst_core_n`` rises: core accesses get ``reg_err`` until
+                                  ``CORE_READY``; other registers are served normally.
+================================  =======================================================================

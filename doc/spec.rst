@@ -1,0 +1,442 @@
+Honeyguide-DPD specification
+============================
+
+Honeyguide-DPD cancels the third-order intermodulation spurs of two component
+carriers before they reach the DAC. Every 20 core cycles it takes one sample of
+both carriers, builds a Volterra basis for the upper spur band (2f1 - f0) and
+the lower spur band (2f0 - f1), filters each basis with adaptive coefficients
+and returns one 16-bit I/Q correction per band exactly 64 cycles later. In the
+background it captures carriers, corrections and the observed residual spur,
+and a recursive least squares (RLS) engine refines the coefficients from that
+capture. The block is hardened flat as one level, ``honeyguide_dpd``, and the
+SoC has one instance per transmit chain.
+
+This document fixes the behaviour and every number that verification needs.
+The ports, registers and the register protocol are in the interface document
+(``doc/interface.rst``). The reference model in ``model/`` implements this
+document bit for bit.
+
+Parameters and formats
+----------------------
+
+=============  ======================================================
+``LANES``      kernel lanes, 1 or 2; set to 2
+``TERMS``      terms per band, ``10 * LANES``
+Qm.f           signed two's complement, m integer bits including sign
+=============  ======================================================
+
+Three operations fix every rounding in the block.
+
+* ``SAT(v, w)`` clamps the integer ``v`` to the signed ``w``-bit range.
+* ``RND(v, s, w)`` adds ``2**(s-1)`` to ``v``, shifts right arithmetically by
+  ``s`` bits and then applies ``SAT(v, w)``. For ``s = 0`` it is ``SAT``.
+* ``RNDW(v, s)`` is ``RND`` without the saturation.
+
+A complex product is formed exactly (``re = ar*br - ai*bi``,
+``im = ar*bi + ai*br``) and each part is then rounded on its own. Saturation
+of a complex number acts on each part.
+
+Clocks, resets and timing
+-------------------------
+
+``clk_core`` runs at 1228.8 MHz (813.8 ps), twenty times the carrier sample
+rate of 61.44 MSPS. ``clk_cfg`` runs at 250 MHz and is asynchronous to it.
+``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. All other flops
+use a synchronous reset, so every one of them can be a mux-D scan flop.
+
+Sample timing
+~~~~~~~~~~~~~
+
+A sample is *accepted* at the rising edge where ``tx_in_valid`` is 1 and the
+input registers load it. Call that edge cycle 0 of the sample. The correction
+registers for both bands load at cycle 64 and ``tx_corr_valid`` is 1 for the
+one cycle that follows. The latency is therefore exactly 64 cycles for every
+sample and both bands, whatever the spacing of the samples.
+
+A strobe is accepted when the core is ready (see `Reset and initialization`_)
+and at least 20 cycles have passed since the last accepted strobe. A strobe
+that comes earlier is ignored and sets the sticky flag ``STROBE_ERR``. Gaps
+longer than 20 cycles are allowed. Samples are numbered in acceptance order
+from 0 after each core reset; this number is the *sample index*.
+
+The pipeline of one sample is:
+
+========================================================  ======  =========
+Stage                                                     Cycles  Ends at
+========================================================  ======  =========
+Input registers, taps, envelope squares                   4       4
+Basis frame, one term of each band per cycle              20      24
+Basis product pipeline                                    9       33
+Term register file, write to read                         1       34
+Kernel frame, 10 upper then 10 lower terms per lane       20      54
+Coefficient read, complex multiply, accumulate            5       59
+Sum of lanes, round, saturate                             2       61
+Transport to the output registers, upper band held 10     3       64
+========================================================  ======  =========
+
+Each band's active coefficient set and the active thresholds are sampled at
+cycle 0 and travel with the sample, so all terms of one band of one sample use
+one set and one group of thresholds. A sample takes the values that were in
+force before its acceptance edge: a change made at that same edge applies from
+the next sample on.
+
+Carrier front end
+-----------------
+
+The carriers are ``x0 = tx_in_c0_i + j tx_in_c0_q`` and
+``x1 = tx_in_c1_i + j tx_in_c1_q``, both Q1.15. The front end keeps the
+current sample and three memory taps of each carrier, ``x[n-t]`` for ``t``
+from 0 to 3, where ``n`` is the sample index. Taps reset to zero with the core,
+so the first samples after a reset see zeros in their older taps.
+
+The envelope of each tap is the unsigned 18-bit value
+
+``e[n] = (i0*i0 + q0*q0 + i1*i1 + q1*q1 + 2**14) >> 15``
+
+which has 15 fraction bits (range 0 to 4). It is computed once per sample and
+shifted along with the taps.
+
+Basis terms
+-----------
+
+For the lower band the kernel is ``K(a,b,c) = A[n-a] * A[n-b] * conj(B[n-c])``
+with ``A = x0`` and ``B = x1``. The upper band uses the same formula with
+``A = x1`` and ``B = x0``. It is evaluated as
+
+``p = RND(A[n-a] * A[n-b], 15, 16)``, then
+``K = RND(p * conj(B[n-c]), 15, 16)``.
+
+The segment of threshold ``k`` on tap ``t`` is the unsigned 18-bit value
+``s_k(t) = max(0, e[n-t] - theta_k)``. A segment term is
+``RND(K(t,t,t) * s_k(t), 15, 16)``, part by part, with ``s`` taken as a
+non-negative number. The thresholds ``theta_1`` to ``theta_4`` are unsigned
+18-bit settings in the envelope's format.
+
+Every term is Q1.15. The term table is the same for both bands.
+
+====  ========================  ====  ========================
+Term  Definition                Term  Definition
+====  ========================  ====  ========================
+0     ``K(0,0,0)``              10    ``K(0,0,0) * s_3(0)``
+1     ``K(1,1,1)``              11    ``K(0,0,0) * s_4(0)``
+2     ``K(2,2,2)``              12    ``K(1,1,1) * s_1(1)``
+3     ``K(3,3,3)``              13    ``K(1,1,1) * s_2(1)``
+4     ``K(0,0,1)``              14    ``K(1,1,1) * s_3(1)``
+5     ``K(1,1,0)``              15    ``K(1,1,1) * s_4(1)``
+6     ``K(0,1,0)``              16    ``K(2,2,2) * s_1(2)``
+7     ``K(0,1,1)``              17    ``K(2,2,2) * s_2(2)``
+8     ``K(0,0,0) * s_1(0)``     18    ``K(2,2,2) * s_3(2)``
+9     ``K(0,0,0) * s_2(0)``     19    ``K(2,2,2) * s_4(2)``
+====  ========================  ====  ========================
+
+With ``LANES = 1`` only terms 0 to 9 exist.
+
+The basis generator computes term ``k`` of both bands in cycle ``4 + k`` of the
+sample and writes the pair {upper term ``k``, lower term ``k``} into the term
+register file. The register file holds two sample slots in ping-pong, so the
+kernel frame of sample ``n`` reads one slot while the basis frame of sample
+``n + 1`` writes the other.
+
+Kernel lanes and corrections
+----------------------------
+
+Coefficients are complex Q2.16 (18-bit parts). Lane ``l`` owns terms
+``10*l`` to ``10*l + 9`` of both bands. Each lane forms
+``c_k * u_k`` exactly (no conjugate on the coefficient) and adds it into a
+40-bit accumulator per band, so no rounding happens before the output. A band's
+correction is
+
+``y = RND(acc_0 + acc_1, 16, 16)``
+
+part by part, which takes the Q3.31 sum to Q1.15. The lane reads the upper
+band's 10 terms in cycles 34 to 43 and the lower band's in cycles 44 to 53.
+The upper correction is held so that both leave together at cycle 64. The
+output registers keep their value until the next correction; they are zero
+after a core reset.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+Each lane has one 64 x 64 two-port memory. The word of lane ``l``, set ``s``,
+band ``b`` (0 upper, 1 lower) and lane term ``j`` (0 to 9) is at address
+``32*s + 16*b + j``; bits 17:0 hold the real part, bits 35:18 the imaginary
+part and bits 63:36 are zero. A one-bit register per band names the active
+set. After every core reset all words are zero and both active bits are 0, so
+corrections are zero until coefficients are written and swapped in.
+
+A swap inverts a band's active bit at a clock edge. The first sample accepted
+after that edge uses the new set in both lanes; a sample accepted at the same
+edge still uses the old set. The update engine swaps on its fixed schedule,
+and software can swap with the ``SWAP`` command while adaptation of the block
+is stopped.
+
+Capture
+-------
+
+Capture writes one 128-bit entry per sample into one of two 256 x 128 banks,
+at the edge where the sample's corrections load the output registers.
+
+=========  ===========================================
+Bits       Field
+=========  ===========================================
+15:0       ``x0`` real part of the sample
+31:16      ``x0`` imaginary part
+47:32      ``x1`` real part
+63:48      ``x1`` imaginary part
+79:64      residual, real part
+95:80      residual, imaginary part
+111:96     correction of the tag's band, real part
+127:112    correction of the tag's band, imaginary part
+=========  ===========================================
+
+The residual is the most recent ``obs_i``/``obs_q`` pair whose ``obs_valid``
+was sampled at least 3 cycles before the edge that writes the entry
+(0 if none since the core reset). The carriers are those of the sample whose
+correction is written, taken from the front end's taps.
+
+Windows
+~~~~~~~
+
+Entries are counted by output: the entry of sample ``m`` goes to index
+``m mod 256``. A *window boundary* is the output edge of every sample whose
+index is a multiple of 256, so window ``w`` holds samples ``256w`` to
+``256w + 255``. Capture always runs once the core is ready.
+
+At each window boundary, in this order:
+
+1. a pending set of committed settings, if any, becomes the active settings;
+2. the bank for window ``w`` is chosen: bank 0 for ``w = 0``, otherwise the
+   other bank than window ``w - 1`` used, unless the active ``FREEZE`` is 1,
+   in which case the same bank is written again;
+3. the active settings are stored as that bank's *tag*;
+4. the sticky flag ``WINDOW`` is set.
+
+Before the first output after a core reset there is no window, and a commit
+then makes its settings active at once. New thresholds apply from the first
+sample accepted after the edge at which they become active.
+
+This is the continuous-flow scheme of "The Design of a Reconfigurable
+Continuous-Flow Mixed-Radix FFT Processor" (Section II): capture always writes
+one bank, the update engine and software read the other, and capture never
+waits. With ``FREEZE`` set the banks stop swapping, so software can read one
+complete capture while capture keeps overwriting the other bank.
+
+Settings
+--------
+
+Settings are written in the configuration domain and sent to the core by a
+commit (interface document). A commit is refused with ``reg_err`` unless the
+thresholds are strictly increasing, ``4 <= LAMBDA_N <= 10``, ``COUNT <= 5``
+and every iteration sample ``n_i = FIRST + i*STRIDE`` (``i < COUNT``) meets
+``n_i >= 3`` and ``n_i + LOOP_DELAY <= 255``.
+
+============  =====  =======  ==================================================
+Setting       Bits   Reset    Meaning
+============  =====  =======  ==================================================
+THETA1..4     18     see [1]  segment thresholds, envelope format
+ADAPT         1      0        run the update engine on this window's capture
+BAND          1      0        observed band: 0 upper, 1 lower
+LAMBDA_N      4      6        forgetting factor ``lambda = 1 - 2**-LAMBDA_N``
+FREEZE        1      0        stop swapping the capture banks
+LOOP_DELAY    8      4        ``D``: residual of entry ``n + D`` belongs to ``n``
+FIRST         8      3        first iteration sample of a window
+STRIDE        8      50       distance between iteration samples
+COUNT         3      5        iterations per window, 0 to 5
+============  =====  =======  ==================================================
+
+[1] ``0x01000``, ``0x02000``, ``0x03000``, ``0x04000`` (0.125 to 0.5).
+
+The observation receiver is expected to deliver the band that ``BAND``
+selects. The core does not check this.
+
+Update engine
+-------------
+
+In window ``w >= 1``, when ``FREEZE`` is not active, the engine takes the bank
+that capture is not writing and its tag. If the tag's ``ADAPT`` is 1, the
+engine runs ``COUNT`` iterations on band ``b = BAND`` of the tag, using only
+the tag's settings. Iteration ``i`` starts at the output edge of sample
+``256w + 50i`` and uses captured sample ``n = FIRST + i*STRIDE``. Its swap of
+band ``b`` happens at the output edge of sample ``256w + 50(i + 1)``. With
+samples every 20 cycles that is exactly 1,000 cycles after the start, and the
+iteration must end within them. One iteration:
+
+1. Rebuilds the basis vector ``u`` (``TERMS`` terms of band ``b``) from the
+   carriers of entries ``n - 3`` to ``n`` with the tag's thresholds, by the
+   arithmetic of `Basis terms`_. Entry ``n - t`` gives tap ``t``.
+2. Forms ``d = c - r``, where ``c`` is the correction stored in entry ``n``
+   and ``r`` the residual stored in entry ``n + D``.
+3. Reads ``w``, the active coefficients of band ``b``. The engine takes them
+   from the lanes' own coefficient reads as they pass, because each lane reads
+   its coefficient memory in every cycle of continuous traffic.
+4. Forms ``pi = P u``, the gain and the a-priori error, writes the updated
+   coefficients into the shadow set of band ``b``, and writes the updated
+   ``P`` back, as below.
+
+Inverse-correlation matrix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band has its own Hermitian ``TERMS x TERMS`` matrix ``P``, stored as its
+upper triangle. An entry is a complex mantissa ``m`` with 18-bit parts and the
+band has one signed block exponent ``E``, so that
+``P[i][j] = m[i][j] * 2**(E - 16)`` for ``i <= j``, and
+``P[j][i] = conj(P[i][j])``. Diagonal mantissas have a zero imaginary part.
+
+=============  ======  ===============================================
+Constant       Value   Use
+=============  ======  ===============================================
+``E_INIT``     6       exponent of the initial matrix
+``E_MAX``      10      ceiling; reaching past it reloads the matrix
+``E_MIN``      -15     floor; the exponent is not lowered below it
+=============  ======  ===============================================
+
+The initial matrix has ``m[i][i] = 2**16``, every other mantissa 0 and
+``E = E_INIT``, that is ``P = 64 I``. Both matrices are loaded with it after
+every core reset, by the ``PINIT`` command, and by a reload.
+
+The upper triangle is spread over four single-port 256 x 64 banks. Entry
+``(i, j)`` of band ``b`` is in bank ``(i + j) mod 4`` at address
+``128*b + ((i*S + j) >> 2)``, where ``S = 4 * ceil(TERMS / 4)``. This is the
+modulo-sum mapping of the same paper (Section III.A), and any four neighbours
+along a row or column lie in four different banks. Bits 17:0 of a word hold
+the real part and bits 35:18 the imaginary part; the rest are zero.
+
+Iteration arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+All sums are exact unless a rounding is written. Let ``N = TERMS``.
+
+*Step 2, pi = P u.* For each ``i``,
+``A_i = sum over j of P~[i][j] * u_j``, where ``P~`` is the full Hermitian
+mantissa matrix, and ``pm_i = RND(A_i, 15, 24)``. Then
+``pi_i = pm_i * 2**(E - 16)``. The largest part magnitude of any mantissa read,
+``M = max(|re m|, |im m|)`` over the triangle, is kept for step 6.
+
+*Step 3, gamma and its reciprocal.*
+``G = sum over i of (re u_i * re pm_i + im u_i * im pm_i)``, and ``G = 0`` if
+it is negative. With ``n = LAMBDA_N``,
+``V = ((2**n - 1) << (31 - E - n)) + G``, so that
+``gamma = lambda + u^H pi = V * 2**(E - 31)``. Let ``L`` be the index of the
+leading one of ``V``. The normalized mantissa is ``g = V >> (L - 23)`` for
+``L >= 23`` and ``g = V << (23 - L)`` otherwise, so ``2**23 <= g < 2**24``.
+
+The reciprocal starts from a 128-entry table indexed by ``x = (g >> 16) & 127``:
+``T[x] = (2**27 + q) // (2*q)`` with ``q = 257 + 2x``, the rounded value of
+``2**26 / q``. One Newton step follows:
+``t = (g * T[x]) >> 23``, ``h = 2**19 - t``, ``R = (T[x] * h + 2**17) >> 18``.
+``R / 2**18`` is close to ``2**23 / g``.
+
+*Step 4, gain.* ``km_i = RND(pm_i * R, 18, 24)``, part by part, so that the
+gain is ``k_i = km_i * 2**(15 - L)``.
+
+*Step 5, error and coefficients.* With ``w`` in Q2.16,
+``e = RND((d << 16) - sum over k of w_k * u_k, 16, 18)``, a Q3.15 value.
+Then ``D_k = conj(km_k) * e`` exactly, and
+``dw_k = D_k << 1`` for ``L = 15``, ``D_k`` for ``L = 16`` and
+``RNDW(D_k, L - 16)`` for ``L > 16``. The new coefficient is
+``SAT(w_k + dw_k, 18)``, written into the shadow set of band ``b`` for every
+``k < N``. This is the RLS update ``w + conj(k) e`` for lanes that compute
+``sum of w_k u_k``.
+
+*Step 6, matrix.* The write-back shift ``sh`` is +1 if ``M > 122879``, -1 if
+``M < 32768`` and ``E > E_MIN``, and 0 otherwise. If ``E + sh > E_MAX`` the
+band's matrix is reloaded with the initial matrix instead, and the sticky flag
+``PRELOAD_U`` or ``PRELOAD_L`` of the band is set; the coefficients of step 5
+are still written. Otherwise, for every ``i <= j``:
+
+``t = RNDW(km_i * conj(pm_j), L - 15)`` (exact for ``L = 15``),
+``z = m[i][j] - t``,
+``m'[i][j] = RND(z * ILAM, 17 + sh, 18)``, part by part,
+
+where ``ILAM = (2**(18 + n) // (2**n - 1) + 1) >> 1`` is the rounded value
+of ``2**17 / lambda``, and the imaginary part of each diagonal entry is set to
+0. The new exponent is ``E + sh``.
+
+The shift is chosen before the write pass from step 2's ``M``. Since
+``P - k pi^H`` has no entry larger than the largest of ``P``, no new entry
+exceeds ``16/15`` of ``M`` before rounding, and the bounds above keep it inside
+18 bits.
+
+A matrix can lose precision where a term is never excited (a carrier below a
+threshold): its diagonal grows by ``1/lambda`` each iteration and drives the
+shared exponent up. The reload at ``E_MAX`` bounds that loss to 4 bits and
+keeps the matrix positive definite, where saturating single entries would not.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each P bank has one port, and no bank may see two accesses in one cycle. Step 2
+reads one entry per cycle, since each off-diagonal entry feeds two products.
+Step 6 reads pairs that start at each row's diagonal (bank ``2i mod 4``, so
+every pair is in banks {0,1} or {2,3}), pads rows of odd length with an empty
+slot, and writes each pair back a fixed number of cycles later. A fixed table
+inserts a bubble wherever a read pair would meet a pending write pair. The
+table is generated by ``scripts/gen_p_schedule.py``, checked by the model's
+tests, and an RTL assertion checks in every simulation that no bank is accessed
+twice in a cycle.
+
+Reset and initialization
+------------------------
+
+A reset of one domain leaves the other domain working.
+
+After ``rst_core_n`` is released, the core clears both coefficient memories,
+clears the active bits, loads both initial matrices and clears the capture
+state. This ends exactly 300 cycles after the first rising edge of ``clk_core``
+at which ``rst_core_n`` is sampled high. Only then is the core *ready*: strobes
+are accepted from that edge on, and core accesses are served. Before it,
+strobes and ``obs_valid`` are ignored and every core access completes with
+``reg_err``. The active settings return to their reset values with the core;
+software commits again after a core reset.
+
+While ``rst_cfg_n`` is low, ``reg_ack`` stays low and the core keeps its active
+and pending settings and keeps running. The configuration registers return to
+their reset values.
+
+The handshake between the domains is made safe against a reset of either side
+of any length. Each side holds a flag while it is in reset, and keeps it until
+the other side has seen it. The side that sees the flag abandons any transfer
+in flight (an access in flight from the configuration side completes with
+``reg_err``) and returns its handshake signals to idle, and the side that was
+reset acts only on a request that it sees rise after its reset. No request is
+repeated, and none is left without an answer.
+
+Status and interrupt
+--------------------
+
+Sticky flags are set in the core and cleared by the ``CLEAR`` command with a
+mask. ``reg_irq`` is the OR of the sticky flags that ``IRQ_MASK`` enables.
+
+===========  ===================================================
+Flag         Set when
+===========  ===========================================================
+PRELOAD_U    the upper band's matrix is reloaded at the ceiling
+PRELOAD_L    the lower band's matrix is reloaded at the ceiling
+STROBE_ERR   a strobe comes less than 20 cycles after an accepted one
+WINDOW       a window boundary passes
+===========  ===========================================================
+
+The engine measures each iteration from its start edge to its last memory
+write and keeps the largest count since the core reset in ``UPDATE_MAX``.
+
+Adaptation is *stopped* while neither the active ``ADAPT`` nor the tag that
+the engine is processing in the current window has ``ADAPT`` set. Coefficient
+writes, ``SWAP``, ``PINIT``, and reads of the capture bank and of ``P`` are
+served only while adaptation is stopped.
+
+Verification figures
+--------------------
+
+The top-level testbench compares every correction bit for bit with the model.
+Its sustained workload run (both bands flowing, capture swapping, the engine
+iterating) prints these lines, which the sign-off limits hold:
+
+=====================================  ================================  ======
+Line                                   Meaning                           Limit
+=====================================  ================================  ======
+``FIGURE sample_interval_cycles N``    mean cycles between corrections   <= 20
+``FIGURE latency_min_cycles N``        shortest input-to-output latency  64
+``FIGURE latency_max_cycles N``        longest input-to-output latency   64
+``FIGURE update_max_cycles N``         ``UPDATE_MAX`` at the end         <= 1000
+=====================================  ================================  ======
