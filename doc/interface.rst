@@ -137,7 +137,8 @@ Coefficients, capture banks, the matrices and core status are reached through
 sent to the core, and its ``reg_ack`` comes when the core has finished the
 operation, with ``reg_err`` if it was refused. Read data is then in
 ``CORE_RDATA0`` to ``CORE_RDATA3``; a refused read leaves them unchanged.
-Every core access completes at once with ``reg_err`` while ``CORE_READY`` is 0.
+Every core access, and every commit, completes at once with ``reg_err`` while
+``CORE_READY`` is 0.
 
 ========  ===========  =============================================================
 ``op``    Name         Action
@@ -176,9 +177,11 @@ Where requests meet
 ================================  =======================================================================
 Case                              Outcome
 ================================  =======================================================================
-Coefficient write, adaptation     Served only while adaptation is stopped, and only to the shadow set of
-running or active set             the band; otherwise ``reg_err`` and nothing is written. The engine and
-                                  the port therefore never write a coefficient memory in the same cycle.
+Coefficient write, adaptation     Served only while adaptation is stopped, only to the shadow set of the
+running or active set             band, and not within 64 cycles after a swap of that band (samples
+                                  accepted before the swap still read that set); otherwise ``reg_err`` and
+                                  nothing is written. The engine and the port therefore never write a
+                                  coefficient memory in the same cycle.
 Coefficient read                  Served from the lane's own read of that address as a kernel frame
                                   passes, or from the memory's read port in a cycle that no kernel frame
                                   uses. If neither happens within 64 core cycles the read completes with

@@ -20,10 +20,23 @@ Parameters and formats
 ----------------------
 
 =============  ======================================================
-``LANES``      kernel lanes, 1 or 2; set to 2
+``LANES``      kernel lanes, 1 or 2; set to 1 (see `Size`_)
 ``TERMS``      terms per band, ``10 * LANES``
 Qm.f           signed two's complement, m integer bits including sign
 =============  ======================================================
+
+Size
+~~~~
+
+The requirement estimates about 50,000 cells. The first synthesis at the
+slow corner gave 111,875 cells (19,279 registers) with ``LANES = 2`` and
+97,036 cells (15,766 registers) with ``LANES = 1``; ``LANES = 1`` is the nearer,
+so the block is built with one lane and ten terms per band at the same sample
+rate. Both values build and simulate. The update engine holds most of the
+registers, and ``runs/`` records the counts.
+
+Rounding
+~~~~~~~~
 
 Three operations fix every rounding in the block.
 
@@ -80,6 +93,14 @@ cycle 0 and travel with the sample, so all terms of one band of one sample use
 one set and one group of thresholds. A sample takes the values that were in
 force before its acceptance edge: a change made at that same edge applies from
 the next sample on.
+
+A core command (commit, coefficient write, ``SWAP``, ``PINIT``, ``CLEAR`` or a
+read) takes effect at one core edge. It is decided on the state before that
+edge and acts after the block's own events at the same edge. A sample accepted
+at that edge therefore uses the old values, a window boundary at that edge
+stores the old active settings in its tag, and a read returns the state before
+the edge. A sticky flag that the block sets at that edge stays set even if
+``CLEAR`` names it.
 
 Carrier front end
 -----------------
@@ -170,6 +191,13 @@ after that edge uses the new set in both lanes; a sample accepted at the same
 edge still uses the old set. The update engine swaps on its fixed schedule,
 and software can swap with the ``SWAP`` command while adaptation of the block
 is stopped.
+
+Samples accepted up to a swap edge keep reading the old set, which is now the
+shadow set, until their kernel frames end 53 cycles later. To keep those reads
+intact, a coefficient write to a band's shadow set is refused with ``reg_err``
+if it takes effect less than 64 cycles after a swap of that band, and the
+update engine writes its coefficients no earlier than 64 cycles after the
+start of an iteration.
 
 Capture
 -------
@@ -267,9 +295,11 @@ iteration must end within them. One iteration:
    arithmetic of `Basis terms`_. Entry ``n - t`` gives tap ``t``.
 2. Forms ``d = c - r``, where ``c`` is the correction stored in entry ``n``
    and ``r`` the residual stored in entry ``n + D``.
-3. Reads ``w``, the active coefficients of band ``b``. The engine takes them
-   from the lanes' own coefficient reads as they pass, because each lane reads
-   its coefficient memory in every cycle of continuous traffic.
+3. Reads ``w``, the active coefficients of band ``b`` after the swap at the
+   start edge, so iteration ``i`` starts from the coefficients that iteration
+   ``i - 1`` wrote. The engine takes them from the lanes' own coefficient reads
+   as they pass, because each lane reads its coefficient memory in every cycle
+   of continuous traffic.
 4. Forms ``pi = P u``, the gain and the a-priori error, writes the updated
    coefficients into the shadow set of band ``b``, and writes the updated
    ``P`` back, as below.
@@ -286,14 +316,24 @@ band has one signed block exponent ``E``, so that
 =============  ======  ===============================================
 Constant       Value   Use
 =============  ======  ===============================================
-``E_INIT``     6       exponent of the initial matrix
-``E_MAX``      10      ceiling; reaching past it reloads the matrix
+``E_INIT``     13      exponent of the initial matrix
+``E_MAX``      15      ceiling; reaching past it reloads the matrix
 ``E_MIN``      -15     floor; the exponent is not lowered below it
 =============  ======  ===============================================
 
 The initial matrix has ``m[i][i] = 2**16``, every other mantissa 0 and
-``E = E_INIT``, that is ``P = 64 I``. Both matrices are loaded with it after
+``E = E_INIT``, that is ``P = 8192 I``. Both matrices are loaded with it after
 every core reset, by the ``PINIT`` command, and by a reload.
+
+The initial matrix is large because the basis terms are small. A kernel term of
+two carriers at -12 dBFS each has a mean power near ``5e-4`` of full scale and
+the segment terms have far less, so a small initial ``P`` acts as a strong
+regularizer that the forgetting factor removes only slowly. With ``P = 64 I``
+the closed loop of one spur at -12 dBFS and ``LAMBDA_N = 6`` needed 200
+iterations to fall by 30 dB, and at -15 dBFS it did not get there in 290. With
+``P = 8192 I`` both take 35 to 55 iterations, also at ``LAMBDA_N = 10``. The
+ceiling ``E_MAX = 15`` is the largest exponent for which ``L >= 15`` holds in
+step 3, which the shifts of steps 5 and 6 assume.
 
 The upper triangle is spread over four single-port 256 x 64 banks. Entry
 ``(i, j)`` of band ``b`` is in bank ``(i + j) mod 4`` at address
@@ -318,8 +358,17 @@ mantissa matrix, and ``pm_i = RND(A_i, 15, 24)``. Then
 it is negative. With ``n = LAMBDA_N``,
 ``V = ((2**n - 1) << (31 - E - n)) + G``, so that
 ``gamma = lambda + u^H pi = V * 2**(E - 31)``. Let ``L`` be the index of the
-leading one of ``V``. The normalized mantissa is ``g = V >> (L - 23)`` for
-``L >= 23`` and ``g = V << (23 - L)`` otherwise, so ``2**23 <= g < 2**24``.
+leading one of ``V``. Since ``G >= 0``, ``L >= 30 - E >= 15``. The normalized
+mantissa is ``g = V >> (L - 23)`` for ``L >= 23`` and ``g = V << (23 - L)``
+otherwise, so ``2**23 <= g < 2**24``.
+
+The matrix is *indefinite* in this iteration if ``G`` is negative before it is
+set to 0, or if a diagonal mantissa read in step 2 is 0 or negative. Rounding
+can bring this about where a term is strongly excited while another is not,
+because the small entries of the first then have few bits under the shared
+exponent. The gain of an indefinite matrix is meaningless, so such an
+iteration leaves the coefficients alone and reloads the matrix (steps 5
+and 6).
 
 The reciprocal starts from a 128-entry table indexed by ``x = (g >> 16) & 127``:
 ``T[x] = (2**27 + q) // (2*q)`` with ``q = 257 + 2x``, the rounded value of
@@ -337,13 +386,15 @@ Then ``D_k = conj(km_k) * e`` exactly, and
 ``RNDW(D_k, L - 16)`` for ``L > 16``. The new coefficient is
 ``SAT(w_k + dw_k, 18)``, written into the shadow set of band ``b`` for every
 ``k < N``. This is the RLS update ``w + conj(k) e`` for lanes that compute
-``sum of w_k u_k``.
+``sum of w_k u_k``. If the matrix is indefinite, ``e`` is taken as 0, so the
+shadow set receives ``w`` unchanged.
 
 *Step 6, matrix.* The write-back shift ``sh`` is +1 if ``M > 122879``, -1 if
-``M < 32768`` and ``E > E_MIN``, and 0 otherwise. If ``E + sh > E_MAX`` the
-band's matrix is reloaded with the initial matrix instead, and the sticky flag
-``PRELOAD_U`` or ``PRELOAD_L`` of the band is set; the coefficients of step 5
-are still written. Otherwise, for every ``i <= j``:
+``M < 32768`` and ``E > E_MIN``, and 0 otherwise. If the matrix is
+indefinite or ``E + sh > E_MAX``, the band's matrix is reloaded with the
+initial matrix instead, and the sticky flag ``PRELOAD_U`` or ``PRELOAD_L`` of
+the band is set at the iteration's swap edge. The coefficients of step 5 are
+written in either case. Otherwise, for every ``i <= j``:
 
 ``t = RNDW(km_i * conj(pm_j), L - 15)`` (exact for ``L = 15``),
 ``z = m[i][j] - t``,
@@ -360,8 +411,11 @@ exceeds ``16/15`` of ``M`` before rounding, and the bounds above keep it inside
 
 A matrix can lose precision where a term is never excited (a carrier below a
 threshold): its diagonal grows by ``1/lambda`` each iteration and drives the
-shared exponent up. The reload at ``E_MAX`` bounds that loss to 4 bits and
-keeps the matrix positive definite, where saturating single entries would not.
+shared exponent up. The reload at ``E_MAX`` bounds that growth to 2 bits above
+the initial matrix and keeps the matrix positive definite, where saturating
+single entries would not. At ``LAMBDA_N = 4`` with every segment term unexcited
+the matrix reloads about every 32 iterations, and the excited terms keep their
+coefficients through it.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -386,9 +440,9 @@ clears the active bits, loads both initial matrices and clears the capture
 state. This ends exactly 300 cycles after the first rising edge of ``clk_core``
 at which ``rst_core_n`` is sampled high. Only then is the core *ready*: strobes
 are accepted from that edge on, and core accesses are served. Before it,
-strobes and ``obs_valid`` are ignored and every core access completes with
-``reg_err``. The active settings return to their reset values with the core;
-software commits again after a core reset.
+strobes and ``obs_valid`` are ignored, and every core access and every commit
+completes with ``reg_err``. The active settings return to their reset values
+with the core; software commits again after a core reset.
 
 While ``rst_cfg_n`` is low, ``reg_ack`` stays low and the core keeps its active
 and pending settings and keeps running. The configuration registers return to
@@ -411,8 +465,8 @@ mask. ``reg_irq`` is the OR of the sticky flags that ``IRQ_MASK`` enables.
 ===========  ===================================================
 Flag         Set when
 ===========  ===========================================================
-PRELOAD_U    the upper band's matrix is reloaded at the ceiling
-PRELOAD_L    the lower band's matrix is reloaded at the ceiling
+PRELOAD_U    the upper band's matrix is reloaded
+PRELOAD_L    the lower band's matrix is reloaded
 STROBE_ERR   a strobe comes less than 20 cycles after an accepted one
 WINDOW       a window boundary passes
 ===========  ===========================================================

@@ -8,6 +8,7 @@ package dpd_pkg;
 
   // Term arithmetic
   localparam int BASIS_LATENCY = 9;
+  localparam int ENV_LATENCY = 3;
   localparam int MAX_TERMS = 20;
 
   // Capture
@@ -15,8 +16,8 @@ package dpd_pkg;
   localparam int ITERATION_SAMPLES = 50;
 
   // Matrix block exponent
-  localparam int E_INIT = 6;
-  localparam int E_MAX = 10;
+  localparam int E_INIT = 13;
+  localparam int E_MAX = 15;
   localparam int E_MIN = -15;
 
   // Core access operations
