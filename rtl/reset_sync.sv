@@ -1,0 +1,26 @@
+// Reset synchronizer: asserted asynchronously, released on the second clock edge
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1;
+  logic stage2;
+
+  // The only flops of the block with an asynchronous reset
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1 <= 1'b1;
+      stage2 <= 1'b1;
+    end else begin
+      stage1 <= 1'b0;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan drives the reset pin directly in test mode
+  assign rst = test_mode ? !rst_n_async : stage2;
+
+endmodule

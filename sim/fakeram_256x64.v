@@ -1,0 +1,45 @@
+// Simulation model of the fakeram_256x64 macro, with the pins of its Liberty view
+module fakeram_256x64 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input clk;
+  input ce_in;
+  input we_in;
+  input [7:0] addr_in;
+  input [63:0] wd_in;
+  output reg [63:0] rd_out;
+
+  reg [63:0] mem [0:255];
+  integer i;
+
+  // Read data is undefined after a write, and the output holds while the
+  // macro is disabled. Unknown controls corrupt what they could have written.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+        rd_out <= mem[addr_in];
+      end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= {64{1'bx}};
+      end else begin
+        rd_out <= {64{1'bx}};
+        if (we_in !== 1'b0) begin
+          if (^addr_in === 1'bx) begin
+            for (i = 0; i < 256; i = i + 1) begin
+              mem[i] <= {64{1'bx}};
+            end
+          end else begin
+            mem[addr_in] <= {64{1'bx}};
+          end
+        end
+      end
+    end
+  end
+
+endmodule
