@@ -83,29 +83,29 @@ register, and a read of a write-only register complete with ``reg_err``.
 Register map
 ~~~~~~~~~~~~
 
-=======  =============  ====  ==============================================
-Address  Name           Access  Contents
-=======  =============  ====  ==============================================
-0x000    ``ID``         RO    0x48474450
-0x001    ``STATUS``     RO    see below
-0x002    ``CONTROL``    WO    bit 0: ``COMMIT``
-0x003    ``IRQ_MASK``   RW    bits 3:0 enable the sticky flags onto ``reg_irq``
-0x010    ``THETA1``     RW    bits 17:0
-0x011    ``THETA2``     RW    bits 17:0
-0x012    ``THETA3``     RW    bits 17:0
-0x013    ``THETA4``     RW    bits 17:0
-0x014    ``ADAPT_CFG``  RW    0 ``ADAPT``, 1 ``BAND``, 5:2 ``LAMBDA_N``, 6 ``FREEZE``
-0x015    ``LOOP_DELAY`` RW    bits 7:0
-0x016    ``ITER_CFG``   RW    7:0 ``FIRST``, 15:8 ``STRIDE``, 18:16 ``COUNT``
-0x020    ``CORE_ADDR``  RW    15:12 target, 11:0 index
-0x021    ``CORE_WDATA0`` RW   write data, word 0
-0x022    ``CORE_WDATA1`` RW   write data, word 1
-0x024    ``CORE_RDATA0`` RO   read data of the last core access, word 0
-0x025    ``CORE_RDATA1`` RO   word 1
-0x026    ``CORE_RDATA2`` RO   word 2
-0x027    ``CORE_RDATA3`` RO   word 3
-0x028    ``CORE_CMD``   WO    bits 2:0: operation
-=======  =============  ====  ==============================================
+=======  ===============  ======  ==============================================
+Address  Name             Access  Contents
+=======  ===============  ======  ==============================================
+0x000    ``ID``           RO      0x48474450
+0x001    ``STATUS``       RO      see below
+0x002    ``CONTROL``      WO      bit 0: ``COMMIT``
+0x003    ``IRQ_MASK``     RW      bits 3:0 enable the sticky flags onto ``reg_irq``
+0x010    ``THETA1``       RW      bits 17:0
+0x011    ``THETA2``       RW      bits 17:0
+0x012    ``THETA3``       RW      bits 17:0
+0x013    ``THETA4``       RW      bits 17:0
+0x014    ``ADAPT_CFG``    RW      0 ``ADAPT``, 1 ``BAND``, 5:2 ``LAMBDA_N``, 6 ``FREEZE``
+0x015    ``LOOP_DELAY``   RW      bits 7:0
+0x016    ``ITER_CFG``     RW      7:0 ``FIRST``, 15:8 ``STRIDE``, 18:16 ``COUNT``
+0x020    ``CORE_ADDR``    RW      15:12 target, 11:0 index
+0x021    ``CORE_WDATA0``  RW      write data, word 0
+0x022    ``CORE_WDATA1``  RW      write data, word 1
+0x024    ``CORE_RDATA0``  RO      read data of the last core access, word 0
+0x025    ``CORE_RDATA1``  RO      word 1
+0x026    ``CORE_RDATA2``  RO      word 2
+0x027    ``CORE_RDATA3``  RO      word 3
+0x028    ``CORE_CMD``     WO      bits 2:0: operation
+=======  ===============  ======  ==============================================
 
 Unused bits read as 0 and are ignored on writes. The reset values of the
 settings are those of the specification's settings table; ``IRQ_MASK``,

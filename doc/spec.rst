@@ -462,7 +462,7 @@ Status and interrupt
 Sticky flags are set in the core and cleared by the ``CLEAR`` command with a
 mask. ``reg_irq`` is the OR of the sticky flags that ``IRQ_MASK`` enables.
 
-===========  ===================================================
+===========  ===========================================================
 Flag         Set when
 ===========  ===========================================================
 PRELOAD_U    the upper band's matrix is reloaded
