@@ -1,0 +1,54 @@
+# Honeyguide-DPD on ASAP7
+
+export DESIGN_NAME = honeyguide_dpd
+export DESIGN_NICKNAME = honeyguide_dpd
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Libraries
+# LVT comes first, so it gives the flip-flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 54
+export CORE_ASPECT_WIDE = 1.4
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_HALO_UM = 1.08
+export MACRO_ROWS_HALO_X = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO_UM)
+export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export HOLD_BUFFERS_PER_PIN = 5
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export SCAN_CHAINS_CORE = 11
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_def.tcl
+
+# Threads
+export NUM_CORES = 4

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+import argparse
+import collections
+import glob
+import os
+import re
+import sys
+
+# Expected side of each port, first match wins
+PORT_SIDES = [("tx_", "west"), ("obs_", "east"), ("", "south")]
+
+# Side that each macro's pins must face, by instance name
+MACRO_PINS_FACE = [
+    ("u_coef_lane0", "east"), ("u_coef_lane1", "east"),
+    ("u_capture_bank0", "east"), ("u_capture_bank1", "west"),
+    ("u_p_bank0", "east"), ("u_p_bank2", "east"),
+    ("u_p_bank1", "west"), ("u_p_bank3", "west"),
+]
+
+# Edges of the core that each macro must touch
+MACRO_FLUSH = [
+    ("u_coef_lane0", {"west", "north"}), ("u_coef_lane1", {"west", "south"}),
+    ("u_capture_bank", {"north"}), ("u_p_bank0", {"north"}), ("u_p_bank1", {"north", "east"}),
+    ("u_p_bank3", {"east"}),
+]
+
+ROUTING_LAYERS = ["M%d" % level for level in range(1, 8)]
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+SCAN_CHAINS = {"clk_core": 11, "clk_cfg": 1}
+
+
+def read_config(path):
+    """Plain KEY = VALUE settings of a make file, with $(NAME) references resolved."""
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    for key, value in values.items():
+        values[key] = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), ""), value)
+    return values
+
+
+def read_lef_sizes(folder):
+    sizes = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_sections(path):
+    """Statements of each section, as lists of words."""
+    sections = collections.defaultdict(list)
+    section = None
+    words = []
+    for line in open(path):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            continue
+        head = stripped.split()[0]
+        if section is None:
+            if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                section = head
+            elif head in ("DIEAREA", "UNITS"):
+                sections[head].append(stripped.split())
+            continue
+        if head == "END" and stripped.split()[1:2] == [section]:
+            section = None
+            continue
+        words += stripped.split()
+        if stripped.endswith(";"):
+            sections[section].append(words)
+            words = []
+    return sections
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef-dir", default=os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    args = parser.parse_args()
+
+    config = read_config(args.config)
+    sizes = read_lef_sizes(args.lef_dir)
+    sections = def_sections(args.def_file)
+    dbu = float(sections["UNITS"][0][3])
+    die = [int(word) / dbu for word in sections["DIEAREA"][0] if word.lstrip("-").isdigit()]
+    margin = float(config["CORE_MARGIN_UM"])
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    failures = []
+
+    def check(ok, message):
+        print(("PASS " if ok else "FAIL ") + message)
+        if not ok:
+            failures.append(message)
+
+    # Cells and macros
+    masters, places, halos = {}, {}, {}
+    for words in sections["COMPONENTS"]:
+        name, master = words[1], words[2]
+        masters[name] = master
+        if "(" in words:
+            at = words.index("(")
+            places[name] = (int(words[at + 1]) / dbu, int(words[at + 2]) / dbu, words[at + 4])
+        if "HALO" in words:
+            at = words.index("HALO")
+            halos[name] = [int(word) / dbu for word in words[at + 1:at + 5]]
+    macros = {name: master for name, master in masters.items() if master.startswith("fake")}
+
+    # Utilization and aspect ratio
+    area = sum(sizes[master][0] * sizes[master][1] for master in masters.values()
+               if not master.startswith(("FILLER", "DECAP")))
+    utilization = 100 * area / (core_width * core_height)
+    target = float(config["CORE_UTILIZATION_TARGET"])
+    check(abs(utilization - target) <= 3.0,
+          "utilization %.1f %% (target %.0f %%, within 3 points)" % (utilization, target))
+    aspect = core_width / core_height
+    wide = float(config["CORE_ASPECT_WIDE"])
+    check(abs(aspect / wide - 1) <= 0.02, "core %.2f x %.2f um, %.3f:1 wide (target %.1f:1)"
+          % (core_width, core_height, aspect, wide))
+
+    # Macros: keep-outs, orientation and edges
+    soft = []
+    for words in sections["BLOCKAGES"]:
+        if "PLACEMENT" in words and "SOFT" in words:
+            at = words.index("(")
+            soft.append([int(words[at + k]) / dbu for k in (1, 2, 5, 6)])
+    planned = [name for name in macros if any(pattern in name for pattern, side in MACRO_PINS_FACE)]
+    check(len(macros) in (7, 8) and len(planned) == len(macros),
+          "%d macros, each with a planned place (7 with one lane)" % len(macros))
+    for name, master in sorted(macros.items()):
+        x, y, orient = places[name]
+        width, height = sizes[master]
+        if orient in ("FW", "FE", "W", "E"):
+            check(False, "%s is turned (%s), so its M4 pins would run across their layer" % (name, orient))
+            continue
+        box = (x, y, x + width, y + height)
+        halo = halos.get(name, [0, 0, 0, 0])
+        check(min(halo) >= float(config["MACRO_HALO_UM"]) - 1e-6, "%s halo %s um" % (name, halo))
+        faces = "west" if orient in ("N", "FS") else "east"
+        if faces == "west":
+            band = [rect for rect in soft if abs(rect[2] - (box[0] - halo[0])) < 0.01 and rect[1] < box[3] and rect[3] > box[1]]
+        else:
+            band = [rect for rect in soft if abs(rect[0] - (box[2] + halo[2])) < 0.01 and rect[1] < box[3] and rect[3] > box[1]]
+        check(len(band) >= 1, "%s has a soft keep-out beside its pins (%s)" % (name, faces))
+        for pattern, side in MACRO_PINS_FACE:
+            if pattern in name:
+                check(faces == side, "%s pins face %s (want %s)" % (name, faces, side))
+        edges = {side for side, gap in (("west", box[0] - core[0]), ("south", box[1] - core[1]),
+                                        ("east", core[2] - box[2]), ("north", core[3] - box[3]))
+                 if abs(gap) < 0.1}
+        for pattern, wanted in MACRO_FLUSH:
+            if pattern in name:
+                check(wanted <= edges, "%s flush with %s" % (name, " and ".join(sorted(wanted))))
+
+    # Ports on their sides, and no pin above M7
+    pins_wrong, pins_high = [], []
+    for words in sections["PINS"]:
+        name = words[1]
+        layers = [words[i + 1] for i, word in enumerate(words) if word == "LAYER"]
+        if "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND"):
+            pins_high += [name for layer in layers if layer not in ROUTING_LAYERS]
+            continue
+        at = max(i for i, word in enumerate(words) if word in ("FIXED", "PLACED"))
+        x, y = int(words[at + 2]) / dbu, int(words[at + 3]) / dbu
+        side = min((("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]), ("north", die[3] - y)),
+                   key=lambda item: abs(item[1]))[0]
+        want = next(side for prefix, side in PORT_SIDES if name.startswith(prefix))
+        if side != want:
+            pins_wrong.append("%s on the %s edge, want %s" % (name, side, want))
+        pins_high += [name for layer in layers if layer not in ROUTING_LAYERS]
+    check(not pins_wrong, "every port on its side" + ("" if not pins_wrong else ": " + "; ".join(pins_wrong[:5])))
+    check(not pins_high, "pins on M1 to M7 only" + ("" if not pins_high else ": " + ", ".join(pins_high[:5])))
+
+    # Routing layers: settings and supply wires
+    layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
+    check(layers == ("M1", "M7"), "routing layers %s to %s" % layers)
+    supply_layers = {words[i + 1] for words in sections["SPECIALNETS"] for i, word in enumerate(words)
+                     if word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words)}
+    check(supply_layers <= set(ROUTING_LAYERS), "supply wires on %s" % ", ".join(sorted(supply_layers)))
+
+    # Scan chains: scan_in[k] to scan_out[k] through SI and QN, one clock domain each
+    directions = {words[1]: words[words.index("DIRECTION") + 1] for words in sections["PINS"] if "DIRECTION" in words}
+    loads, drivers, net_of = collections.defaultdict(list), {}, {}
+    for words in sections["NETS"]:
+        net = words[1]
+        for i, word in enumerate(words):
+            if word != "(":
+                continue
+            node = (words[i + 1], words[i + 2])
+            net_of[node] = net
+            if node[0] == "PIN":
+                is_driver = directions.get(node[1]) == "INPUT"
+            else:
+                is_driver = node[1] in OUTPUT_PINS
+            if is_driver:
+                drivers[net] = node
+            else:
+                loads[net].append(node)
+
+    def clock_root(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or depth > 40:
+            return None
+        if driver[0] == "PIN":
+            return driver[1]
+        through = "CLK" if masters[driver[0]].startswith("ICG") else "A"
+        return clock_root(net_of.get((driver[0], through)), depth + 1)
+
+    def reached(net):
+        """SI pins and output ports that a net reaches through buffers and inverters alone."""
+        found, nets, seen = [], [net], set()
+        while nets:
+            net = nets.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for node in loads.get(net, []):
+                if node[0] == "PIN" or node[1] == "SI":
+                    found.append(node)
+                elif node[1] == "A" and masters[node[0]].startswith(("BUF", "INV", "CKINV", "HB")):
+                    nets.append(net_of.get((node[0], "Y")))
+        return found
+
+    chains = {}
+    for index in range(sum(SCAN_CHAINS.values())):
+        net = net_of.get(("PIN", "scan_in[%d]" % index))
+        flops, domains, end = [], set(), None
+        while len(flops) <= len(masters):
+            found = reached(net)
+            ends = [node[1] for node in found if node[0] == "PIN" and node[1].startswith("scan_out")]
+            steps = [node[0] for node in found if node[1] == "SI"]
+            if ends or len(steps) != 1:
+                end = ends[0] if ends and not steps else None
+                break
+            flops.append(steps[0])
+            domains.add(clock_root(net_of.get((steps[0], "CLK"))))
+            net = net_of.get((steps[0], "QN"))
+        chains[index] = (flops, domains, end)
+        check(end == "scan_out[%d]" % index and len(domains) == 1,
+              "chain %d: %d flops, scan_in[%d] to %s, clocks %s"
+              % (index, len(flops), index, end, ", ".join(sorted(str(d) for d in domains))))
+    for domain, count in SCAN_CHAINS.items():
+        lengths = [len(flops) for flops, domains, end in chains.values() if domains == {domain}]
+        check(len(lengths) == count and min(lengths) * 1.1 >= max(lengths),
+              "%d chains on %s, %s flops" % (len(lengths), domain, lengths))
+
+    print("%d checks failed" % len(failures) if failures else "floorplan and scan targets met")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
