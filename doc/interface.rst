@@ -109,7 +109,8 @@ Address  Name             Access  Contents
 
 Unused bits read as 0 and are ignored on writes. The reset values of the
 settings are those of the specification's settings table; ``IRQ_MASK``,
-``CORE_ADDR``, ``CORE_WDATA*`` and ``CORE_RDATA*`` reset to 0.
+``CORE_ADDR``, ``CORE_WDATA*`` and ``CORE_RDATA*`` reset to 0. ``CORE_WDATA0``
+and ``CORE_WDATA1`` hold 18 bits; bits 31:18 read as 0.
 
 ``STATUS`` bits: 0 ``CORE_READY`` (core out of reset and initialized),
 1 ``COMMIT_BUSY``, 2 ``ADAPTING``, 3 ``FROZEN`` (active ``FREEZE``),
@@ -212,6 +213,6 @@ core access                       and nothing is repeated after the reset. A com
                                   before the reset stays committed.
 Core access while core in reset   ``reg_err`` at once.
 Access in the first cycle after   After ``rst_cfg_n`` rises: served normally, registers at reset values.
-a reset                           After ``rst_core_n`` rises: core accesses get ``reg_err`` until
-                                  ``CORE_READY``; other registers are served normally.
+a reset                           After ``rst_core_n`` rises: core accesses and commits get ``reg_err``
+                                  until ``CORE_READY``; other registers are served normally.
 ================================  =======================================================================

@@ -30,6 +30,20 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# The memory models' unknown-value handling does not survive the mutants' front end,
+# and the models are not the design's logic.
+[[mutants.keep]]
+module = "fakeram_256x128"
+reason = "simulation model of a macro, not design logic"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "simulation model of a macro, not design logic"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "simulation model of a macro, not design logic"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
