@@ -44,6 +44,9 @@ module honeyguide_dpd_tb;
   wire [31:0] reg_rdata;
   wire reg_irq;
 
+  // Test mode, set by the register script
+  logic test_mode = 1'b0;
+
   honeyguide_dpd dut (
     .clk_core(clk_core),
     .clk_cfg(clk_cfg),
@@ -71,7 +74,7 @@ module honeyguide_dpd_tb;
     .reg_rdata(reg_rdata),
     .reg_irq(reg_irq),
     .scan_en(1'b0),
-    .test_mode(1'b0)
+    .test_mode(test_mode)
   );
 
   // Run bookkeeping
@@ -569,6 +572,9 @@ module honeyguide_dpd_tb;
     access_open = 1'b1;
   endtask
 
+  // Outcome of the last access started with the start command
+  bit started_err = 1'b0;
+
   task automatic finish_access(output bit err, output logic [31:0] rdata, output bit answered);
     int waited;
     answered = 1'b0;
@@ -628,9 +634,20 @@ module honeyguide_dpd_tb;
     end
   endtask
 
+  // A request in flight stays up until the reset, as it would at a host that
+  // is reset with the block. An answer before the reset means the script
+  // placed the reset too late.
   task automatic reset_configuration(real delay_ns, real width_ns);
+    real assert_time;
+    assert_time = $realtime + delay_ns;
+    while (assert_time - $realtime > 0.001) begin
+      #((assert_time - $realtime < 0.5) ? assert_time - $realtime : 0.5);
+      if (reg_req && reg_ack === 1'b1) begin
+        fail("access answered before the configuration reset");
+        reg_req = 1'b0;
+      end
+    end
     reg_req = 1'b0;
-    #(delay_ns);
     rst_cfg_n = 1'b0;
     access_open = 1'b0;
     cfg_settle = CFG_SETTLE;
@@ -719,12 +736,24 @@ module honeyguide_dpd_tb;
         "finish": begin
           fields = $fscanf(reg_file, " %h %h %d", data, mask, expect_err);
           finish_access(err, rdata, answered);
+          started_err = err;
           if (!answered) fail("started access cut by a configuration reset");
           else check_answer($sformatf("access to %h", reg_addr), err, rdata, expect_err, data, mask);
           if (trace) begin
             $display("access %h err %b rdata %h done at segment %0d cycle %0d", reg_addr, err, rdata,
               segment, relative_cycle());
           end
+        end
+        // A refused core read must leave the read data as it was
+        "after": begin
+          logic [31:0] refused_data;
+          fields = $fscanf(reg_file, " %h %h %h %h", addr, refused_data, data, mask);
+          register_access(1'b0, addr, '0, 0, started_err ? refused_data : data, mask, rdata);
+        end
+        "testmode": begin
+          fields = $fscanf(reg_file, " %d", count);
+          @(negedge clk_cfg);
+          test_mode = count[0];
         end
         "corepulse": begin
           fields = $fscanf(reg_file, " %d %d", delay_ps, width_ps);

@@ -28,6 +28,10 @@ How the bench and the model agree on time:
   of state that does not change during the access. A coefficient read of the
   shadow set during continuous traffic is expected to fail, as the interface
   document states, because the model does not track lane reads.
+* Once the stimulus is laid out, the four captured samples that each update
+  iteration reads are scaled a little, so that gamma meets every entry of
+  the reciprocal seed table over the runs (Case.shape_iterations). The model
+  then runs on the scaled samples.
 """
 
 import argparse
@@ -40,11 +44,12 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.basis import THETA_RESET  # noqa: E402
+from model.basis import THETA_RESET, basis_terms, envelope  # noqa: E402
 from model.dpd import (INIT_CYCLES, ITERATION_SAMPLES, LATENCY, SAMPLE_PERIOD, WINDOW_SAMPLES,  # noqa: E402
                        Clear, CoefWrite, Commit, Dpd, Obs, Pinit, Read, Reset, Settings, Strobe, Swap)
-from model.fixed import SAT  # noqa: E402
+from model.fixed import SAT, cround, cscale  # noqa: E402
 from model.plant import spur  # noqa: E402
+from model.rls import E_MAX, RECIPROCAL_TABLE, initial_matrix, rls_iteration  # noqa: E402
 
 COMMAND = "python3 tests/gen_cases.py"
 CASES = ROOT / "tests" / "cases"
@@ -99,6 +104,12 @@ MASK32 = 0xFFFFFFFF
 # parameter, so cases for the other value are written with --lanes.
 LANES = 1
 TERMS = 10 * LANES
+
+# Length of every iteration from its start edge to its last memory write
+ITERATION_CYCLES = {1: 216, 2: 457}
+
+# Entries of the reciprocal seed table, indexed by gamma's mantissa
+SEED_ENTRIES = 128
 
 
 def settings_registers(settings):
@@ -164,6 +175,36 @@ class Carriers:
             pick = self.rng.integers(0, len(levels), 4)
             samples.append(((levels[pick[0]], levels[pick[1]]), (levels[pick[2]], levels[pick[3]])))
         return samples
+
+
+class TracedDpd(Dpd):
+    """The model, keeping the tag that each iteration ran with."""
+
+    def _iterate(self, engine, step):
+        iteration = super()._iterate(engine, step)
+        iteration.detail["tag"] = engine.tag
+        return iteration
+
+
+def seed_index(g):
+    return (g >> 16) & (SEED_ENTRIES - 1)
+
+
+def seed_bits_used(result):
+    """Bits of the seed table entry whose inversion would change the gain."""
+    seed = RECIPROCAL_TABLE[seed_index(result["g"])]
+    used = 0
+    for bit in range(18):
+        other = seed ^ (1 << bit)
+        h = (1 << 19) - ((result["g"] * other) >> 23)
+        reciprocal = (other * h + (1 << 17)) >> 18
+        if any(cround(cscale(p, reciprocal), 18, 24) != k for p, k in zip(result["pm"], result["km"])):
+            used += 1
+    return used
+
+
+def scaled(value, scale):
+    return (SAT(int(round(value[0] * scale)), 16), SAT(int(round(value[1] * scale)), 16))
 
 
 class Segment:
@@ -244,6 +285,10 @@ class Case:
         self.compares = []
         self.back_to_back = False
         self.requires_reload = False
+        self.requires_indefinite = False
+        self.walk = ()
+        self.zero_at_ceiling = False
+        self.seed_hits = set()
 
     @property
     def segment(self):
@@ -403,7 +448,7 @@ class Case:
         segment = self.segment
         if event is not None:
             segment.events.append(event)
-        probe = self.probe() if (op == OP_READ and target == TARGET_COEF) else None
+        probe = self.probe() if (op == OP_READ and target in (TARGET_COEF, TARGET_STATUS)) else None
 
         def render(context):
             refused = True
@@ -427,7 +472,8 @@ class Case:
                 return lines
             if target == TARGET_STATUS:
                 values = [word(v) for v in data]
-                masks = [MASK32, MASK32, 0, MASK32]
+                masks = [MASK32] * 4
+                values[2], masks[2] = self.update_max(segment, probe[0])
             else:
                 values = [word(v) for v in data] + [0] * (4 - len(data))
                 masks = [MASK32] * 4
@@ -437,6 +483,23 @@ class Case:
             return lines
         self.op(render, cycles=COMMAND_CYCLES + ACCESS_CYCLES * (words if op == OP_READ else 0))
         return event
+
+    @staticmethod
+    def update_max(segment, cycle, margin=150):
+        """Expected UPDATE_MAX and its mask.
+
+        It is left unchecked close to the first iteration's end, and after a
+        reload, whose length the specification does not give.
+        """
+        iterations = segment.model.iterations
+        ends = [segment.output(i.start) + ITERATION_CYCLES[LANES] for i in iterations]
+        if any(i.reload and segment.output(i.start) < cycle + margin for i in iterations):
+            return 0, 0
+        if not ends or cycle < min(ends) - margin:
+            return 0, MASK32
+        if cycle > min(ends) + margin:
+            return ITERATION_CYCLES[LANES], MASK32
+        return 0, 0
 
     def coef_address(self, lane, set_, band, term):
         return lane << 6 | set_ << 5 | band << 4 | term
@@ -461,19 +524,30 @@ class Case:
 
     # Resets from the register side
 
-    def core_pulse_during(self, op, delay_ps, width_ps, register=None):
+    def core_pulse_during(self, op, delay_ps, width_ps, register=None, read_back=None):
         """Start an access and pulse rst_core_n while it is in flight.
 
         A core command must end with reg_err, a plain register access must
         complete normally, and neither may be repeated. The segment ends at
-        the pulse.
+        the pulse. With read_back, the pulse may also come after the core has
+        answered a read: the read may then complete, and CORE_RDATA0 must
+        hold read_back if it did and its old value if it was refused.
         """
         if register is not None:
             self.op(f"start 1 {register[0]:03x} {word(register[1]):08x}", cycles=5)
         else:
             self.op(f"start 1 {CORE_CMD:03x} {op:08x}", cycles=5)
         self.ops.append(f"corepulse {delay_ps} {width_ps}")
-        self.ops.append(f"finish 00000000 00000000 {0 if register is not None else 1}")
+        if read_back is None:
+            self.ops.append(f"finish 00000000 00000000 {0 if register is not None else 1}")
+        else:
+            self.ops.append("finish 00000000 00000000 2")
+
+            def render(context):
+                old = context.rdata[0]
+                context.rdata = [None] * 4
+                return [f"after {CORE_RDATA[0]:03x} {old:08x} {word(read_back):08x} ffffffff"]
+            self.ops.append(render)
         segment = self.segment
         segment.end = ("R", 1, self.t, width_ps)
         self.segments.append(Segment(len(self.segments)))
@@ -496,14 +570,124 @@ class Case:
             return []
         self.ops.append(render)
 
+    def test_mode(self, value):
+        self.op(f"testmode {value}", cycles=2)
+
     def access_after_release(self):
         """A core access in the first cycle after the core reset: refused."""
         self.back_to_back = True
         self.op(f"write {CORE_CMD:03x} {OP_READ:08x} 1", cycles=ACCESS_CYCLES)
 
+    # Iteration samples
+
+    def shape_iterations(self):
+        """Scale the four captured samples of each iteration to steer gamma.
+
+        An iteration's gamma depends only on P and its basis vector, and P only
+        on the basis vectors before it, so the matrices are followed here
+        iteration by iteration. Each iteration is moved, with the smallest
+        change of level, onto an entry of the reciprocal seed table that
+        self.walk still lacks. With zero_at_ceiling, the first iteration that
+        meets the exponent ceiling gets a zero basis vector instead.
+        """
+        wanted = list(self.walk)
+        predicted = []
+        for segment in self.segments:
+            model = TracedDpd(lanes=LANES)
+            for rel, x0, x1 in segment.strobes:
+                model.add(Strobe(rel, x0, x1))
+            for event in segment.events:
+                model.add(event)
+            model.advance()
+            pinits = sorted((r.cycle, r.command.band) for r in model.responses
+                            if isinstance(r.command, Pinit) and not r.err)
+            matrices = {band: initial_matrix(TERMS) for band in (UPPER, LOWER)}
+            position = {rel: k for k, (rel, _, _) in enumerate(segment.strobes)}
+
+            for iteration in model.iterations:
+                cycle = segment.output(iteration.start)
+                while pinits and pinits[0][0] < cycle:
+                    matrices[pinits.pop(0)[1]] = initial_matrix(TERMS)
+                tag = iteration.detail["tag"]
+                band = iteration.band
+                m, exponent = matrices[band]
+                first = (iteration.window - 1) * WINDOW_SAMPLES + iteration.sample
+                places = [position[segment.accepted[first - t]] for t in range(4)]
+                originals = [segment.strobes[place] for place in places]
+
+                def result_at(scale):
+                    taps0 = [scaled(x0, scale) for _, x0, _ in originals]
+                    taps1 = [scaled(x1, scale) for _, _, x1 in originals]
+                    envs = [envelope(a, b) for a, b in zip(taps0, taps1)]
+                    u = basis_terms(taps0, taps1, envs, tag.theta, band, TERMS)
+                    return rls_iteration(m, exponent, u, (0, 0), [(0, 0)] * TERMS, tag.lambda_n, TERMS)
+
+                if self.zero_at_ceiling and exponent == E_MAX:
+                    self.zero_at_ceiling = False
+                    scale = 0.0
+                else:
+                    scale = self.walk_scale(result_at, wanted)
+                result = result_at(scale)
+                index = seed_index(result["g"])
+                if index in wanted:
+                    wanted.remove(index)
+                predicted.append(index)
+                for place, (rel, x0, x1) in zip(places, originals):
+                    segment.strobes[place] = (rel, scaled(x0, scale), scaled(x1, scale))
+                matrices[band] = (result["m"], result["E"])
+        return predicted
+
+    @staticmethod
+    def walk_scale(result_at, wanted, low=0.35, high=1.3):
+        """A level near 1 that puts gamma on a wanted table entry.
+
+        Inside the entry's span of levels, the one is taken at which the gain
+        depends on the most bits of the seed, because the Newton step hides
+        most small errors of a seed.
+        """
+        def position(scale):
+            v = result_at(scale)["V"]
+            return math.log2(v)
+
+        def best_nearby(scale, index):
+            choices = []
+            for step in range(-12, 13):
+                nearby = scale * (1 + step * 0.0001)
+                result = result_at(nearby)
+                if seed_index(result["g"]) == index:
+                    choices.append((seed_bits_used(result), -abs(step), nearby))
+            return max(choices)[2] if choices else None
+
+        natural = result_at(1.0)
+        if not wanted:
+            return 1.0
+        if seed_index(natural["g"]) in wanted:
+            return best_nearby(1.0, seed_index(natural["g"]))
+        start, lowest, highest = position(1.0), position(low), position(high)
+        targets = []
+        for index in wanted:
+            fraction = math.log2(1 + (index + 0.5) / SEED_ENTRIES)
+            for octave in range(int(lowest) - 1, int(highest) + 2):
+                target = octave + fraction
+                if lowest < target < highest:
+                    targets.append((abs(target - start), target, index))
+        for _, target, index in sorted(targets):
+            below, above = low, high
+            for _ in range(40):
+                middle = (below + above) / 2
+                if position(middle) < target:
+                    below = middle
+                else:
+                    above = middle
+            for scale in (below, above):
+                if seed_index(result_at(scale)["g"]) == index:
+                    return best_nearby(scale, index)
+        return 1.0
+
     # Files
 
     def build(self):
+        predicted = self.shape_iterations() if (self.walk or self.zero_at_ceiling) else None
         for segment in self.segments:
             plant = Plant(self)
             model = Dpd(lanes=LANES, plant=plant)
@@ -531,6 +715,10 @@ class Case:
                 assert segment.accepted[correction.index] + LATENCY == correction.cycle, (self.name, correction)
             cycles = [event[0] for event in model.queue]
             assert not cycles, (self.name, "events left in the model")
+        indices = [seed_index(i.detail["g"]) for s in self.segments for i in s.model.iterations]
+        if predicted is not None:
+            assert indices == predicted, (self.name, "iterations moved off their planned seed entries")
+        self.seed_hits = set(indices)
 
     def response(self, segment, event):
         return self.responses[id(event)]
@@ -614,8 +802,13 @@ class Case:
         return powers
 
     def check(self):
+        iterations = [i for s in self.segments for i in s.model.iterations]
         if self.requires_reload:
-            assert any(i.reload for s in self.segments for i in s.model.iterations), (self.name, "no reload")
+            assert any(i.reload for i in iterations), (self.name, "no reload")
+        if self.requires_indefinite:
+            assert any(i.detail["indefinite"] for i in iterations), (self.name, "no indefinite matrix")
+        missing = set(self.walk) - self.seed_hits
+        assert not missing, (self.name, "seed entries not reached", sorted(missing))
         powers = self.slot_powers()
         for first, second, drop_db in self.compares:
             before = powers[first][0] / powers[first][1]
@@ -650,6 +843,24 @@ THRESHOLDS_A = (0x00800, 0x01800, 0x02800, 0x03800)
 THRESHOLDS_B = (0x02000, 0x03000, 0x05000, 0x08000)
 THRESHOLDS_C = (0x00400, 0x00C00, 0x01400, 0x06000)
 THRESHOLDS_FULL = (0x3FFFC, 0x3FFFD, 0x3FFFE, 0x3FFFF)
+
+
+# Each adapting run moves its iterations onto its own share of the seed
+# table, so that the runs together use every entry.
+SEED_SHARES = {"preload": (0, 1), "band_delay": (2,), "workload": (3,), "reset_cfg": (4,)}
+
+
+# Full-scale adaptation in the coefficients run, and the entries it walks
+FULL_SCALE_WINDOWS = 7
+SEED_TOP = tuple(range(96, 128))
+
+
+# Delays of the core resets swept across the end of a core read
+CHECK_SWEEP_PS = range(24000, 41000, 1000)
+
+
+def seed_share(name):
+    return tuple(index for index in range(SEED_ENTRIES) if index % 5 in SEED_SHARES[name])
 
 
 def negated(values, scale=1.0):
@@ -699,6 +910,7 @@ def refused_while_adapting(case, band=UPPER):
 def workload():
     case = Case("workload", 101, upper=TRUE_UPPER, lower=TRUE_LOWER)
     case.figures = True
+    case.walk = seed_share(case.name)
     bring_up(case)
     case.load(LOWER, 1, negated(TRUE_LOWER))
     case.core(OP_SWAP, 0, LOWER)
@@ -728,7 +940,7 @@ def workload():
 
     case.wait(segment.output(windows * WINDOW_SAMPLES + 4))
     case.read_status_words(words=3)
-    case.figure("update_max_cycles", CORE_RDATA[2], 1, 1000)
+    case.figure("update_max_cycles", CORE_RDATA[2], ITERATION_CYCLES[LANES], ITERATION_CYCLES[LANES])
     case.compare(0, 1, 20)
     return case
 
@@ -808,11 +1020,24 @@ def reset_core():
     case.poll_ready()
     case.read_status_words(words=2)
     case.traffic_until(case.t + 400)
+
+    # Short pulses swept across the end of a matrix read. Near its end the
+    # read may complete or be refused, and a refused read leaves CORE_RDATA
+    # as it was.
+    diagonal = initial_matrix(TERMS)[0][(0, 0)][0]
+    for delay_ps in CHECK_SWEEP_PS:
+        case.read_status_words(words=1)
+        case.write(CORE_ADDR, TARGET_MATRIX << 12)
+        case.core_pulse_during(OP_READ, delay_ps, 1000, read_back=diagonal)
+        case.access_after_release()
+        case.poll_ready()
+    case.read(ID, ID_VALUE)
     return case
 
 
 def reset_cfg():
     case = Case("reset_cfg", 103, upper=TRUE_UPPER, lower=TRUE_LOWER)
+    case.walk = seed_share(case.name)
     bring_up(case)
     case.load(UPPER, 1, negated(TRUE_UPPER, 0.7))
     case.load(LOWER, 1, negated(TRUE_LOWER))
@@ -862,13 +1087,39 @@ def reset_cfg():
     # Reset during a core read and during a commit of the settings already in force
     deadline = mid_window(case, 4)
     case.write(CORE_ADDR, TARGET_STATUS << 12)
-    case.cfg_reset(2000, 8000, pending=(1, CORE_CMD, OP_READ))
+    case.cfg_reset(10000, 8000, pending=(1, CORE_CMD, OP_READ))
     case.read(CORE_ADDR, 0)
     case.read_status_words(words=2)
     case.set_settings(adapt=1, theta=THRESHOLDS_C, lambda_n=6)
-    case.cfg_reset(2000, 8000, pending=(1, CONTROL, 1))
+    case.cfg_reset(10000, 8000, pending=(1, CONTROL, 1))
     case.read(THETA[0])
     case.status(mask=0x0F)
+    case.deadline(deadline)
+
+    # Resets while the core waits 64 cycles on a shadow word of the lower band,
+    # which the engine leaves alone. The first access after the first reset
+    # commits the reset settings, which take effect only as the traffic ends,
+    # and a second commit follows its acknowledge at once.
+    deadline = mid_window(case, 5, offset=400)
+    case.write(CORE_ADDR, case.coef_address(0, 0, LOWER, 2))
+    case.cfg_reset(24000, 4000, pending=(1, CORE_CMD, OP_READ))
+    case.commit()
+    case.back_to_back = True
+    case.commit()
+    case.write(CORE_ADDR, case.coef_address(0, 0, LOWER, 2))
+    case.cfg_reset(44000, 4000, pending=(1, CORE_CMD, OP_READ))
+    case.read(CORE_ADDR, 0)
+
+    # In test mode the reset reaches the flops at once, so reg_irq falls
+    # while rst_cfg_n is low even though the WINDOW flag stays set
+    case.write(IRQ_MASK, 1 << 3)
+    case.irq_from_model()
+    case.test_mode(1)
+    case.cfg_reset(700, 20000)
+    case.read(IRQ_MASK)
+    case.irq(0)
+    case.status()
+    case.test_mode(0)
     case.deadline(deadline)
     return case
 
@@ -931,11 +1182,18 @@ def coefficients():
     resume = start_after(case)
     case.traffic(resume, 60, samples=case.carriers.corners(60))
 
-    # The engine adapts on a window of full-scale carriers at n = 10
+    # The engine adapts on full-scale carriers, at n = 4 and then at n = 10.
+    # Gains this large resolve the low bits of the reciprocal seed, so these
+    # iterations walk the top of the seed table, where the entries are
+    # smallest. The rounding of P also drives the matrix indefinite.
+    case.walk = SEED_TOP
+    case.requires_indefinite = True
     segment = case.segment
     window = len(segment.accepted) // WINDOW_SAMPLES + 1
-    case.traffic(segment.last_rel() + SAMPLE_PERIOD, WINDOW_SAMPLES + 100, amplitude=0.99)
-    case.set_settings(adapt=1, lambda_n=10)
+    last = window + FULL_SCALE_WINDOWS - 1
+    count = FULL_SCALE_WINDOWS * WINDOW_SAMPLES + 100
+    case.traffic(segment.last_rel() + SAMPLE_PERIOD, count, samples=case.carriers.corners(count))
+    case.set_settings(adapt=1, lambda_n=4)
     deadline = segment.boundary(window) - 400
     case.commit()
     case.deadline(deadline)
@@ -948,15 +1206,19 @@ def coefficients():
     deadline = between_swaps(case, window + 1, 2)
     case.read_coef(0, 0, UPPER, 3, traffic=True)
     case.read_coef(0, 1, UPPER, 3, traffic=True)
-    case.read_status_words(words=2)
+    case.read_status_words(words=3)
+    case.deadline(deadline)
+    deadline = mid_window(case, last - 1)
+    case.set_settings(lambda_n=10)
+    case.commit()
     case.deadline(deadline)
 
     # Stop adaptation; once the last tag with ADAPT is done, P and capture read back
-    deadline = mid_window(case, window + 1, offset=3000)
+    deadline = mid_window(case, last, offset=3000)
     case.set_settings(adapt=0)
     case.commit()
     case.deadline(deadline)
-    deadline = mid_window(case, window + 3, offset=300)
+    deadline = mid_window(case, last + 2, offset=300)
     case.status(mask=0x0F)
     for row, column in ((0, 0), (0, 3), (4, 4), (2, 9), (TERMS - 1, TERMS - 1)):
         case.read_matrix(UPPER, row, column)
@@ -972,6 +1234,7 @@ def coefficients():
 
 def band_delay():
     case = Case("band_delay", 105, upper=TRUE_UPPER, lower=TRUE_LOWER)
+    case.walk = seed_share(case.name)
     bring_up(case)
     case.set_settings(adapt=1, lambda_n=6)
     case.commit()
@@ -1001,13 +1264,15 @@ def band_delay():
     for band in (UPPER, LOWER):
         for row, column in ((0, 0), (1, 5), (TERMS - 1, TERMS - 1)):
             case.read_matrix(band, row, column)
-    case.read_status_words(words=2)
+    case.read_status_words(words=3)
     case.traffic_until(case.t + 200)
     return case
 
 
 def preload():
     case = Case("preload", 106, upper=TRUE_UPPER[:8], lower=TRUE_LOWER[:8])
+    case.walk = seed_share(case.name)
+    case.zero_at_ceiling = True
     bring_up(case)
 
     # Commits that break the rules of the settings are refused
@@ -1039,7 +1304,7 @@ def preload():
 
     for window in range(2, windows, 2):
         deadline = between_swaps(case, window, 2)
-        case.read_status_words(words=2)
+        case.read_status_words(words=3)
         case.irq_from_model()
         case.deadline(deadline)
         if window == 8:
@@ -1152,12 +1417,17 @@ def main():
     LANES = arguments.lanes
     TERMS = 10 * LANES
     builders = {builder.__name__: builder for builder in BUILDERS}
+    seed_hits = set()
     for name in arguments.names or builders:
         case = builders[name]()
         case.build()
         case.check()
         case.write_files()
+        seed_hits |= case.seed_hits
         print(f"{case.name}: {sum(len(s.strobes) for s in case.segments)} strobes, {len(case.ops)} register steps")
+    if not arguments.names:
+        missing = sorted(set(range(SEED_ENTRIES)) - seed_hits)
+        assert not missing, ("seed entries that no run uses", missing)
 
 
 BUILDERS = [workload, reset_core, reset_cfg, coefficients, band_delay, preload, freeze]
