@@ -107,53 +107,82 @@ module basis_term #(
     endcase
   end
 
-  // Stage 1 operands, then control and operand delay lines
+  // Stage 1 operands, then control and operand delay lines. A wide operand has a
+  // copy for each half product that takes it (indexed by the half of the other
+  // operand) and a narrow one a copy for each product (indexed by the part of the
+  // other operand), so that no register feeds more than one partial-product array.
+  localparam int HIGH_I = 0;
+  localparam int LOW_I = 1;
+  localparam int HIGH_Q = 2;
+  localparam int LOW_Q = 3;
+  localparam int PART_I = 0;
+  localparam int PART_Q = 1;
+  localparam int HALF_HIGH = 0;
+  localparam int HALF_LOW = 1;
+
   logic [8:1] valid;
   logic [8:1] segment_flag;
-  logic signed [15:0] a1_i;
-  logic signed [15:0] a1_q;
-  logic signed [15:0] a2_i;
-  logic signed [15:0] a2_q;
-  logic signed [15:0] b_i [1:4];
-  logic signed [15:0] b_q [1:4];
+  logic signed [15:0] a1_i [4];
+  logic signed [15:0] a1_q [4];
+  logic signed [15:0] a2_i [2];
+  logic signed [15:0] a2_q [2];
+  logic signed [15:0] b_i [1:3];
+  logic signed [15:0] b_q [1:3];
+  logic signed [15:0] b_last_i [2];
+  logic signed [15:0] b_last_q [2];
   logic [17:0] env_selected;
   logic [17:0] theta_held;
-  logic [17:0] segment [2:7];
+  logic [17:0] segment [2:6];
+  logic [17:0] segment_last [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       segment_flag <= '0;
-      a1_i <= '0;
-      a1_q <= '0;
-      a2_i <= '0;
-      a2_q <= '0;
-      for (int s = 1; s <= 4; s++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        a1_i[copy] <= '0;
+        a1_q[copy] <= '0;
+      end
+      for (int copy = 0; copy < 2; copy++) begin
+        a2_i[copy] <= '0;
+        a2_q[copy] <= '0;
+        b_last_i[copy] <= '0;
+        b_last_q[copy] <= '0;
+        segment_last[copy] <= '0;
+      end
+      for (int s = 1; s <= 3; s++) begin
         b_i[s] <= '0;
         b_q[s] <= '0;
       end
       env_selected <= '0;
       theta_held <= '0;
-      for (int s = 2; s <= 7; s++) begin
+      for (int s = 2; s <= 6; s++) begin
         segment[s] <= '0;
       end
     end else begin
       valid <= {valid[7:1], in_valid};
       segment_flag <= {segment_flag[7:1], is_segment};
-      a1_i <= a_taps_i[tap_a];
-      a1_q <= a_taps_q[tap_a];
-      a2_i <= a_taps_i[tap_b];
-      a2_q <= a_taps_q[tap_b];
+      for (int copy = 0; copy < 4; copy++) begin
+        a1_i[copy] <= a_taps_i[tap_a];
+        a1_q[copy] <= a_taps_q[tap_a];
+      end
+      for (int copy = 0; copy < 2; copy++) begin
+        a2_i[copy] <= a_taps_i[tap_b];
+        a2_q[copy] <= a_taps_q[tap_b];
+        b_last_i[copy] <= b_i[3];
+        b_last_q[copy] <= b_q[3];
+        segment_last[copy] <= segment[6];
+      end
       b_i[1] <= b_taps_i[tap_c];
       b_q[1] <= b_taps_q[tap_c];
-      for (int s = 2; s <= 4; s++) begin
+      for (int s = 2; s <= 3; s++) begin
         b_i[s] <= b_i[s-1];
         b_q[s] <= b_q[s-1];
       end
       env_selected <= env[segment_tap];
       theta_held <= theta_selected;
       segment[2] <= (env_selected > theta_held) ? env_selected - theta_held : 18'd0;
-      for (int s = 3; s <= 7; s++) begin
+      for (int s = 3; s <= 6; s++) begin
         segment[s] <= segment[s-1];
       end
     end
@@ -180,14 +209,14 @@ module basis_term #(
       first_qi_high <= '0;
       first_qi_low <= '0;
     end else begin
-      first_ii_high <= a1_i * $signed(a2_i[15:8]);
-      first_ii_low <= a1_i * $signed({1'b0, a2_i[7:0]});
-      first_qq_high <= a1_q * $signed(a2_q[15:8]);
-      first_qq_low <= a1_q * $signed({1'b0, a2_q[7:0]});
-      first_iq_high <= a1_i * $signed(a2_q[15:8]);
-      first_iq_low <= a1_i * $signed({1'b0, a2_q[7:0]});
-      first_qi_high <= a1_q * $signed(a2_i[15:8]);
-      first_qi_low <= a1_q * $signed({1'b0, a2_i[7:0]});
+      first_ii_high <= a1_i[HIGH_I] * $signed(a2_i[PART_I][15:8]);
+      first_ii_low <= a1_i[LOW_I] * $signed({1'b0, a2_i[PART_I][7:0]});
+      first_qq_high <= a1_q[HIGH_Q] * $signed(a2_q[PART_Q][15:8]);
+      first_qq_low <= a1_q[LOW_Q] * $signed({1'b0, a2_q[PART_Q][7:0]});
+      first_iq_high <= a1_i[HIGH_Q] * $signed(a2_q[PART_I][15:8]);
+      first_iq_low <= a1_i[LOW_Q] * $signed({1'b0, a2_q[PART_I][7:0]});
+      first_qi_high <= a1_q[HIGH_I] * $signed(a2_i[PART_Q][15:8]);
+      first_qi_low <= a1_q[LOW_I] * $signed({1'b0, a2_i[PART_Q][7:0]});
     end
   end
 
@@ -210,17 +239,21 @@ module basis_term #(
     end
   end
 
-  // Stage 4, saturate
-  logic signed [15:0] p_i;
-  logic signed [15:0] p_q;
+  // Stage 4, saturate, into a copy for each half product of stage 5
+  logic signed [15:0] p_i [4];
+  logic signed [15:0] p_q [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      p_i <= '0;
-      p_q <= '0;
+      for (int copy = 0; copy < 4; copy++) begin
+        p_i[copy] <= '0;
+        p_q[copy] <= '0;
+      end
     end else begin
-      p_i <= saturate16(first_i_rounded);
-      p_q <= saturate16(first_q_rounded);
+      for (int copy = 0; copy < 4; copy++) begin
+        p_i[copy] <= saturate16(first_i_rounded);
+        p_q[copy] <= saturate16(first_q_rounded);
+      end
     end
   end
 
@@ -245,14 +278,14 @@ module basis_term #(
       second_iq_high <= '0;
       second_iq_low <= '0;
     end else begin
-      second_ii_high <= p_i * $signed(b_i[4][15:8]);
-      second_ii_low <= p_i * $signed({1'b0, b_i[4][7:0]});
-      second_qq_high <= p_q * $signed(b_q[4][15:8]);
-      second_qq_low <= p_q * $signed({1'b0, b_q[4][7:0]});
-      second_qi_high <= p_q * $signed(b_i[4][15:8]);
-      second_qi_low <= p_q * $signed({1'b0, b_i[4][7:0]});
-      second_iq_high <= p_i * $signed(b_q[4][15:8]);
-      second_iq_low <= p_i * $signed({1'b0, b_q[4][7:0]});
+      second_ii_high <= p_i[HIGH_I] * $signed(b_last_i[PART_I][15:8]);
+      second_ii_low <= p_i[LOW_I] * $signed({1'b0, b_last_i[PART_I][7:0]});
+      second_qq_high <= p_q[HIGH_Q] * $signed(b_last_q[PART_Q][15:8]);
+      second_qq_low <= p_q[LOW_Q] * $signed({1'b0, b_last_q[PART_Q][7:0]});
+      second_qi_high <= p_q[HIGH_I] * $signed(b_last_i[PART_Q][15:8]);
+      second_qi_low <= p_q[LOW_I] * $signed({1'b0, b_last_i[PART_Q][7:0]});
+      second_iq_high <= p_i[HIGH_Q] * $signed(b_last_q[PART_I][15:8]);
+      second_iq_low <= p_i[LOW_Q] * $signed({1'b0, b_last_q[PART_I][7:0]});
     end
   end
 
@@ -276,16 +309,20 @@ module basis_term #(
   end
 
   // Stage 7, saturate
-  logic signed [15:0] kernel_i;
-  logic signed [15:0] kernel_q;
+  logic signed [15:0] kernel_i [2];
+  logic signed [15:0] kernel_q [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      kernel_i <= '0;
-      kernel_q <= '0;
+      for (int copy = 0; copy < 2; copy++) begin
+        kernel_i[copy] <= '0;
+        kernel_q[copy] <= '0;
+      end
     end else begin
-      kernel_i <= saturate16(second_i_rounded);
-      kernel_q <= saturate16(second_q_rounded);
+      for (int copy = 0; copy < 2; copy++) begin
+        kernel_i[copy] <= saturate16(second_i_rounded);
+        kernel_q[copy] <= saturate16(second_q_rounded);
+      end
     end
   end
 
@@ -306,12 +343,12 @@ module basis_term #(
       kernel_i_held <= '0;
       kernel_q_held <= '0;
     end else begin
-      scaled_i_high <= kernel_i * $signed({1'b0, segment[7][17:9]});
-      scaled_i_low <= kernel_i * $signed({1'b0, segment[7][8:0]});
-      scaled_q_high <= kernel_q * $signed({1'b0, segment[7][17:9]});
-      scaled_q_low <= kernel_q * $signed({1'b0, segment[7][8:0]});
-      kernel_i_held <= kernel_i;
-      kernel_q_held <= kernel_q;
+      scaled_i_high <= kernel_i[HALF_HIGH] * $signed({1'b0, segment_last[PART_I][17:9]});
+      scaled_i_low <= kernel_i[HALF_LOW] * $signed({1'b0, segment_last[PART_I][8:0]});
+      scaled_q_high <= kernel_q[HALF_HIGH] * $signed({1'b0, segment_last[PART_Q][17:9]});
+      scaled_q_low <= kernel_q[HALF_LOW] * $signed({1'b0, segment_last[PART_Q][8:0]});
+      kernel_i_held <= kernel_i[HALF_LOW];
+      kernel_q_held <= kernel_q[HALF_LOW];
     end
   end
 

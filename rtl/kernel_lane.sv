@@ -50,12 +50,19 @@ module kernel_lane (
     end
   end
 
-  // Stages 2 and 3, wait for the memory
+  // Stages 2 and 3, wait for the memory. The term waits in a copy for each half
+  // product of stage 4, indexed by the coefficient half that it meets.
+  localparam int HIGH_I = 0;
+  localparam int LOW_I = 1;
+  localparam int HIGH_Q = 2;
+  localparam int LOW_Q = 3;
+
   logic [3:2] valid_wait;
   logic [3:2] first_wait;
   logic [3:2] last_wait;
   logic [3:2] band_wait;
-  logic [31:0] term_wait [3:2];
+  logic [31:0] term_wait;
+  logic [31:0] term_last [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,26 +70,33 @@ module kernel_lane (
       first_wait <= '0;
       last_wait <= '0;
       band_wait <= '0;
-      term_wait[2] <= '0;
-      term_wait[3] <= '0;
+      term_wait <= '0;
+      for (int copy = 0; copy < 4; copy++) begin
+        term_last[copy] <= '0;
+      end
     end else begin
       valid_wait <= {valid_wait[2], s1_valid};
       first_wait <= {first_wait[2], s1_first};
       last_wait <= {last_wait[2], s1_last};
       band_wait <= {band_wait[2], s1_band};
-      term_wait[2] <= term;
-      term_wait[3] <= term_wait[2];
+      term_wait <= term;
+      for (int copy = 0; copy < 4; copy++) begin
+        term_last[copy] <= term_wait;
+      end
     end
   end
 
   // Stage 4, half products
-  logic signed [15:0] term_i;
-  logic signed [15:0] term_q;
+  logic signed [15:0] term_i [4];
+  logic signed [15:0] term_q [4];
   logic signed [17:0] coef_i;
   logic signed [17:0] coef_q;
 
-  assign term_i = term_wait[3][31:16];
-  assign term_q = term_wait[3][15:0];
+  for (genvar copy = 0; copy < 4; copy++) begin : gen_term
+    assign term_i[copy] = term_last[copy][31:16];
+    assign term_q[copy] = term_last[copy][15:0];
+  end
+
   assign coef_i = coef[17:0];
   assign coef_q = coef[35:18];
 
@@ -114,14 +128,14 @@ module kernel_lane (
       s4_last <= 1'b0;
       s4_band <= 1'b0;
     end else begin
-      ii_high <= term_i * $signed(coef_i[17:9]);
-      ii_low <= term_i * $signed({1'b0, coef_i[8:0]});
-      qq_high <= term_q * $signed(coef_q[17:9]);
-      qq_low <= term_q * $signed({1'b0, coef_q[8:0]});
-      iq_high <= term_i * $signed(coef_q[17:9]);
-      iq_low <= term_i * $signed({1'b0, coef_q[8:0]});
-      qi_high <= term_q * $signed(coef_i[17:9]);
-      qi_low <= term_q * $signed({1'b0, coef_i[8:0]});
+      ii_high <= term_i[HIGH_I] * $signed(coef_i[17:9]);
+      ii_low <= term_i[LOW_I] * $signed({1'b0, coef_i[8:0]});
+      qq_high <= term_q[HIGH_Q] * $signed(coef_q[17:9]);
+      qq_low <= term_q[LOW_Q] * $signed({1'b0, coef_q[8:0]});
+      iq_high <= term_i[HIGH_Q] * $signed(coef_q[17:9]);
+      iq_low <= term_i[LOW_Q] * $signed({1'b0, coef_q[8:0]});
+      qi_high <= term_q[HIGH_I] * $signed(coef_i[17:9]);
+      qi_low <= term_q[LOW_I] * $signed({1'b0, coef_i[8:0]});
       s4_valid <= valid_wait[3];
       s4_first <= first_wait[3];
       s4_last <= last_wait[3];
@@ -135,7 +149,7 @@ module kernel_lane (
   logic signed [34:0] product_i;
   logic signed [34:0] product_q;
   logic s5_valid;
-  logic s5_first;
+  logic [1:0] s5_first;
   logic s5_last;
   logic s5_band;
 
@@ -147,14 +161,15 @@ module kernel_lane (
       product_i <= '0;
       product_q <= '0;
       s5_valid <= 1'b0;
-      s5_first <= 1'b0;
+      s5_first <= '0;
       s5_last <= 1'b0;
       s5_band <= 1'b0;
     end else begin
       product_i <= product_i_sum[34:0];
       product_q <= product_q_sum[34:0];
       s5_valid <= s4_valid;
-      s5_first <= s4_first;
+      // One copy for each accumulator that it clears
+      s5_first <= {2{s4_first}};
       s5_last <= s4_last;
       s5_band <= s4_band;
     end
@@ -169,8 +184,8 @@ module kernel_lane (
       acc_band <= 1'b0;
     end else begin
       if (s5_valid) begin
-        acc_i <= (s5_first ? 40'sd0 : acc_i) + product_i;
-        acc_q <= (s5_first ? 40'sd0 : acc_q) + product_q;
+        acc_i <= (s5_first[0] ? 40'sd0 : acc_i) + product_i;
+        acc_q <= (s5_first[1] ? 40'sd0 : acc_q) + product_q;
       end
       acc_valid <= s5_valid && s5_last;
       acc_band <= s5_band;

@@ -2,6 +2,7 @@
 module p_store (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic [3:0] enable,
   input  logic [3:0] write,
   input  logic [3:0][7:0] addr,
@@ -52,21 +53,38 @@ module p_store (
     .wdata({28'd0, wdata_q[3]}), .rdata(macro_rdata[3])
   );
 
-  // Output registers, loaded in the cycle after a read
+  // Output registers, loaded in the cycle after a read. Their clocks are gated
+  // so that each bank output goes straight into its register.
   logic [3:0] read_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q <= '0;
-      rdata <= '0;
     end else begin
       read_q <= enable_q & ~write_q;
-      for (int bank = 0; bank < 4; bank++) begin
-        if (read_q[bank]) begin
-          rdata[bank] <= macro_rdata[bank][35:0];
-        end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_output
+    logic output_clk;
+    logic [35:0] held;
+
+    clock_gate u_output_gate (
+      .clk,
+      .enable(read_q[bank] || rst),
+      .test_enable,
+      .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      if (rst) begin
+        held <= '0;
+      end else begin
+        held <= macro_rdata[bank][35:0];
       end
     end
+
+    assign rdata[bank] = held;
   end
 
 endmodule

@@ -26,23 +26,27 @@ module rls_complex_mac #(
 
   localparam int PRODUCT_STAGES = 3;
 
-  // Operand registers
-  logic signed [24:0] a_re_q;
-  logic signed [24:0] a_im_q;
-  logic signed [23:0] b_re_q;
-  logic signed [23:0] b_im_q;
+  // Operand registers, one copy for each multiplier that takes the operand
+  logic signed [24:0] a_re_q [2];
+  logic signed [24:0] a_im_q [2];
+  logic signed [23:0] b_re_q [2];
+  logic signed [23:0] b_im_q [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_re_q <= '0;
-      a_im_q <= '0;
-      b_re_q <= '0;
-      b_im_q <= '0;
+      for (int copy = 0; copy < 2; copy++) begin
+        a_re_q[copy] <= '0;
+        a_im_q[copy] <= '0;
+        b_re_q[copy] <= '0;
+        b_im_q[copy] <= '0;
+      end
     end else if (in_valid) begin
-      a_re_q <= a_re;
-      a_im_q <= a_im;
-      b_re_q <= b_re;
-      b_im_q <= b_im;
+      for (int copy = 0; copy < 2; copy++) begin
+        a_re_q[copy] <= a_re;
+        a_im_q[copy] <= a_im;
+        b_re_q[copy] <= b_re;
+        b_im_q[copy] <= b_im;
+      end
     end
   end
 
@@ -78,31 +82,49 @@ module rls_complex_mac #(
   logic signed [48:0] product_ri;
   logic signed [48:0] product_ir;
 
-  rls_multiplier u_multiplier_rr (.clk, .rst, .a(a_re_q), .b(b_re_q), .product(product_rr));
-  rls_multiplier u_multiplier_ii (.clk, .rst, .a(a_im_q), .b(b_im_q), .product(product_ii));
-  rls_multiplier u_multiplier_ri (.clk, .rst, .a(a_re_q), .b(b_im_q), .product(product_ri));
-  rls_multiplier u_multiplier_ir (.clk, .rst, .a(a_im_q), .b(b_re_q), .product(product_ir));
+  rls_multiplier u_multiplier_rr (.clk, .rst, .a(a_re_q[0]), .b(b_re_q[0]), .product(product_rr));
+  rls_multiplier u_multiplier_ii (.clk, .rst, .a(a_im_q[0]), .b(b_im_q[0]), .product(product_ii));
+  rls_multiplier u_multiplier_ri (.clk, .rst, .a(a_re_q[1]), .b(b_im_q[1]), .product(product_ri));
+  rls_multiplier u_multiplier_ir (.clk, .rst, .a(a_im_q[1]), .b(b_re_q[1]), .product(product_ir));
+
+  // Signs of the complex parts, decoded a stage ahead so that each adder has
+  // its own select registers
+  control_t before_parts;
+  logic real_sum;
+  logic imag_conj_a;
+  logic imag_conj_b;
+
+  assign before_parts = control[PRODUCT_STAGES - 1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      real_sum <= 1'b0;
+      imag_conj_a <= 1'b0;
+      imag_conj_b <= 1'b0;
+    end else begin
+      real_sum <= before_parts.conj_a || before_parts.conj_b;
+      imag_conj_a <= before_parts.conj_a;
+      imag_conj_b <= before_parts.conj_b;
+    end
+  end
 
   // Complex parts
-  control_t at_parts;
   logic signed [49:0] part_re;
   logic signed [49:0] part_im;
-
-  assign at_parts = control[PRODUCT_STAGES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       part_re <= '0;
       part_im <= '0;
     end else begin
-      if (at_parts.conj_a || at_parts.conj_b) begin
+      if (real_sum) begin
         part_re <= 50'(product_rr) + 50'(product_ii);
       end else begin
         part_re <= 50'(product_rr) - 50'(product_ii);
       end
-      if (at_parts.conj_a) begin
+      if (imag_conj_a) begin
         part_im <= 50'(product_ri) - 50'(product_ir);
-      end else if (at_parts.conj_b) begin
+      end else if (imag_conj_b) begin
         part_im <= 50'(product_ir) - 50'(product_ri);
       end else begin
         part_im <= 50'(product_ri) + 50'(product_ir);

@@ -35,7 +35,7 @@ module rls_round #(
   // Stage 1, add the rounding constant
   logic stage1_valid;
   logic [TAG_WIDTH-1:0] stage1_tag;
-  logic [5:0] stage1_shift;
+  logic [5:0] stage1_shift [2];
   logic [1:0] stage1_width;
   logic signed [50:0] biased_re;
   logic signed [50:0] biased_im;
@@ -44,14 +44,17 @@ module rls_round #(
     if (rst) begin
       stage1_valid <= 1'b0;
       stage1_tag <= '0;
-      stage1_shift <= '0;
+      stage1_shift[0] <= '0;
+      stage1_shift[1] <= '0;
       stage1_width <= '0;
       biased_re <= '0;
       biased_im <= '0;
     end else begin
       stage1_valid <= in_valid;
       stage1_tag <= in_tag;
-      stage1_shift <= shift;
+      // One copy of the shift for each part's shifter
+      stage1_shift[0] <= shift;
+      stage1_shift[1] <= shift;
       stage1_width <= width_select;
       biased_re <= 51'(x_re) + half;
       biased_im <= 51'(x_im) + half;
@@ -76,8 +79,8 @@ module rls_round #(
       stage2_valid <= stage1_valid;
       stage2_tag <= stage1_tag;
       stage2_width <= stage1_width;
-      shifted_re <= biased_re >>> stage1_shift;
-      shifted_im <= biased_im >>> stage1_shift;
+      shifted_re <= biased_re >>> stage1_shift[0];
+      shifted_im <= biased_im >>> stage1_shift[1];
     end
   end
 

@@ -91,7 +91,10 @@ module rls_update_engine
     OP_MATRIX = 3'd7
   } operation_t;
 
-  typedef enum logic [3:0] {
+  // Sequencer phases, held one-hot. Every test of the phase is then one register,
+  // and a transition clears the bit of its phase and sets the next one, so that
+  // no bit waits on the conditions of the other phases.
+  typedef enum int unsigned {
     PHASE_INIT,
     PHASE_IDLE,
     PHASE_BAND_INIT,
@@ -107,6 +110,12 @@ module rls_update_engine
     PHASE_RELOAD,
     PHASE_DRAIN
   } phase_t;
+
+  localparam int PHASES = PHASE_DRAIN + 1;
+
+  function automatic logic [PHASES-1:0] one_hot(input phase_t value);
+    return PHASES'(1) << value;
+  endfunction
 
   // Reads of the ten-entry vectors stay inside them for every index
   function automatic logic [3:0] lane_entry(input logic [3:0] index);
@@ -133,13 +142,22 @@ module rls_update_engine
     return 2'(row + column);
   endfunction
 
-  function automatic logic [7:0] entry_address(input logic band, input logic [4:0] row,
-                                               input logic [4:0] column);
+  function automatic logic [6:0] entry_offset(input logic [4:0] row, input logic [4:0] column);
     logic [4:0] low;
     logic [4:0] high;
     low = (row <= column) ? row : column;
     high = (row <= column) ? column : row;
-    return {band, 7'(low * ROW_WORDS + 32'(high[4:2]))};
+    return 7'(low * ROW_WORDS + 32'(high[4:2]));
+  endfunction
+
+  function automatic logic [7:0] entry_address(input logic band, input logic [4:0] row,
+                                               input logic [4:0] column);
+    return {band, entry_offset(row, column)};
+  endfunction
+
+  // Term index of sum step s, where steps 0 to 9 form G and 10 to 19 the sum of w u
+  function automatic logic [3:0] sum_term(input logic [4:0] step);
+    return (step < 5'd10) ? step[3:0] : 4'(step - 5'd10);
   endfunction
 
   function automatic logic [17:0] inverse_lambda(input int n);
@@ -183,11 +201,11 @@ module rls_update_engine
     end
   end
 
-  phase_t phase;
+  logic [PHASES-1:0] phase;
   logic iteration_busy;
 
   assign start = start_request && engine_job && (start_iteration < engine_tag.count)
-                 && (phase == PHASE_IDLE);
+                 && phase[PHASE_IDLE];
 
   assign eng_swap = swap_armed && out_edge && (out_index == swap_index);
   assign eng_swap_band = band;
@@ -211,7 +229,7 @@ module rls_update_engine
       if (eng_swap) begin
         swap_armed <= 1'b0;
       end
-      if (phase == PHASE_RELOAD) begin
+      if (phase[PHASE_RELOAD]) begin
         swap_reload <= 1'b1;
       end
     end
@@ -266,6 +284,22 @@ module rls_update_engine
   logic [3:0] lane_count;
   logic [7:0] slot_count;
   logic [4:0] drain_count;
+  logic [4:0] pair_next;
+  logic [4:0] column_next;
+
+  // Term of the lane vectors read in SUMS, GAIN and WEIGHTS, registered with
+  // the counters and copied once for each vector that it selects
+  localparam int SELECT_TERM = 0;
+  localparam int SELECT_PRODUCT = 1;
+  localparam int SELECT_GAIN = 2;
+  localparam int SELECT_WEIGHT = 3;
+  localparam int SELECTS = 4;
+
+  logic [SELECTS-1:0][3:0] lane_select;
+
+  function automatic logic [SELECTS-1:0][3:0] select_copies(input logic [3:0] index);
+    return {SELECTS{lane_entry(index)}};
+  endfunction
 
   // Initialization counters
   logic [7:0] init_address;
@@ -274,9 +308,9 @@ module rls_update_engine
   logic init_last;
   logic init_active;
 
-  assign init_active = (phase == PHASE_INIT) || (phase == PHASE_BAND_INIT)
-                       || (phase == PHASE_RELOAD);
-  assign init_last = (phase == PHASE_INIT) ? (init_address == 8'd255)
+  assign init_active = phase[PHASE_INIT] || phase[PHASE_BAND_INIT]
+                       || phase[PHASE_RELOAD];
+  assign init_last = phase[PHASE_INIT] ? (init_address == 8'd255)
                                            : (init_address[6:0] == 7'd127);
 
   // Matrix access requests from the register port
@@ -357,7 +391,7 @@ module rls_update_engine
   // Sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= PHASE_INIT;
+      phase <= one_hot(PHASE_INIT);
       iteration_busy <= 1'b0;
       fetch_count <= '0;
       pair_count <= '0;
@@ -366,6 +400,7 @@ module rls_update_engine
       normalize_count <= '0;
       newton_step <= '0;
       lane_count <= '0;
+      lane_select <= select_copies('0);
       slot_count <= '0;
       drain_count <= '0;
       init_address <= '0;
@@ -384,6 +419,8 @@ module rls_update_engine
       exponent[1] <= 6'(E_INIT);
     end else begin
       mat_done <= 1'b0;
+      pair_count <= pair_next;
+      column_count <= column_next;
 
       if (mat_req) begin
         mat_pending <= 1'b1;
@@ -407,29 +444,33 @@ module rls_update_engine
         end
       end
 
-      case (phase)
-        PHASE_INIT: begin
+      unique case (1'b1)
+        phase[PHASE_INIT]: begin
           if (init_last) begin
             eng_init_done <= 1'b1;
-            phase <= PHASE_IDLE;
+            phase[PHASE_INIT] <= 1'b0;
+            phase[PHASE_IDLE] <= 1'b1;
           end
         end
 
-        PHASE_IDLE: begin
+        phase[PHASE_IDLE]: begin
           if (start) begin
             iteration_busy <= 1'b1;
             fetch_count <= '0;
-            phase <= PHASE_FETCH;
+            phase[PHASE_IDLE] <= 1'b0;
+            phase[PHASE_FETCH] <= 1'b1;
           end else if (mat_pending && !mat_req) begin
             mat_pending <= 1'b0;
             if (mat_pending_op) begin
               init_address <= {mat_pending_band, 7'd0};
               init_row <= '0;
               init_quad <= '0;
-              phase <= PHASE_BAND_INIT;
+              phase[PHASE_IDLE] <= 1'b0;
+              phase[PHASE_BAND_INIT] <= 1'b1;
             end else if (mat_valid_entry) begin
               mat_read_wait <= '0;
-              phase <= PHASE_MAT_READ;
+              phase[PHASE_IDLE] <= 1'b0;
+              phase[PHASE_MAT_READ] <= 1'b1;
             end else begin
               mat_done <= 1'b1;
               mat_err <= 1'b1;
@@ -437,68 +478,68 @@ module rls_update_engine
           end
         end
 
-        PHASE_BAND_INIT: begin
+        phase[PHASE_BAND_INIT]: begin
           if (init_last) begin
             exponent[init_address[7]] <= 6'(E_INIT);
             mat_done <= 1'b1;
             mat_err <= 1'b0;
-            phase <= PHASE_IDLE;
+            phase[PHASE_BAND_INIT] <= 1'b0;
+            phase[PHASE_IDLE] <= 1'b1;
           end
         end
 
-        PHASE_MAT_READ: begin
+        phase[PHASE_MAT_READ]: begin
           mat_read_wait <= mat_read_wait + 2'd1;
           if (mat_read_wait == 2'(READ_LATENCY)) begin
             mat_done <= 1'b1;
             mat_err <= 1'b0;
-            phase <= PHASE_IDLE;
+            phase[PHASE_MAT_READ] <= 1'b0;
+            phase[PHASE_IDLE] <= 1'b1;
           end
         end
 
-        PHASE_FETCH: begin
+        phase[PHASE_FETCH]: begin
           if (fetch_count != 3'd5) begin
             fetch_count <= fetch_count + 3'd1;
           end
           if (basis_landed != '0) begin
-            pair_count <= '0;
-            column_count <= '0;
-            phase <= PHASE_PRODUCT;
+            phase[PHASE_FETCH] <= 1'b0;
+            phase[PHASE_PRODUCT] <= 1'b1;
           end
         end
 
-        PHASE_PRODUCT: begin
-          if (pair_count != 5'(TERMS / 2)) begin
-            if (column_count == 5'(TERMS - 1)) begin
-              column_count <= '0;
-              pair_count <= pair_count + 5'd1;
-            end else begin
-              column_count <= column_count + 5'd1;
-            end
-          end else if (product_landed == 5'(TERMS)) begin
+        phase[PHASE_PRODUCT]: begin
+          if (pair_count == 5'(TERMS / 2) && product_landed == 5'(TERMS)) begin
             sums_count <= '0;
-            phase <= PHASE_SUMS;
+            lane_select <= select_copies('0);
+            phase[PHASE_PRODUCT] <= 1'b0;
+            phase[PHASE_SUMS] <= 1'b1;
           end
         end
 
-        PHASE_SUMS: begin
+        phase[PHASE_SUMS]: begin
           if (sums_count < 5'd10 || (sums_count < 5'd20 && weights_complete)) begin
             sums_count <= sums_count + 5'd1;
+            lane_select <= select_copies(sum_term(sums_count + 5'd1));
           end
           if (sums_count == 5'd20 && value_valid) begin
             normalize_count <= '0;
-            phase <= PHASE_NORMALIZE;
+            lane_select <= select_copies(lane_count);
+            phase[PHASE_SUMS] <= 1'b0;
+            phase[PHASE_NORMALIZE] <= 1'b1;
           end
         end
 
-        PHASE_NORMALIZE: begin
+        phase[PHASE_NORMALIZE]: begin
           normalize_count <= normalize_count + 3'd1;
           if (normalize_count == 3'd6) begin
             newton_step <= '0;
-            phase <= PHASE_NEWTON;
+            phase[PHASE_NORMALIZE] <= 1'b0;
+            phase[PHASE_NEWTON] <= 1'b1;
           end
         end
 
-        PHASE_NEWTON: begin
+        phase[PHASE_NEWTON]: begin
           case (newton_step)
             3'd2: begin
               if (half_valid) begin
@@ -508,53 +549,63 @@ module rls_update_engine
             3'd4: begin
               if (reciprocal_valid) begin
                 lane_count <= '0;
-                phase <= PHASE_GAIN;
+                lane_select <= select_copies('0);
+                phase[PHASE_NEWTON] <= 1'b0;
+                phase[PHASE_GAIN] <= 1'b1;
               end
             end
             default: newton_step <= newton_step + 3'd1;
           endcase
         end
 
-        PHASE_GAIN: begin
+        phase[PHASE_GAIN]: begin
           if (lane_count != 4'(LANE_TERMS)) begin
             lane_count <= lane_count + 4'd1;
+            lane_select <= select_copies(lane_count + 4'd1);
           end else if (gain_landed == 5'(TERMS) && error_valid) begin
             lane_count <= '0;
-            phase <= PHASE_WEIGHTS;
+            lane_select <= select_copies('0);
+            phase[PHASE_GAIN] <= 1'b0;
+            phase[PHASE_WEIGHTS] <= 1'b1;
           end
         end
 
-        PHASE_WEIGHTS: begin
+        phase[PHASE_WEIGHTS]: begin
           lane_count <= lane_count + 4'd1;
+          lane_select <= select_copies(lane_count + 4'd1);
           if (lane_count == 4'(LANE_TERMS - 1)) begin
             slot_count <= '0;
             if (reload) begin
               init_address <= {band, 7'd0};
               init_row <= '0;
               init_quad <= '0;
-              phase <= PHASE_RELOAD;
+              phase[PHASE_WEIGHTS] <= 1'b0;
+              phase[PHASE_RELOAD] <= 1'b1;
             end else begin
-              phase <= PHASE_WRITE;
+              phase[PHASE_WEIGHTS] <= 1'b0;
+              phase[PHASE_WRITE] <= 1'b1;
             end
           end
         end
 
-        PHASE_WRITE: begin
+        phase[PHASE_WRITE]: begin
           slot_count <= slot_count + 8'd1;
           if (slot_count == 8'(SLOTS - 1)) begin
             drain_count <= '0;
-            phase <= PHASE_DRAIN;
+            phase[PHASE_WRITE] <= 1'b0;
+            phase[PHASE_DRAIN] <= 1'b1;
           end
         end
 
-        PHASE_RELOAD: begin
+        phase[PHASE_RELOAD]: begin
           if (init_last) begin
             drain_count <= '0;
-            phase <= PHASE_DRAIN;
+            phase[PHASE_RELOAD] <= 1'b0;
+            phase[PHASE_DRAIN] <= 1'b1;
           end
         end
 
-        PHASE_DRAIN: begin
+        phase[PHASE_DRAIN]: begin
           drain_count <= drain_count + 5'd1;
           if (drain_count == 5'(DRAIN_CYCLES)) begin
             if (reload) begin
@@ -563,11 +614,12 @@ module rls_update_engine
               exponent[band] <= band_exponent + 6'(exponent_shift);
             end
             iteration_busy <= 1'b0;
-            phase <= PHASE_IDLE;
+            phase[PHASE_DRAIN] <= 1'b0;
+            phase[PHASE_IDLE] <= 1'b1;
           end
         end
 
-        default: phase <= PHASE_IDLE;
+        default: phase <= one_hot(PHASE_IDLE);
       endcase
     end
   end
@@ -586,7 +638,7 @@ module rls_update_engine
       fetch_valid <= '0;
       fetch_slot <= '0;
     end else begin
-      eng_cap_read <= (phase == PHASE_FETCH) && (fetch_count < 3'd5);
+      eng_cap_read <= phase[PHASE_FETCH] && (fetch_count < 3'd5);
       cap_slot <= fetch_count;
       if (fetch_count == 3'd4) begin
         eng_cap_entry <= sample + loop_delay;
@@ -797,18 +849,67 @@ module rls_update_engine
 
   // Matrix reads of pi = P u, rows 2p and 2p+1 at one column per cycle.
   // Each MAC unit sums one row, so an off-diagonal entry is read twice and no
-  // accumulator is needed per row.
+  // accumulator is needed per row. The read is registered from the counters'
+  // next values with its banks, addresses and term decoded, because the bank
+  // ports and the MAC operands leave no time for decoding after the counters.
   typedef struct packed {
     logic valid;
     logic [4:0] row;
     logic [4:0] column;
+    logic [1:0] first_bank;
+    logic [1:0] second_bank;
+    logic column_lane;
+    logic [3:0] column_entry;
   } product_read_t;
 
+  function automatic product_read_t product_position(input logic valid, input logic [4:0] pair,
+                                                     input logic [4:0] column);
+    product_read_t position;
+    position.valid = valid;
+    position.row = 5'(pair * 2);
+    position.column = column;
+    position.first_bank = entry_bank(position.row, column);
+    position.second_bank = entry_bank(position.row + 5'd1, column);
+    position.column_lane = term_lane(column);
+    position.column_entry = lane_entry(term_index(column));
+    return position;
+  endfunction
+
+  logic product_next;
   product_read_t product_read;
+  logic [6:0] product_offset [2];
   product_read_t product_age [READ_LATENCY];
 
-  assign product_read = '{valid: (phase == PHASE_PRODUCT) && (pair_count != 5'(TERMS / 2)),
-                          row: 5'(pair_count * 2), column: column_count};
+  always_comb begin
+    pair_next = pair_count;
+    column_next = column_count;
+    product_next = 1'b0;
+    if (phase[PHASE_FETCH] && basis_landed != '0) begin
+      pair_next = '0;
+      column_next = '0;
+      product_next = 1'b1;
+    end else if (phase[PHASE_PRODUCT] && pair_count != 5'(TERMS / 2)) begin
+      if (column_count == 5'(TERMS - 1)) begin
+        pair_next = pair_count + 5'd1;
+        column_next = '0;
+      end else begin
+        column_next = column_count + 5'd1;
+      end
+      product_next = pair_next != 5'(TERMS / 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_read <= product_position(1'b0, '0, '0);
+      product_offset[0] <= '0;
+      product_offset[1] <= '0;
+    end else begin
+      product_read <= product_position(product_next, pair_next, column_next);
+      product_offset[0] <= entry_offset(5'(pair_next * 2), column_next);
+      product_offset[1] <= entry_offset(5'(pair_next * 2) + 5'd1, column_next);
+    end
+  end
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
@@ -837,7 +938,7 @@ module rls_update_engine
 
   always_comb begin
     slot_table = '0;
-    if (phase == PHASE_WRITE) begin
+    if (phase[PHASE_WRITE]) begin
       if (TERMS == 20) begin
         slot_table = p_slot_20(slot_count);
       end else begin
@@ -860,6 +961,36 @@ module rls_update_engine
   end
 
   assign slot_issue = slot_age[0];
+
+  // Banks and addresses of the write pass reads and writes, decoded one age ahead
+  typedef struct packed {
+    logic [1:0] first_bank;
+    logic [1:0] second_bank;
+    logic [6:0] first_offset;
+    logic [6:0] second_offset;
+  } access_t;
+
+  function automatic access_t slot_access(input slot_t slot);
+    access_t access;
+    access.first_bank = entry_bank(slot.row, slot.column);
+    access.second_bank = entry_bank(slot.row, slot.column + 5'd1);
+    access.first_offset = entry_offset(slot.row, slot.column);
+    access.second_offset = entry_offset(slot.row, slot.column + 5'd1);
+    return access;
+  endfunction
+
+  access_t read_access;
+  access_t write_access;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      read_access <= slot_access('0);
+      write_access <= slot_access('0);
+    end else begin
+      read_access <= slot_access(slot_age[READ_AGE - 1]);
+      write_access <= slot_access(slot_age[WRITE_AGE - 1]);
+    end
+  end
 
   // Matrix store
   logic [3:0] bank_enable;
@@ -891,28 +1022,24 @@ module rls_update_engine
 
     // Reads of pi = P u
     if (product_read.valid) begin
-      read_mask_first[entry_bank(product_read.row, product_read.column)] = 1'b1;
-      read_mask_second[entry_bank(product_read.row + 5'd1, product_read.column)] = 1'b1;
-      bank_addr[entry_bank(product_read.row, product_read.column)] =
-        entry_address(band, product_read.row, product_read.column);
-      bank_addr[entry_bank(product_read.row + 5'd1, product_read.column)] =
-        entry_address(band, product_read.row + 5'd1, product_read.column);
+      read_mask_first[product_read.first_bank] = 1'b1;
+      read_mask_second[product_read.second_bank] = 1'b1;
+      bank_addr[product_read.first_bank] = {band, product_offset[0]};
+      bank_addr[product_read.second_bank] = {band, product_offset[1]};
     end
 
     // Write pass reads
     if (read_slot.valid) begin
-      read_mask_first[entry_bank(read_slot.row, read_slot.column)] = 1'b1;
-      bank_addr[entry_bank(read_slot.row, read_slot.column)] =
-        entry_address(band, read_slot.row, read_slot.column);
+      read_mask_first[read_access.first_bank] = 1'b1;
+      bank_addr[read_access.first_bank] = {band, read_access.first_offset};
       if (read_slot.second) begin
-        read_mask_second[entry_bank(read_slot.row, read_slot.column + 5'd1)] = 1'b1;
-        bank_addr[entry_bank(read_slot.row, read_slot.column + 5'd1)] =
-          entry_address(band, read_slot.row, read_slot.column + 5'd1);
+        read_mask_second[read_access.second_bank] = 1'b1;
+        bank_addr[read_access.second_bank] = {band, read_access.second_offset};
       end
     end
 
     // Register port read
-    if (phase == PHASE_MAT_READ && mat_read_wait == 2'd0) begin
+    if (phase[PHASE_MAT_READ] && mat_read_wait == 2'd0) begin
       read_mask_first[entry_bank(mat_pending_row, mat_pending_col)] = 1'b1;
       bank_addr[entry_bank(mat_pending_row, mat_pending_col)] =
         entry_address(mat_pending_band, mat_pending_row, mat_pending_col);
@@ -920,17 +1047,13 @@ module rls_update_engine
 
     // Write pass writes
     if (write_slot.valid) begin
-      write_mask_first[entry_bank(write_slot.row, write_slot.column)] = 1'b1;
-      bank_addr[entry_bank(write_slot.row, write_slot.column)] =
-        entry_address(band, write_slot.row, write_slot.column);
-      bank_wdata[entry_bank(write_slot.row, write_slot.column)] =
-        {lane_update_im[0], lane_update_re[0]};
+      write_mask_first[write_access.first_bank] = 1'b1;
+      bank_addr[write_access.first_bank] = {band, write_access.first_offset};
+      bank_wdata[write_access.first_bank] = {lane_update_im[0], lane_update_re[0]};
       if (write_slot.second) begin
-        write_mask_second[entry_bank(write_slot.row, write_slot.column + 5'd1)] = 1'b1;
-        bank_addr[entry_bank(write_slot.row, write_slot.column + 5'd1)] =
-          entry_address(band, write_slot.row, write_slot.column + 5'd1);
-        bank_wdata[entry_bank(write_slot.row, write_slot.column + 5'd1)] =
-          {lane_update_im[1], lane_update_re[1]};
+        write_mask_second[write_access.second_bank] = 1'b1;
+        bank_addr[write_access.second_bank] = {band, write_access.second_offset};
+        bank_wdata[write_access.second_bank] = {lane_update_im[1], lane_update_re[1]};
       end
     end
 
@@ -954,6 +1077,7 @@ module rls_update_engine
   p_store u_p_store (
     .clk,
     .rst,
+    .test_enable,
     .enable(bank_enable),
     .write(bank_write),
     .addr(bank_addr),
@@ -985,7 +1109,7 @@ module rls_update_engine
     if (rst) begin
       mat_rdata <= '0;
       mat_exp <= '0;
-    end else if (phase == PHASE_MAT_READ && mat_read_wait == 2'(READ_LATENCY)) begin
+    end else if (phase[PHASE_MAT_READ] && mat_read_wait == 2'(READ_LATENCY)) begin
       mat_rdata <= bank_rdata[mat_bank];
       mat_exp <= exponent[mat_pending_band];
     end
@@ -1000,8 +1124,8 @@ module rls_update_engine
   word_t entry_second;
 
   assign product_data = product_age[READ_LATENCY - 1];
-  assign entry_first = bank_rdata[entry_bank(product_data.row, product_data.column)];
-  assign entry_second = bank_rdata[entry_bank(product_data.row + 5'd1, product_data.column)];
+  assign entry_first = bank_rdata[product_data.first_bank];
+  assign entry_second = bank_rdata[product_data.second_bank];
 
   function automatic logic above(input logic signed [17:0] value, input int limit);
     return (int'(value) > limit) || (int'(value) < -limit);
@@ -1039,7 +1163,7 @@ module rls_update_engine
     if (rst) begin
       exponent_shift <= '0;
       ceiling <= 1'b0;
-    end else if (phase == PHASE_SUMS && sums_count == 5'd0) begin
+    end else if (phase[PHASE_SUMS] && sums_count == 5'd0) begin
       if (mantissa_large) begin
         exponent_shift <= 2'sd1;
         ceiling <= (band_exponent + 6'sd1 > 6'(E_MAX));
@@ -1089,26 +1213,21 @@ module rls_update_engine
   term_t lane_term [2];
   wide_t row_gain;
   wide_t column_product [2];
-  logic [3:0] lane_index;
 
-  assign product_term = basis_vector[term_lane(product_data.column)][lane_entry(term_index(product_data.column))];
+  // Registered indexes are clamped again where they are read, so that synthesis
+  // knows every read to stay inside its vector
+  assign product_term = basis_vector[(LANES == 2) && product_data.column_lane]
+                                    [lane_entry(product_data.column_entry)];
   assign row_gain = gain_vector[term_lane(slot_issue.row)][lane_entry(term_index(slot_issue.row))];
   assign column_product[0] = product_vector[term_lane(slot_issue.column)][lane_entry(term_index(slot_issue.column))];
   assign column_product[1] = product_vector[term_lane(slot_issue.column + 5'd1)]
                                             [lane_entry(term_index(slot_issue.column + 5'd1))];
 
-  always_comb begin
-    lane_index = lane_count;
-    if (phase == PHASE_SUMS) begin
-      lane_index = (sums_count < 5'd10) ? sums_count[3:0] : 4'(sums_count - 5'd10);
-    end
-  end
-
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane_operands
     if (lane < LANES) begin : gen_present
-      assign lane_term[lane] = basis_vector[lane][lane_entry(lane_index)];
-      assign lane_product[lane] = product_vector[lane][lane_entry(lane_index)];
-      assign lane_gain[lane] = gain_vector[lane][lane_entry(lane_index)];
+      assign lane_term[lane] = basis_vector[lane][lane_entry(lane_select[SELECT_TERM])];
+      assign lane_product[lane] = product_vector[lane][lane_entry(lane_select[SELECT_PRODUCT])];
+      assign lane_gain[lane] = gain_vector[lane][lane_entry(lane_select[SELECT_GAIN])];
     end else begin : gen_absent
       assign lane_term[lane] = '0;
       assign lane_product[lane] = '0;
@@ -1143,7 +1262,7 @@ module rls_update_engine
     end
 
     // G = re(u^H pm), then the sum of w u
-    if (phase == PHASE_SUMS && sums_count < 5'd10) begin
+    if (phase[PHASE_SUMS] && sums_count < 5'd10) begin
       for (int lane = 0; lane < LANES; lane++) begin
         mac_request[lane].valid = 1'b1;
         mac_request[lane].a_re = 25'(lane_term[lane].re);
@@ -1156,7 +1275,7 @@ module rls_update_engine
         mac_request[lane].operation = OP_GAMMA;
       end
     end
-    if (phase == PHASE_SUMS && sums_count >= 5'd10 && sums_count < 5'd20 && weights_complete) begin
+    if (phase[PHASE_SUMS] && sums_count >= 5'd10 && sums_count < 5'd20 && weights_complete) begin
       for (int lane = 0; lane < LANES; lane++) begin
         mac_request[lane].valid = 1'b1;
         mac_request[lane].a_re = 25'(lane_term[lane].re);
@@ -1170,14 +1289,14 @@ module rls_update_engine
     end
 
     // Newton step on the seed
-    if (phase == PHASE_NEWTON && newton_step == 3'd1) begin
+    if (phase[PHASE_NEWTON] && newton_step == 3'd1) begin
       mac_request[0].valid = 1'b1;
       mac_request[0].a_re = $signed({1'b0, normalized});
       mac_request[0].b_re = $signed({6'd0, seed});
       mac_request[0].last = 1'b1;
       mac_request[0].operation = OP_NEWTON1;
     end
-    if (phase == PHASE_NEWTON && newton_step == 3'd3) begin
+    if (phase[PHASE_NEWTON] && newton_step == 3'd3) begin
       mac_request[0].valid = 1'b1;
       mac_request[0].a_re = 25'(half_step);
       mac_request[0].b_re = $signed({6'd0, seed});
@@ -1186,7 +1305,7 @@ module rls_update_engine
     end
 
     // km = RND(pm R, 18, 24)
-    if (phase == PHASE_GAIN && lane_count != 4'(LANE_TERMS)) begin
+    if (phase[PHASE_GAIN] && lane_count != 4'(LANE_TERMS)) begin
       for (int lane = 0; lane < LANES; lane++) begin
         mac_request[lane].valid = 1'b1;
         mac_request[lane].a_re = 25'(lane_product[lane].re);
@@ -1199,7 +1318,7 @@ module rls_update_engine
     end
 
     // conj(km) e for the coefficient update
-    if (phase == PHASE_WEIGHTS) begin
+    if (phase[PHASE_WEIGHTS]) begin
       for (int lane = 0; lane < LANES; lane++) begin
         mac_request[lane].valid = 1'b1;
         mac_request[lane].a_re = 25'(lane_gain[lane].re);
@@ -1336,7 +1455,7 @@ module rls_update_engine
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       lambda_term <= '0;
-    end else if (phase == PHASE_FETCH) begin
+    end else if (phase[PHASE_FETCH]) begin
       lambda_term <= (48'd1 << lambda_high) - (48'd1 << lambda_low);
     end
   end
@@ -1425,7 +1544,7 @@ module rls_update_engine
     if (rst) begin
       norm_value <= '0;
       leading_zeros <= '0;
-    end else if (phase == PHASE_NORMALIZE) begin
+    end else if (phase[PHASE_NORMALIZE]) begin
       case (normalize_count)
         3'd0: begin
           norm_value <= value;
@@ -1490,7 +1609,7 @@ module rls_update_engine
       reciprocal_valid <= 1'b0;
       reciprocal <= '0;
     end else begin
-      if (phase == PHASE_NEWTON && newton_step == 3'd0) begin
+      if (phase[PHASE_NEWTON] && newton_step == 3'd0) begin
         seed <= seed_lookup;
         // dw = D << 1 at L = 15 comes from doubling e, with no shift after the product
         double_error <= leading_one == 6'd15;
@@ -1561,16 +1680,18 @@ module rls_update_engine
     end
   end
 
-  // New coefficients into the shadow set
-  logic [3:0] weight_index;
-
-  assign weight_index = (phase == PHASE_SUMS) ? lane_index : round_tag[0][3:0];
+  // New coefficients into the shadow set. The update reads the old coefficient
+  // by its result's tag, with a read of its own, so that its path does not pass
+  // the select of the sums' reads. The two never fall in the same cycle.
+  word_t prior_weight [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_weight_read
     if (lane < LANES) begin : gen_present
-      assign lane_weight[lane] = weights[lane][lane_entry(weight_index)];
+      assign lane_weight[lane] = weights[lane][lane_entry(lane_select[SELECT_WEIGHT])];
+      assign prior_weight[lane] = weights[lane][lane_entry(round_tag[0][3:0])];
     end else begin : gen_absent
       assign lane_weight[lane] = '0;
+      assign prior_weight[lane] = '0;
     end
   end
 
@@ -1597,8 +1718,8 @@ module rls_update_engine
         eng_coef_write[lane] <= round_valid[lane] && round_operation[lane] == OP_WEIGHT;
         if (round_valid[lane] && round_operation[lane] == OP_WEIGHT) begin
           eng_coef_addr[lane] <= {~active_set[band], band, round_tag[lane][3:0]};
-          eng_coef_wdata[lane] <= {add_saturate(lane_weight[lane].im, round_im[lane]),
-                                   add_saturate(lane_weight[lane].re, round_re[lane])};
+          eng_coef_wdata[lane] <= {add_saturate(prior_weight[lane].im, round_im[lane]),
+                                   add_saturate(prior_weight[lane].re, round_re[lane])};
         end
       end
     end
@@ -1612,15 +1733,24 @@ module rls_update_engine
   assign update_slot = slot_age[UPDATE_AGE];
   assign update_valid = {update_slot.valid && update_slot.second, update_slot.valid};
 
-  logic [1:0] update_bank;
+  // The first entry of a pair is in bank 0 or 2 and the second in bank 1 or 3,
+  // so one bit picks the pair. It is decoded one age ahead, with a copy for
+  // each part of each lane.
+  logic [1:0][1:0] update_upper;
 
-  assign update_bank = entry_bank(update_slot.row, update_slot.column);
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      update_upper <= '0;
+    end else begin
+      update_upper <= {4{entry_bank(slot_age[UPDATE_AGE - 1].row, slot_age[UPDATE_AGE - 1].column) >= 2'd2}};
+    end
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_update
     word_t entry;
 
-    // The first entry of a pair is in bank 0 or 2, the second in bank 1 or 3
-    assign entry = bank_rdata[{update_bank[1], 1'(lane)}];
+    assign entry.re = bank_rdata[{update_upper[lane][0], 1'(lane)}][17:0];
+    assign entry.im = bank_rdata[{update_upper[lane][1], 1'(lane)}][35:18];
 
     rls_matrix_update u_update (
       .clk(engine_clk),
@@ -1666,12 +1796,12 @@ module rls_update_engine
       end else if (iteration_busy && iteration_cycle != 16'hffff) begin
         iteration_cycle <= iteration_cycle + 16'd1;
       end
-      if (iteration_busy && (write_slot.valid || (phase == PHASE_RELOAD))) begin
+      if (iteration_busy && (write_slot.valid || phase[PHASE_RELOAD])) begin
         last_write_cycle <= iteration_cycle + 16'd1;
       end else if (iteration_busy && eng_coef_write != '0) begin
         last_write_cycle <= iteration_cycle;
       end
-      if (phase == PHASE_DRAIN && drain_count == 5'(DRAIN_CYCLES) && last_write_cycle > update_max) begin
+      if (phase[PHASE_DRAIN] && drain_count == 5'(DRAIN_CYCLES) && last_write_cycle > update_max) begin
         update_max <= last_write_cycle;
       end
     end
@@ -1680,7 +1810,7 @@ module rls_update_engine
   // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(start_request && engine_job && start_iteration < engine_tag.count && phase != PHASE_IDLE))
+      assert (!(start_request && engine_job && start_iteration < engine_tag.count && !phase[PHASE_IDLE]))
         else $error("iteration start while the engine is busy");
       assert (!eng_swap || !iteration_busy)
         else $error("coefficient swap before the iteration finished");
@@ -1688,8 +1818,31 @@ module rls_update_engine
         else $error("shadow coefficient write while the lanes may still read that set");
       assert (!(product_data.valid && product_data.column >= basis_landed))
         else $error("basis term used before it was formed");
-      assert (!(phase == PHASE_NEWTON && newton_step == 3'd0 && leading_one < 6'd15))
+      assert (!(phase[PHASE_NEWTON] && newton_step == 3'd0 && leading_one < 6'd15))
         else $error("leading one of V below bit 15");
+    end
+  end
+
+  // Registered decodes against what they stand for, once the matrices are loaded
+  // (before the first reset no register holds a legal value)
+  always_ff @(posedge clk) begin
+    if (!rst && eng_init_done) begin
+      assert ($onehot(phase))
+        else $error("sequencer phase not one-hot");
+      assert (product_read == product_position(phase[PHASE_PRODUCT] && pair_count != 5'(TERMS / 2),
+                                               pair_count, column_count)
+              && product_offset[0] == entry_offset(product_read.row, product_read.column)
+              && product_offset[1] == entry_offset(product_read.row + 5'd1, product_read.column))
+        else $error("product read out of step with its counters");
+      assert (lane_select == select_copies(phase[PHASE_SUMS] ? sum_term(sums_count) : lane_count))
+        else $error("lane select out of step with its counters");
+      assert (read_access == slot_access(read_slot) && write_access == slot_access(write_slot))
+        else $error("write pass access out of step with its slot");
+      assert (update_upper == {4{entry_bank(update_slot.row, update_slot.column) >= 2'd2}})
+        else $error("write pass entry select out of step with its slot");
+      assert (!(phase[PHASE_SUMS] && ((round_valid[0] && round_operation[0] == OP_WEIGHT)
+                                      || (round_valid[1] && round_operation[1] == OP_WEIGHT))))
+        else $error("coefficient update during the sums");
     end
   end
 
