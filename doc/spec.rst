@@ -33,7 +33,9 @@ slow corner gave 111,875 cells (19,279 registers) with ``LANES = 2`` and
 97,036 cells (15,766 registers) with ``LANES = 1``; ``LANES = 1`` is the nearer,
 so the block is built with one lane and ten terms per band at the same sample
 rate. Both values build and simulate. The update engine holds most of the
-registers, and ``runs/`` records the counts.
+registers, and ``runs/`` records the counts. Registered decodes and operand
+copies added for the 813.8 ps stages then brought the count to 102,585 cells
+(17,223 registers, 19,991 um2).
 
 Rounding
 ~~~~~~~~
@@ -436,7 +438,9 @@ assertion checks in every simulation that no bank is accessed twice in a
 cycle.
 
 An iteration takes 457 cycles at 20 terms and 216 at 10, from its start edge to
-its last memory write, well inside the 1,000 cycles between swaps.
+its last memory write, well inside the 1,000 cycles between swaps. An
+iteration that reloads the matrix takes 296 cycles at 10 terms, since the
+reload writes every word of the band's part of the four banks.
 
 Reset and initialization
 ------------------------

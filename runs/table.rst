@@ -1,13 +1,21 @@
 Runs
 ====
 
-One row per run that decided something. Slack is the worst setup and hold
-slack of ``clk_core`` in ps at the slow corner (hold at the fast corner after
-the clock tree), TNS in ns, area the standard-cell area in um2.
+One row per run that decided something. WNS and hold are the worst setup and
+hold slack of ``clk_core`` in ps (at placement with ideal clocks, before any
+repair; after the clock tree, setup at SS and hold at FF), TNS in ns, and area
+the standard-cell area in um2. Overflow is the global placer's at placement
+and the global router's after it. "(working)" marks a run on an uncommitted
+working tree, whose RTL the next committed row contains.
 
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 Run                        Commit      Stage reached          WNS     TNS     Hold   Overflow  DRC  Area
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 trial-synthesis, 2 lanes   0eba94e     synthesis              -176    n/a     n/a    n/a       n/a  21,849
 trial-synthesis, 1 lane    0eba94e     synthesis              -180    n/a     n/a    n/a       n/a  19,351
+placement-01               6db42dd^    detailed placement     -84     -2.37   -6     0.099     0    15,351
+placement-02               (working)   detailed placement     -27     -0.12   -5     0.100     0    16,143
+placement-03               (working)   detailed placement     -28     -0.30   -5     0.100     0    16,027
+placement-04               (working)   detailed placement     -33     -0.75   -6     0.099     0    16,142
+placement-05               6db42dd     detailed placement     -20     -0.12   -6     0.099     0    16,096
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
