@@ -48,6 +48,9 @@ module rls_update_engine
 
   localparam int TERMS = 10 * LANES;
   localparam int LANE_TERMS = 10;
+  // The per-lane vectors hold ten terms in 16 entries and both lanes for every
+  // LANES, so that no 4-bit index can read past their end
+  localparam int VECTOR_ENTRIES = 16;
   localparam int ROW_WORDS = (TERMS + 3) / 4;
   localparam int SLOTS = (TERMS == 20) ? P_SLOTS_20 : P_SLOTS_10;
   localparam int MAC_LATENCY = 6;
@@ -93,7 +96,9 @@ module rls_update_engine
 
   // Sequencer phases, held one-hot. Every test of the phase is then one register,
   // and a transition clears the bit of its phase and sets the next one, so that
-  // no bit waits on the conditions of the other phases.
+  // no bit waits on the conditions of the other phases. Each phase is an if of
+  // its own, not a unique case, so that the sequencer has one defined next state
+  // in every state, one-hot or not.
   typedef enum int unsigned {
     PHASE_INIT,
     PHASE_IDLE,
@@ -269,7 +274,9 @@ module rls_update_engine
   end
 
   // Block exponents
-  logic signed [5:0] exponent [2];
+  typedef logic signed [5:0] exponent_t;
+
+  exponent_t [1:0] exponent;
   logic signed [5:0] band_exponent;
 
   assign band_exponent = exponent[band];
@@ -415,8 +422,7 @@ module rls_update_engine
       mat_read_wait <= '0;
       mat_done <= 1'b0;
       mat_err <= 1'b0;
-      exponent[0] <= 6'(E_INIT);
-      exponent[1] <= 6'(E_INIT);
+      exponent <= {2{6'(E_INIT)}};
     end else begin
       mat_done <= 1'b0;
       pair_count <= pair_next;
@@ -444,183 +450,183 @@ module rls_update_engine
         end
       end
 
-      unique case (1'b1)
-        phase[PHASE_INIT]: begin
-          if (init_last) begin
-            eng_init_done <= 1'b1;
-            phase[PHASE_INIT] <= 1'b0;
-            phase[PHASE_IDLE] <= 1'b1;
-          end
+      if (phase[PHASE_INIT]) begin
+        if (init_last) begin
+          eng_init_done <= 1'b1;
+          phase[PHASE_INIT] <= 1'b0;
+          phase[PHASE_IDLE] <= 1'b1;
         end
+      end
 
-        phase[PHASE_IDLE]: begin
-          if (start) begin
-            iteration_busy <= 1'b1;
-            fetch_count <= '0;
+      if (phase[PHASE_IDLE]) begin
+        if (start) begin
+          iteration_busy <= 1'b1;
+          fetch_count <= '0;
+          phase[PHASE_IDLE] <= 1'b0;
+          phase[PHASE_FETCH] <= 1'b1;
+        end else if (mat_pending && !mat_req) begin
+          mat_pending <= 1'b0;
+          if (mat_pending_op) begin
+            init_address <= {mat_pending_band, 7'd0};
+            init_row <= '0;
+            init_quad <= '0;
             phase[PHASE_IDLE] <= 1'b0;
-            phase[PHASE_FETCH] <= 1'b1;
-          end else if (mat_pending && !mat_req) begin
-            mat_pending <= 1'b0;
-            if (mat_pending_op) begin
-              init_address <= {mat_pending_band, 7'd0};
-              init_row <= '0;
-              init_quad <= '0;
-              phase[PHASE_IDLE] <= 1'b0;
-              phase[PHASE_BAND_INIT] <= 1'b1;
-            end else if (mat_valid_entry) begin
-              mat_read_wait <= '0;
-              phase[PHASE_IDLE] <= 1'b0;
-              phase[PHASE_MAT_READ] <= 1'b1;
-            end else begin
-              mat_done <= 1'b1;
-              mat_err <= 1'b1;
-            end
-          end
-        end
-
-        phase[PHASE_BAND_INIT]: begin
-          if (init_last) begin
-            exponent[init_address[7]] <= 6'(E_INIT);
+            phase[PHASE_BAND_INIT] <= 1'b1;
+          end else if (mat_valid_entry) begin
+            mat_read_wait <= '0;
+            phase[PHASE_IDLE] <= 1'b0;
+            phase[PHASE_MAT_READ] <= 1'b1;
+          end else begin
             mat_done <= 1'b1;
-            mat_err <= 1'b0;
-            phase[PHASE_BAND_INIT] <= 1'b0;
-            phase[PHASE_IDLE] <= 1'b1;
+            mat_err <= 1'b1;
           end
         end
+      end
 
-        phase[PHASE_MAT_READ]: begin
-          mat_read_wait <= mat_read_wait + 2'd1;
-          if (mat_read_wait == 2'(READ_LATENCY)) begin
-            mat_done <= 1'b1;
-            mat_err <= 1'b0;
-            phase[PHASE_MAT_READ] <= 1'b0;
-            phase[PHASE_IDLE] <= 1'b1;
-          end
+      if (phase[PHASE_BAND_INIT]) begin
+        if (init_last) begin
+          exponent[init_address[7]] <= 6'(E_INIT);
+          mat_done <= 1'b1;
+          mat_err <= 1'b0;
+          phase[PHASE_BAND_INIT] <= 1'b0;
+          phase[PHASE_IDLE] <= 1'b1;
         end
+      end
 
-        phase[PHASE_FETCH]: begin
-          if (fetch_count != 3'd5) begin
-            fetch_count <= fetch_count + 3'd1;
-          end
-          if (basis_landed != '0) begin
-            phase[PHASE_FETCH] <= 1'b0;
-            phase[PHASE_PRODUCT] <= 1'b1;
-          end
+      if (phase[PHASE_MAT_READ]) begin
+        mat_read_wait <= mat_read_wait + 2'd1;
+        if (mat_read_wait == 2'(READ_LATENCY)) begin
+          mat_done <= 1'b1;
+          mat_err <= 1'b0;
+          phase[PHASE_MAT_READ] <= 1'b0;
+          phase[PHASE_IDLE] <= 1'b1;
         end
+      end
 
-        phase[PHASE_PRODUCT]: begin
-          if (pair_count == 5'(TERMS / 2) && product_landed == 5'(TERMS)) begin
-            sums_count <= '0;
-            lane_select <= select_copies('0);
-            phase[PHASE_PRODUCT] <= 1'b0;
-            phase[PHASE_SUMS] <= 1'b1;
-          end
+      if (phase[PHASE_FETCH]) begin
+        if (fetch_count != 3'd5) begin
+          fetch_count <= fetch_count + 3'd1;
         end
-
-        phase[PHASE_SUMS]: begin
-          if (sums_count < 5'd10 || (sums_count < 5'd20 && weights_complete)) begin
-            sums_count <= sums_count + 5'd1;
-            lane_select <= select_copies(sum_term(sums_count + 5'd1));
-          end
-          if (sums_count == 5'd20 && value_valid) begin
-            normalize_count <= '0;
-            lane_select <= select_copies(lane_count);
-            phase[PHASE_SUMS] <= 1'b0;
-            phase[PHASE_NORMALIZE] <= 1'b1;
-          end
+        if (basis_landed != '0) begin
+          phase[PHASE_FETCH] <= 1'b0;
+          phase[PHASE_PRODUCT] <= 1'b1;
         end
+      end
 
-        phase[PHASE_NORMALIZE]: begin
-          normalize_count <= normalize_count + 3'd1;
-          if (normalize_count == 3'd6) begin
-            newton_step <= '0;
-            phase[PHASE_NORMALIZE] <= 1'b0;
-            phase[PHASE_NEWTON] <= 1'b1;
-          end
+      if (phase[PHASE_PRODUCT]) begin
+        if (pair_count == 5'(TERMS / 2) && product_landed == 5'(TERMS)) begin
+          sums_count <= '0;
+          lane_select <= select_copies('0);
+          phase[PHASE_PRODUCT] <= 1'b0;
+          phase[PHASE_SUMS] <= 1'b1;
         end
+      end
 
-        phase[PHASE_NEWTON]: begin
-          case (newton_step)
-            3'd2: begin
-              if (half_valid) begin
-                newton_step <= 3'd3;
-              end
+      if (phase[PHASE_SUMS]) begin
+        if (sums_count < 5'd10 || (sums_count < 5'd20 && weights_complete)) begin
+          sums_count <= sums_count + 5'd1;
+          lane_select <= select_copies(sum_term(sums_count + 5'd1));
+        end
+        if (sums_count == 5'd20 && value_valid) begin
+          normalize_count <= '0;
+          lane_select <= select_copies(lane_count);
+          phase[PHASE_SUMS] <= 1'b0;
+          phase[PHASE_NORMALIZE] <= 1'b1;
+        end
+      end
+
+      if (phase[PHASE_NORMALIZE]) begin
+        normalize_count <= normalize_count + 3'd1;
+        if (normalize_count == 3'd6) begin
+          newton_step <= '0;
+          phase[PHASE_NORMALIZE] <= 1'b0;
+          phase[PHASE_NEWTON] <= 1'b1;
+        end
+      end
+
+      if (phase[PHASE_NEWTON]) begin
+        case (newton_step)
+          3'd2: begin
+            if (half_valid) begin
+              newton_step <= 3'd3;
             end
-            3'd4: begin
-              if (reciprocal_valid) begin
-                lane_count <= '0;
-                lane_select <= select_copies('0);
-                phase[PHASE_NEWTON] <= 1'b0;
-                phase[PHASE_GAIN] <= 1'b1;
-              end
-            end
-            default: newton_step <= newton_step + 3'd1;
-          endcase
-        end
-
-        phase[PHASE_GAIN]: begin
-          if (lane_count != 4'(LANE_TERMS)) begin
-            lane_count <= lane_count + 4'd1;
-            lane_select <= select_copies(lane_count + 4'd1);
-          end else if (gain_landed == 5'(TERMS) && error_valid) begin
-            lane_count <= '0;
-            lane_select <= select_copies('0);
-            phase[PHASE_GAIN] <= 1'b0;
-            phase[PHASE_WEIGHTS] <= 1'b1;
           end
-        end
+          3'd4: begin
+            if (reciprocal_valid) begin
+              lane_count <= '0;
+              lane_select <= select_copies('0);
+              phase[PHASE_NEWTON] <= 1'b0;
+              phase[PHASE_GAIN] <= 1'b1;
+            end
+          end
+          default: newton_step <= newton_step + 3'd1;
+        endcase
+      end
 
-        phase[PHASE_WEIGHTS]: begin
+      if (phase[PHASE_GAIN]) begin
+        if (lane_count != 4'(LANE_TERMS)) begin
           lane_count <= lane_count + 4'd1;
           lane_select <= select_copies(lane_count + 4'd1);
-          if (lane_count == 4'(LANE_TERMS - 1)) begin
-            slot_count <= '0;
-            if (reload) begin
-              init_address <= {band, 7'd0};
-              init_row <= '0;
-              init_quad <= '0;
-              phase[PHASE_WEIGHTS] <= 1'b0;
-              phase[PHASE_RELOAD] <= 1'b1;
-            end else begin
-              phase[PHASE_WEIGHTS] <= 1'b0;
-              phase[PHASE_WRITE] <= 1'b1;
-            end
+        end else if (gain_landed == 5'(TERMS) && error_valid) begin
+          lane_count <= '0;
+          lane_select <= select_copies('0);
+          phase[PHASE_GAIN] <= 1'b0;
+          phase[PHASE_WEIGHTS] <= 1'b1;
+        end
+      end
+
+      if (phase[PHASE_WEIGHTS]) begin
+        lane_count <= lane_count + 4'd1;
+        lane_select <= select_copies(lane_count + 4'd1);
+        if (lane_count == 4'(LANE_TERMS - 1)) begin
+          slot_count <= '0;
+          if (reload) begin
+            init_address <= {band, 7'd0};
+            init_row <= '0;
+            init_quad <= '0;
+            phase[PHASE_WEIGHTS] <= 1'b0;
+            phase[PHASE_RELOAD] <= 1'b1;
+          end else begin
+            phase[PHASE_WEIGHTS] <= 1'b0;
+            phase[PHASE_WRITE] <= 1'b1;
           end
         end
+      end
 
-        phase[PHASE_WRITE]: begin
-          slot_count <= slot_count + 8'd1;
-          if (slot_count == 8'(SLOTS - 1)) begin
-            drain_count <= '0;
-            phase[PHASE_WRITE] <= 1'b0;
-            phase[PHASE_DRAIN] <= 1'b1;
-          end
+      if (phase[PHASE_WRITE]) begin
+        slot_count <= slot_count + 8'd1;
+        if (slot_count == 8'(SLOTS - 1)) begin
+          drain_count <= '0;
+          phase[PHASE_WRITE] <= 1'b0;
+          phase[PHASE_DRAIN] <= 1'b1;
         end
+      end
 
-        phase[PHASE_RELOAD]: begin
-          if (init_last) begin
-            drain_count <= '0;
-            phase[PHASE_RELOAD] <= 1'b0;
-            phase[PHASE_DRAIN] <= 1'b1;
-          end
+      if (phase[PHASE_RELOAD]) begin
+        if (init_last) begin
+          drain_count <= '0;
+          phase[PHASE_RELOAD] <= 1'b0;
+          phase[PHASE_DRAIN] <= 1'b1;
         end
+      end
 
-        phase[PHASE_DRAIN]: begin
-          drain_count <= drain_count + 5'd1;
-          if (drain_count == 5'(DRAIN_CYCLES)) begin
-            if (reload) begin
-              exponent[band] <= 6'(E_INIT);
-            end else begin
-              exponent[band] <= band_exponent + 6'(exponent_shift);
-            end
-            iteration_busy <= 1'b0;
-            phase[PHASE_DRAIN] <= 1'b0;
-            phase[PHASE_IDLE] <= 1'b1;
+      if (phase[PHASE_DRAIN]) begin
+        drain_count <= drain_count + 5'd1;
+        if (drain_count == 5'(DRAIN_CYCLES)) begin
+          if (reload) begin
+            exponent[band] <= 6'(E_INIT);
+          end else begin
+            exponent[band] <= band_exponent + 6'(exponent_shift);
           end
+          iteration_busy <= 1'b0;
+          phase[PHASE_DRAIN] <= 1'b0;
+          phase[PHASE_IDLE] <= 1'b1;
         end
+      end
 
-        default: phase <= one_hot(PHASE_IDLE);
-      endcase
+      if (phase == '0) begin
+        phase <= one_hot(PHASE_IDLE);
+      end
     end
   end
 
@@ -739,7 +745,7 @@ module rls_update_engine
   logic basis_out_valid;
   logic signed [15:0] basis_out_i;
   logic signed [15:0] basis_out_q;
-  term_t basis_vector [LANES][LANE_TERMS];
+  term_t [1:0][VECTOR_ENTRIES-1:0] basis_vector;
 
   assign basis_issue = iteration_busy && (envelope_count == 3'd4) && (basis_issued < 5'(TERMS));
 
@@ -787,11 +793,7 @@ module rls_update_engine
 
   always_ff @(posedge basis_clk) begin
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int index = 0; index < LANE_TERMS; index++) begin
-          basis_vector[lane][index] <= '0;
-        end
-      end
+      basis_vector <= '0;
     end else if (basis_out_valid) begin
       basis_vector[term_lane(basis_landed)][lane_entry(term_index(basis_landed))] <= '{im: basis_out_q, re: basis_out_i};
     end
@@ -801,7 +803,7 @@ module rls_update_engine
   // Samples accepted before the swap at the start edge still read the old set
   // for up to 53 cycles, so a word is taken only from the new active set. The
   // shadow writes must come after those reads, which an assertion checks.
-  word_t weights [LANES][LANE_TERMS];
+  word_t [1:0][VECTOR_ENTRIES-1:0] weights;
 
   logic [LANES-1:0] weight_capture;
 
@@ -833,11 +835,7 @@ module rls_update_engine
 
   always_ff @(posedge weight_clk) begin
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int index = 0; index < LANE_TERMS; index++) begin
-          weights[lane][index] <= '0;
-        end
-      end
+      weights <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (weight_capture[lane]) begin
@@ -1178,8 +1176,8 @@ module rls_update_engine
   end
 
   // Vectors of the iteration
-  wide_t product_vector [LANES][LANE_TERMS];
-  wide_t gain_vector [LANES][LANE_TERMS];
+  wide_t [1:0][VECTOR_ENTRIES-1:0] product_vector;
+  wide_t [1:0][VECTOR_ENTRIES-1:0] gain_vector;
   logic signed [17:0] error_re;
   logic signed [17:0] error_im;
   logic [23:0] normalized;
@@ -1659,12 +1657,8 @@ module rls_update_engine
 
   always_ff @(posedge vector_clk) begin
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int index = 0; index < LANE_TERMS; index++) begin
-          product_vector[lane][index] <= '0;
-          gain_vector[lane][index] <= '0;
-        end
-      end
+      product_vector <= '0;
+      gain_vector <= '0;
     end else begin
       if (product_result) begin
         product_vector[term_lane(round_tag[0][4:0])][term_index(round_tag[0][4:0])] <=
