@@ -46,8 +46,8 @@ South       ``scan_out``            out  12            scan chain outputs
 Every west port is registered at the pin with no logic in between, in both
 directions. ``obs_*`` and the register port are registered at their pins too.
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1
-both resets act directly on the logic, without their synchronizers, so that
-the scan controller owns them.
+both resets assert directly on the logic, without waiting for a clock, and
+release through their synchronizers.
 
 Transmit stream
 ---------------

@@ -99,8 +99,16 @@ module core_control
   logic stopped;
 
   assign stopped = !active.adapt && !engine_job && !eng_adapting;
-  assign adapting = !stopped;
   assign frozen = active.freeze;
+
+  // ADAPTING crosses to the configuration side, so it leaves from one flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adapting <= 1'b0;
+    end else begin
+      adapting <= !stopped;
+    end
+  end
 
   // Command decode
   logic [2:0]  op;

@@ -20,7 +20,9 @@ module reset_sync (
     end
   end
 
-  // Scan drives the reset pin directly in test mode
-  assign rst = test_mode ? !rst_n_async : stage2;
+  // In test mode the reset pin asserts directly and releases through the two stages.
+  // An OR with a gated pin keeps the raw reset off every path once test_mode is held at 0,
+  // where a multiplexer lets synthesis add a consensus term that still reads the pin.
+  assign rst = stage2 | (test_mode & !rst_n_async);
 
 endmodule
