@@ -2,15 +2,16 @@
 
 .DEFAULT_GOAL := all
 .PHONY: all
-all: place
+all: final views
 
-# Synthesis, floorplan and placement (targets synth, floorplan, place, flow-ci)
+# Synthesis and layout (targets synth, floorplan, place, cts, grt, route, final, views, flow-ci)
 include tools/flow.mk
+include tools/equiv.mk
 
 # Sign-off and continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/honeyguide_dpd.toml
-SIGNOFF_CHECKS_CI := lock,design,bench
+SIGNOFF_CHECKS_CI := lock,design,bench,mutants
 
 .PHONY: model-test signoff-ci signoff-early ci
 
@@ -22,5 +23,15 @@ signoff-ci:
 
 signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DIR)/global_place.def --out build/signoff/early -j 4
+
+# Full sign-off of the routed layout. It needs up to 40 GB at this size, so nothing else heavy may run beside it.
+.PHONY: signoff signoff-timing
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+
+# Timing, electrical and constraint checks alone, between layouts
+SIGNOFF_CHECKS_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
+signoff-timing: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_TIMING) --out build/signoff/timing -j 4
 
 ci: model-test signoff-ci flow-ci signoff-early

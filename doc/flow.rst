@@ -1,11 +1,14 @@
-Floorplan, power grid and scan
-==============================
+Layout flow
+===========
 
 Honeyguide-DPD is laid out flat, as one rectangle with its real-time path along the west edge, the
 capture banks in the north centre and the update engine's P banks in the north-east corner. The
 scripts in ``flow/`` build this floorplan from the netlist by query, so it follows the RTL as it grows.
 This note explains how the sizes were chosen and what each script does. The make targets are
-``make synth``, ``make floorplan``, ``make place`` and ``make flow-ci``.
+``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make grt``, ``make route``,
+``make final``, ``make views`` and ``make flow-ci``, and ``make`` alone builds everything through the
+views. Each step is redone when one of its scripts or settings changes in content, and the steps after
+it follow.
 
 Core size
 ---------
@@ -68,7 +71,9 @@ the core. If the core is too narrow for that (less than a channel between bank 1
 bank 1 moves up to two halos from the P block, so that no strip of rows too narrow for taps is left
 between two pinless edges. The two P columns face each other across a 20 um channel for the bank
 multiplexers. Banks 0 and 1 share the north row because the matrix update reads the pairs {0,1} and
-{2,3}, so each pair is served from both sides of the channel at the same height.
+{2,3}, so each pair is served from both sides of the channel at the same height. The south row stands
+one halo below the north row. The lowest pin of a north bank lies 48 nm above its bottom edge, and with
+the rows abutting the router left a spacing fault at that pin of banks 0 and 1.
 
 Each macro has a halo of 1.08 um (4 rows) on all sides, in which the rows are cut. Beside every pin
 edge a soft placement blockage keeps the placer's logic out of a band that can hold five hold buffers
@@ -155,6 +160,120 @@ For the netlist above, the core chains hold 1,715 to 1,719 flops each and the co
 The constraints hold ``scan_en`` and ``test_mode`` constant in each mode, so the placement step's port
 buffering leaves them out, and ``port_buffers.tcl`` gives each of them its own buffer after global
 placement. Repair then builds the ``scan_en`` tree.
+
+Clock tree
+----------
+
+``make cts`` builds one tree for each clock with the flow's own tree builder. Two hooks prepare and
+finish it, and ``SKIP_CTS_REPAIR_TIMING`` keeps the stock repair out, because it would still time the
+ports against the ideal clock.
+
+``cts_setup.tcl`` first sets the estimate for clock wires to the kit's M5 layer. The platform prices
+clock wires at 51 ohm/um, but the tree runs on M5 and above at about 19, so the stock figure makes the
+tree look slower than it is. The script then takes the clock pins of the SRAMs off their nets. Left on,
+the tree builder gives the macros a tree of their own, clocked well ahead of the registers, and their
+inputs need many more hold buffers.
+
+``cts_repair.tcl`` then gives each SRAM a leaf buffer of its own on the register tree. It finds the
+leaf buffer of the macro's clock that stands nearest to the macro's clock pins, 6 to 24 um away, and
+adds a buffer of the same cell, fed from the same net, just outside the halo of the macro's pin edge.
+The macro is then clocked with the registers around its pins. An own buffer is needed because a macro
+clock pin loads 25 fF: with the two pins of the coefficient macro on a register leaf, the edges at 27
+registers reached 85 ps at the typical corner, where the kit allows 60.
+
+The script then sets ``::clock_tree_built``, reads the flow's SDC again so that the port budgets count
+from the mean arrival of the built tree, and repairs setup and hold at both corners with a hold margin
+of 10 ps. A detailed placement legalizes the new cells.
+
+The flow's SDC is ``constraints/func.sdc`` with ``constraints/layout.sdc`` appended. The addition leaves
+``scan_en`` free, so the shift paths from ``QN`` to ``SI`` are timed at the core clock and get hold
+repair in every step. The sign-off modes hold ``scan_en`` at 0 or 1 by case analysis. The ``scan_en``
+net itself gets its buffer tree from the design repair of the placement step, below the port buffer of
+``port_buffers.tcl``: about 150 buffers in ten levels.
+
+For the netlist with one lane the trees came out as follows (SS corner, before routing):
+
+==========  =======  =======  ==========  ==========  ======
+Clock       Sinks    Buffers  Levels      Latency     Skew
+==========  =======  =======  ==========  ==========  ======
+clk_core    16,701   859      up to 9     333-353 ps  20 ps
+clk_cfg     522      35       up to 5     215-218 ps  3 ps
+==========  =======  =======  ==========  ==========  ======
+
+The clock gates sit above the leaves, so ``report_clock_skew`` prints close to 285 ps for
+``clk_core``. That is the gating check from an enable register to its clock gate, not skew between
+registers. The sign-off check wants every register on a port path within 30 ps (or 5 % of the period)
+of the mean arrival, at every corner. On the extracted layout the worst of them is 16 ps off, and the
+slowest clock edge at a register is 27 ps at the typical corner.
+
+Routing and finishing
+---------------------
+
+``make grt`` routes globally on M2 to M7, clocks on M4 to M7, with the platform's layer adjustment.
+It then repairs design rules and timing on the global-route parasitics and checks antennas. The
+technology LEF of ASAP7 has no antenna rules, so this check finds nothing. ``make route`` routes in
+detail on the same layers, fills every gap in the rows with filler and decap cells, and ``make final``
+extracts the parasitics, writes the final database, DEF, netlist and SPEF, and merges the GDS.
+``final_report.tcl`` reads the SPEF once for each corner, because the stock report reads it once for
+both and leaves hold at the fast corner a few ps off.
+
+The first global routes overflowed on about 2,200 gcell edges, most of them around the P block and
+the coefficient macro. Three more rounds brought that to none, and it stayed so through the repairs
+of the step. The tightest gcell, at the north edge beside the P block, is at 93 % of what detailed
+routing can fill. Detailed routing then closes with no fault.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/honeyguide_dpd/views``. Each Liberty file is written in a
+session that loads only its own corner, since with both corners loaded the fast view gets the slow
+clock-to-output times. The constraints for these sessions are ``func.sdc`` without its
+``set_driving_cell`` lines, because the timing model would otherwise count the port driver into every
+arc, and the SoC drives these ports itself.
+
+==========================  =========================================================
+File                        Contents
+==========================  =========================================================
+``honeyguide_dpd.lef``      abstract, pins and obstructions of every layer in use
+``honeyguide_dpd_ss.lib``   timing model at SS, 0.63 V, 100 C
+``honeyguide_dpd_ff.lib``   timing model at FF, 0.77 V, 25 C
+``honeyguide_dpd.v``        final netlist, without filler and tap cells
+``honeyguide_dpd.spef``     extracted parasitics
+``honeyguide_dpd.sdc``      functional constraints as the timer read them on the final layout
+==========================  =========================================================
+
+``make views`` also draws ``doc/layout.png`` from the final DEF.
+
+Supply feed points
+------------------
+
+The SoC feeds the block from its M8 straps, which cross the block's M7 straps. We assume each rail's
+M8 straps every 25 um, VDD a quarter pitch above the block's origin and VSS three quarters, so the rails
+alternate every 12.5 um. ``scripts/feed_points.py`` reads the M7 straps of each rail from the final DEF
+and writes every crossing as a feed point into ``signoff/honeyguide_dpd.feeds.toml``, which the
+sign-off configuration includes. The sign-off drop analysis then feeds the grid only there, with the
+macro power of the limits file. For the current core that is 147 points on VDD and 132 on VSS.
+
+Results
+-------
+
+The table gives the flow's own figures for the netlist with one lane (102,585 cells after synthesis),
+with the flow's SDC at both corners (``scan_en`` free). Slack before the tree is by ideal clocks, and
+the final figures are on the extracted parasitics. Times are wall clock on four threads.
+
+=================  ========  =========  ========  ========  =====  ======  ========
+Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util    Time
+=================  ========  =========  ========  ========  =====  ======  ========
+Placement          -20       -117       -5.7      .         .      55.3 %  1.4 min
+Clock tree         +15       0          +9.2      .         .      .       1.4 min
+Global route       +11       0          +10.2     0         .      56.9 %  0.7 min
+Detailed route     .         .          .         .         0      56.9 %  0.6 min
+Final, extracted   +13       0          +6.8      .         0      56.9 %  0.8 min
+=================  ========  =========  ========  ========  =====  ======  ========
+
+The cell area is 22,572 um2 with 114,314 cells besides filler and taps, of which 11.1 % are SLVT.
+Repair added about 4,550 hold buffers, 2,829 of them after the tree. From the RTL to the views the flow
+takes about seven minutes, and from the placed design to the GDS about four.
 
 Checks
 ------

@@ -50,5 +50,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_def.tcl
 
+# Clock tree
+# The tree step only builds the tree. Its hooks keep the SRAM clock pins off it and give each SRAM a
+# leaf of the register tree after, read the constraints again against the built tree and repair setup
+# and hold.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# Hold is repaired to 10 ps (the SDC is in ps), since routing and extraction take a few ps of it back.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
 # Threads
 export NUM_CORES = 4

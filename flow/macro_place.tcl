@@ -60,14 +60,17 @@ if {$coef_lane1 ne ""} { place_at $coef_lane1 $core_left $core_bottom MY }
 
 # P banks, north-east
 # The east column keeps R0, pins west, and the west column is mirrored, pins east. Banks 0 and 1 form
-# the north row, so each row holds one bank pair of the {0,1} and {2,3} access pattern.
+# the north row, so each row holds one bank pair of the {0,1} and {2,3} access pattern. The south row
+# stands one halo lower, because the lowest pin of a north bank lies 48 nm above its bottom edge and
+# the router cannot reach it past the top edge of an abutting bank.
 lassign [macro_size $p_bank0] p_width p_height
 set p_east [expr {$core_right - $p_width}]
 set p_west [expr {$p_east - $channel - $p_width}]
+set p_south [expr {$core_top - 2 * $p_height - $halo}]
 place_at $p_bank0 $p_west [expr {$core_top - $p_height}] MY
 place_at $p_bank1 $p_east [expr {$core_top - $p_height}] R0
-place_at $p_bank2 $p_west [expr {$core_top - 2 * $p_height}] MY
-place_at $p_bank3 $p_east [expr {$core_top - 2 * $p_height}] R0
+place_at $p_bank2 $p_west $p_south MY
+place_at $p_bank3 $p_east $p_south R0
 
 # Capture banks, north centre
 # The pair is centred on the core. Where that leaves less than a channel between bank 1 and the P block,

@@ -24,4 +24,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The macros' supply pins are M4 bars across their full width. The core's M5 straps cross every bar,
 # and each crossing gets a via, so every bar reaches the grid.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.* fakeregfile_.*} -halo {1.08 1.08 1.08 1.08}
+# A narrow macro sees only one or two core M5 straps, so its whole current climbed through a few
+# M4-M5 vias and dropped 3.7% (26 mV) at the lane 0 coefficient macro. Straps at a fifth of the
+# core pitch over each macro give its bars five times the vias.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

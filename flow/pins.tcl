@@ -39,7 +39,7 @@ proc spread {ports layer edge from to} {
 
 set coef_height [expr {[[$db findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
 set coef_width [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
-set p_height [expr {2 * [[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
+set p_height [expr {2 * [[$db findMaster fakeram_256x64] getHeight] / double($dbu) + $::env(MACRO_HALO_UM)}]
 
 # Transmit interface, west, carriers above corrections
 set tx_ports [list tx_in_valid {*}[bits tx_in_c0_i 16] {*}[bits tx_in_c0_q 16] {*}[bits tx_in_c1_i 16] {*}[bits tx_in_c1_q 16] \

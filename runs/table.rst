@@ -18,4 +18,11 @@ placement-02               (working)   detailed placement     -27     -0.12   -5
 placement-03               (working)   detailed placement     -28     -0.30   -5     0.100     0    16,027
 placement-04               (working)   detailed placement     -33     -0.75   -6     0.099     0    16,142
 placement-05               6db42dd     detailed placement     -20     -0.12   -6     0.099     0    16,096
+first-route, rows abut     (working)   GDS                    +13     0       +8     0         2    16,000
+first-route, rows apart    (working)   GDS, timing checks     +18     0       +6     0         0    15,977
+macro-clock-leaves, old    (working)   GDS                    +11     0       +6     0         0    16,691
+macro-clock-leaves, new    (working)   GDS                    +5      0       +4     0         0    16,765
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
+
+For the GDS rows without sign-off timing, WNS and hold are the flow's final report on the extracted
+layout: the worst over both corners, with the flow's own SDC, in which ``scan_en`` is free.

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block
-include = "signoff/honeyguide_dpd.limits.toml"
+include = ["signoff/honeyguide_dpd.limits.toml", "signoff/honeyguide_dpd.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -109,3 +109,61 @@ driver = "BUFx2_ASAP7_75t_R"
 what = "unread_input"
 names = ["reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register is wider than 19 bits, so reg_wdata[31:19] is not read"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "coef_store"
+text = ["default: begin"]
+reason = "the state register has three codes and nothing assigns the fourth"
+
+[[coverage.exclude]]
+module = "reg_interface"
+text = ["end else if (settings_write) begin", "end else if (core_write) begin", "end else if (hold_load) begin", "end else if (rdata_load) begin"]
+reason = "these registers are clocked through a gate that passes an edge only when the load condition or rst is high, so they never hold on a clock edge in functional mode"
+
+[[coverage.exclude]]
+module = "reg_interface"
+text = ["default: begin"]
+reason = "the settings and core registers load only on writes to the addresses that their case items list, and the access state uses all four codes"
+
+[[coverage.exclude]]
+module = "core_bridge"
+text = ["end else if (take) begin", "end else if (response_load) begin"]
+reason = "these registers are clocked through a gate that passes an edge only when the load condition or rst is high, so they never hold on a clock edge in functional mode"
+
+[[coverage.exclude]]
+module = "rls_update_engine"
+text = ["end else if (mat_valid_entry) begin"]
+reason = "core control refuses a matrix read outside the upper triangle or past TERMS, so every read that reaches the engine is valid"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stage1", "u_cfg_reset.stage2"]
+modes = ["func"]
+reason = "the configuration reset asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_bridge.ack_level", "u_core_bridge.cfg_rst_echo", "u_core_bridge.core_rst_flag", "u_core_control.core_ready", "u_core_control.sticky", "u_core_control.adapting", "u_core_control.active", "u_reg_interface.cfg_rst_flag", "u_reg_interface.core_rst_echo", "u_reg_interface.req_level"]
+reason = "handshake levels, reset flags and status bits, each from one flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_interface.core_index", "u_reg_interface.core_target", "u_reg_interface.core_wdata0", "u_reg_interface.core_wdata1", "u_reg_interface.request_commit", "u_reg_interface.request_op", "u_reg_interface.settings"]
+to = ["u_core_bridge.cmd"]
+reason = "the request is held while req_level is high, and the core copies it through a clock gate opened from the synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_bridge.response"]
+to = ["u_reg_interface.response_hold"]
+reason = "the response is held while ack_level is high, and the configuration side copies it through a clock gate opened from the synchronized level"

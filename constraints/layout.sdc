@@ -1,0 +1,6 @@
+# Honeyguide-DPD, layout steps: appended to func.sdc for the flow's own copy
+
+# Scan enable
+# scan_en is left free in layout, so the shift paths from QN to SI are timed at the core clock and
+# get hold repair. The sign-off modes hold it by case analysis (0 in func, 1 in shift).
+unset_case_analysis [get_ports scan_en]
