@@ -34,4 +34,4 @@ SIGNOFF_CHECKS_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 signoff-timing: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_TIMING) --out build/signoff/timing -j 4
 
-ci: model-test signoff-ci flow-ci signoff-early
+ci: model-test signoff-ci flow-ci equiv-ci signoff-early
