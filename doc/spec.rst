@@ -491,6 +491,58 @@ the engine is processing in the current window has ``ADAPT`` set. Coefficient
 writes, ``SWAP``, ``PINIT``, and reads of the capture bank and of ``P`` are
 served only while adaptation is stopped.
 
+Floorplan and clocking
+----------------------
+
+The block is one rectangle 1.4 times as wide as it is tall, sized for 54%
+utilization from the synthesized cell area (plain flops counted at the size of
+their scan twins) and the 6,086 um2 of macros. With one lane that gives a core
+of 235.872 x 168.480 um in a die of 240.192 x 172.800 um; ``doc/flow.rst``
+derives it and places every macro and pin.
+
+==========  =====================================================================
+Region      Contents
+==========  =====================================================================
+West        input and output registers at the ``tx_`` pins, front end, basis
+            generator, term register file, the lane, and the two coefficient
+            memories at the north and south edges with their pins facing the lane
+Centre      the two capture banks against the north edge, pins facing each other
+            across a 20 um channel that holds the capture controller
+East        the four P banks as a 2 x 2 block in the north-east corner, the update
+            engine below them, the ``obs_`` pins on the east edge
+South       register interface and crossings beside the ``reg_`` pins, both clock
+            pins in the middle, resets and scan ports
+==========  =====================================================================
+
+Each clock has its own tree from its pin in the middle of the south edge. The
+SRAM clock pins hang on leaf buffers of their own, so that the macros see the
+latency of the registers around them. Budgets count from the mean clock
+arrival at the port registers, which sit within 30 ps of it.
+
+============================  ===========  =================  =============
+Budget                        Outside      Inside the block   Clock
+============================  ===========  =================  =============
+``tx_`` in and out            529 ps       285 ps             ``clk_core``
+``obs_`` in                   366 ps       448 ps             ``clk_core``
+``reg_`` in and out           1,600 ps     2,400 ps           ``clk_cfg``
+``scan_in``, ``scan_out``     4,000 ps     6,000 ps           shift, 10 ns
+============================  ===========  =================  =============
+
+A register-to-register stage of ``clk_core`` has 813.8 ps less 25 ps of setup
+uncertainty, with 5% on-chip variation on every cell and net and 10% on the
+typical-only SRAM views. The pipeline holds at most one 16 x 9 partial-product
+array, or one carry-propagate adder of about 40 bits, per stage.
+
+The power grid has M1 and M2 rails and M5, M6 and M7 straps; the M7 straps are
+the supply pins, and M8 and M9 stay free for the SoC's grid, whose M8 straps
+are assumed to cross every 25 um. Signals route on M2 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``61e1ce3``. A later change needs a reason from a
+report, a review or a failing test, and gets its own record in ``runs/``.
+
 Verification figures
 --------------------
 
