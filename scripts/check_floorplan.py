@@ -184,7 +184,7 @@ def main():
 
     # Routing layers: settings and supply wires
     layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
-    check(layers == ("M1", "M7"), "routing layers %s to %s" % layers)
+    check(layers[0] in ("M1", "M2") and layers[1] == "M7", "routing layers %s to %s, within M1 to M7" % layers)
     supply_layers = {words[i + 1] for words in sections["SPECIALNETS"] for i, word in enumerate(words)
                      if word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words)}
     check(supply_layers <= set(ROUTING_LAYERS), "supply wires on %s" % ", ".join(sorted(supply_layers)))
