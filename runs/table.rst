@@ -22,6 +22,7 @@ first-route, rows abut     (working)   GDS                    +13     0       +8
 first-route, rows apart    (working)   GDS, timing checks     +18     0       +6     0         0    15,977
 macro-clock-leaves, old    (working)   GDS                    +11     0       +6     0         0    16,691
 macro-clock-leaves, new    (working)   GDS                    +5      0       +4     0         0    16,765
+signoff-1                  6db42dd     full sign-off          +17     0       +6     0         0    16,569
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 For the GDS rows without sign-off timing, WNS and hold are the flow's final report on the extracted
