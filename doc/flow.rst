@@ -122,12 +122,16 @@ Layer  Use             Width      Pitch     Notes
 M1     rails           0.018 um   row       on the cell rows
 M2     rails           0.018 um   row       on the cell rows
 M5     straps          0.12 um    5.4 um    vertical, cross every SRAM supply bar
+M5     macro straps    0.12 um    1.08 um   vertical, over each SRAM only
 M6     straps          0.288 um   5.4 um    horizontal
 M7     straps, pins    0.544 um   10.8 um   vertical, the block's supply pins
 =====  ==============  =========  ========  ==========================================
 
 The SRAMs bring their supplies as M4 bars across their full width. The core's M5 straps cross every
-bar, and the macro grid puts a via at each crossing, so every supply bar reaches the grid. The vias
+bar, and the macro grid puts a via at each crossing, so every supply bar reaches the grid. The macro
+grid adds M5 straps of its own at a fifth of the core pitch, joined to the core's M6. The coefficient
+macro is only 8.4 um wide, and with the core straps alone its current of about 10 mA climbed through
+the vias of two straps and dropped 3.7 % of VDD. The vias
 between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the default array puts cuts 34 nm apart
 where the kit asks for 45 nm.
 
