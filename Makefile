@@ -7,6 +7,7 @@ all: final views
 # Synthesis and layout (targets synth, floorplan, place, cts, grt, route, final, views, flow-ci)
 include tools/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 # Sign-off and continuous integration
 SIGNOFF ?= signoff
@@ -26,7 +27,9 @@ signoff-early: flow-ci
 
 # Full sign-off of the routed layout. It needs up to 40 GB at this size, so nothing else heavy may run beside it.
 .PHONY: signoff signoff-timing
+# The project's own netlist checks run first, since they take about a minute.
 signoff: final
+	$(MAKE) checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
 
 # Timing, electrical and constraint checks alone, between layouts
