@@ -7,49 +7,65 @@ the upper and lower third-order spur bands, filters it with adaptive
 coefficients and returns one 16-bit I/Q correction per band exactly 64 cycles
 later. In the background it captures carriers, corrections and the observed
 residual, and a recursive least squares engine refines the coefficients. The
-block is hardened flat on ASAP7 with eight SRAM macros.
+block is hardened flat on ASAP7.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL, model and testbench are complete and
-pass; the layout has reached detailed placement. See [Status](#status).
+The picture is the routed layout of the RTL frozen at `61e1ce3`, made by
+`make views`.
+
+**Status: not signed off.** The first complete sign-off run
+(`runs/signoff-1.rst`) failed four checks; the fixes for all four are in the
+tree, and the sign-off run on the frozen RTL had not finished when this
+version was committed. `signoff/pending` lists every open item.
 
 ## Targets and results
 
-Figures come from the run named in the last column. "Bench" is
-`signoff run signoff/honeyguide_dpd.toml --only lock,design,bench` at commit
-`0eba94e`.
+Figures come from the run named in the last column. "signoff-1" is the first
+complete `signoff run signoff/honeyguide_dpd.toml`, on the layout of RTL
+`6db42dd` (`runs/signoff-1.rst`); "bench" is the testbench inside it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sample interval | at most 20 cycles | 20 | bench, `workload` |
-| Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | bench, `workload` |
+| Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | bench; own check on the routed netlist |
 | RLS iteration | at most 1,000 cycles | 216 | bench, `workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV, clk_core 813.8 ps | WNS >= 0 | not yet measured after routing | |
-| Hold at SS and FF | >= 0 | not yet measured | |
-| West port budget | 529 ps in and out | not yet measured | |
-| Observation input | 366 ps | not yet measured | |
-| Register port | 1.6 ns | not yet measured | |
-| Sinks per register | at most 24 | not yet measured | |
-| SLVT share | at most 32% of cells | 19.6% after synthesis (two lanes) | flow trial |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Cells | about 50,000 | 97,188 after synthesis | runs/trial-synthesis |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +17.0 ps (func), +513.7 ps (shift) | signoff-1 |
+| Hold at SS, TT and FF | slack >= 0 | +6.1 ps (FF), +25.3 ps (SS) | signoff-1 |
+| West port budget, 529 ps | met | met (slack and sdc checks pass) | signoff-1 |
+| Observation input, 366 ps | met | met | signoff-1 |
+| Register port, 1.6 ns | met | met | signoff-1 |
+| Port registers near the mean clock arrival | 30 ps | 15.7 ps | signoff-1 |
+| Sinks per register | at most 24 | at most 21 | own check, routed netlist of 18:29 |
+| SLVT share | at most 32% of cells | 11.1% | flow report of the signoff-1 layout |
+| Static IR drop per rail | at most 3% | VDD 3.70%, VSS within | signoff-1 (open, fix in tree) |
+| Clock-domain crossings | all listed | 17,580 unlisted | signoff-1 (open, listed since `f9b76b0`) |
+| DRC, LVS, router violations | none | 0, pass, 0 | signoff-1 |
+| Cells | about 50,000 | 102,578 synthesized, 114,314 placed | signoff-1 |
+| SRAM macros | eight | seven (one lane needs one coefficient memory) | signoff-1 |
+| Power, typical workload | | 66.7 mW (41.4 mW in the SRAMs) | signoff-1 |
 
 ## Status
 
-Closed: the specification and its review, the bit-exact reference model,
-all RTL units at full size (`LANES = 1`, see below), the self-checking
-testbench with its seven runs, constraints for both modes, synthesis and a
-designed floorplan through detailed placement.
+Closed: the specification and both design reviews, the bit-exact reference
+model, every RTL unit at full size, the self-checking testbench (seven runs,
+99.7% of lines and 99.2% of branches, 28 of 30 and 19 of 20 mutants caught),
+constraints for both modes, synthesis, floorplan, scan, clock tree, routing,
+GDS and the hand-off views (LEF, Liberty at SS and FF, SDC, SPEF, netlist). The own netlist checks
+(latency, fanout, SLVT share, utilization, unknown outputs after reset, scan
+shift through all 12 chains) pass on the routed netlist. The RTL is frozen at
+`61e1ce3` (`doc/spec.rst`).
 
-Open: clock tree, routing, the full sign-off and the project's own netlist
-checks. `signoff/pending` lists every sign-off item that fails.
+Open, each with a row in `signoff/pending`: the IR drop of VDD at the lane 0
+coefficient memory, the crossing list, the `rtl` check's mismatch on the
+engine's block exponents, and the run record (`runs/signoff.csv`).
 
 The design holds about twice the 50,000 cells that the requirement estimates,
-mostly in the update engine (about 61,000 cells with its two pipelined
-multiply-accumulate units and its vector stores). `LANES = 1` is the count
-nearest the estimate (97,188 cells against 113,098 with two lanes), so the
-block runs ten terms per band, as the requirement allows.
+most of it in the update engine (two pipelined complex multiply-accumulate
+units and the vector stores). `LANES = 1` is the count nearest the estimate
+(96,868 cells against 111,618 with two lanes at the trial synthesis,
+`runs/trial-synthesis.rst`), so the block runs ten terms per band, as the
+requirement allows, and has seven SRAM macros instead of eight.
 
 ## Build and test
 
@@ -57,13 +73,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the sign-off's `lock`, `design` and `bench`
-checks, synthesis and the layout flow through global placement with its
-floorplan and constraint checks, and the early sign-off run on the placed
-design.
+It runs the model's tests, the sign-off's `lock`, `design`, `bench` and
+`mutants` checks, synthesis and the layout flow through global placement with
+the floorplan, scan and constraint checks, the equivalence proof of the placed
+netlist against the RTL, and the early sign-off run on the placed design.
 
-Other targets: `make synth`, `make floorplan`, `make place`. `build/` holds
-every result; make it a link to a folder outside the checkout if you like.
+`make` builds everything from the committed files up to the routed layout, its
+views and the picture; `make signoff` also runs the own netlist checks and the
+full sign-off (about 80 minutes and up to 20 GB). Other targets: `synth`,
+`floorplan`, `place`, `cts`, `route`, `final`, `views`, `checks`.
 
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off, the ASAP7 platform of OpenROAD-flow-scripts in
@@ -80,9 +98,10 @@ uses them are listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `sim/` | simulation models of the SRAM macros |
 | `tb/` | top-level testbench and its run table |
-| `tests/` | model tests, generated cases, unit benches |
-| `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts |
+| `tests/` | model tests, generated cases, unit benches, netlist-check benches |
+| `constraints/` | SDC for the functional and scan shift modes, and the layout's additions |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and layout scripts |
+| `scripts/` | own checks, floorplan check, generators |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration, the locked limits, feed points and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
