@@ -12,7 +12,7 @@ include tools/checks.mk
 # Sign-off and continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/honeyguide_dpd.toml
-SIGNOFF_CHECKS_CI := lock,design,bench,mutants
+SIGNOFF_CHECKS_CI := lock,design,bench,mutants,coverage
 
 .PHONY: model-test signoff-ci signoff-early ci
 

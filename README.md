@@ -73,8 +73,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the sign-off's `lock`, `design`, `bench` and
-`mutants` checks, synthesis and the layout flow through global placement with
+It runs the model's tests, the sign-off's `lock`, `design`, `bench`,
+`mutants` and `coverage` checks, synthesis and the layout flow through global placement with
 the floorplan, scan and constraint checks, the equivalence proof of the placed
 netlist against the RTL, and the early sign-off run on the placed design.
 
