@@ -23,6 +23,8 @@ first-route, rows apart    (working)   GDS, timing checks     +18     0       +6
 macro-clock-leaves, old    (working)   GDS                    +11     0       +6     0         0    16,691
 macro-clock-leaves, new    (working)   GDS                    +5      0       +4     0         0    16,765
 signoff-1                  6db42dd     full sign-off          +17     0       +6     0         0    16,569
+final-route                61e1ce3     GDS                    +12     0       +2     0         0    16,625
+final-route, fanout 24     5b20813     GDS                    +9      0       +3     0         0    16,732
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 For the GDS rows without sign-off timing, WNS and hold are the flow's final report on the extracted
