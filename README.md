@@ -14,36 +14,39 @@ block is hardened flat on ASAP7.
 The picture is the routed layout of the RTL frozen at `61e1ce3`, made by
 `make views`.
 
-**Status: not signed off.** The first complete sign-off run
-(`runs/signoff-1.rst`) failed four checks; the fixes for all four are in the
-tree, and the sign-off run on the frozen RTL had not finished when this
-version was committed. `signoff/pending` lists every open item.
+**Status: not signed off.** No run has yet given SIGNOFF PASS. The first full
+sign-off (`runs/signoff-1.rst`) failed four checks. On the frozen RTL the
+crossings and the IR drop now pass, and the timing checks pass every item on
+the committed layout (`runs/signoff-2.rst`); a whole run of the committed
+layout with `--record` has not been made. `signoff/pending` lists what stays
+open.
 
 ## Targets and results
 
-Figures come from the run named in the last column. "signoff-1" is the first
-complete `signoff run signoff/honeyguide_dpd.toml`, on the layout of RTL
-`6db42dd` (`runs/signoff-1.rst`); "bench" is the testbench inside it.
+Figures come from the run named in the last column (records in `runs/`).
+"timing" is the sign-off's slack, clocks, electrical and constraint checks on
+the committed layout (commit `5b20813`); "full-2" the whole run on the layout
+just before it; "signoff-1" the first whole run (RTL `6db42dd`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sample interval | at most 20 cycles | 20 | bench, `workload` |
 | Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | bench; own check on the routed netlist |
 | RLS iteration | at most 1,000 cycles | 216 | bench, `workload` |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +17.0 ps (func), +513.7 ps (shift) | signoff-1 |
-| Hold at SS, TT and FF | slack >= 0 | +6.1 ps (FF), +25.3 ps (SS) | signoff-1 |
-| West port budget, 529 ps | met | met (slack and sdc checks pass) | signoff-1 |
-| Observation input, 366 ps | met | met | signoff-1 |
-| Register port, 1.6 ns | met | met | signoff-1 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +11.8 ps (func), +553 ps (shift) | timing |
+| Hold at SS, TT and FF | slack >= 0 | +2.5 ps at FF, +19.9 ps at SS | timing |
+| West ports, 529 ps in and out | met | met (slack, sdc) | timing |
+| Observation input, 366 ps | met | met | timing |
+| Register port, 1.6 ns | met | met | timing |
 | Port registers near the mean clock arrival | 30 ps | 15.7 ps | signoff-1 |
-| Sinks per register | at most 24 | at most 21 | own check, routed netlist of 18:29 |
-| SLVT share | at most 32% of cells | 11.1% | flow report of the signoff-1 layout |
-| Static IR drop per rail | at most 3% | VDD 3.70%, VSS within | signoff-1 (open, fix in tree) |
-| Clock-domain crossings | all listed | 17,580 unlisted | signoff-1 (open, listed since `f9b76b0`) |
-| DRC, LVS, router violations | none | 0, pass, 0 | signoff-1 |
-| Cells | about 50,000 | 102,578 synthesized, 114,314 placed | signoff-1 |
-| SRAM macros | eight | seven (one lane needs one coefficient memory) | signoff-1 |
-| Power, typical workload | | 66.7 mW (41.4 mW in the SRAMs) | signoff-1 |
+| Sinks per register | at most 24 | at most 24 | own check, committed layout |
+| SLVT share | at most 32% of cells | 10.4% | own check, committed layout |
+| Static IR drop per rail | at most 3% | VDD 2.71%, VSS 1.49% | full-2 |
+| Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | full-2 |
+| DRC, LVS, router violations | none | 0, pass, 0 | signoff-1, full-2 |
+| Cells | about 50,000 | 102,585 synthesized, about 114,000 placed | synthesis of `61e1ce3` |
+| SRAM macros | eight | seven (one lane needs one coefficient memory) | layout |
+| Power, typical workload | | 66.7 mW, 41.4 mW of it in the SRAMs | signoff-1 |
 
 ## Status
 
@@ -51,14 +54,15 @@ Closed: the specification and both design reviews, the bit-exact reference
 model, every RTL unit at full size, the self-checking testbench (seven runs,
 99.7% of lines and 99.2% of branches, 28 of 30 and 19 of 20 mutants caught),
 constraints for both modes, synthesis, floorplan, scan, clock tree, routing,
-GDS and the hand-off views (LEF, Liberty at SS and FF, SDC, SPEF, netlist). The own netlist checks
-(latency, fanout, SLVT share, utilization, unknown outputs after reset, scan
-shift through all 12 chains) pass on the routed netlist. The RTL is frozen at
-`61e1ce3` (`doc/spec.rst`).
+GDS and the hand-off views (LEF, Liberty at SS and FF, SDC, SPEF, netlist).
+The own netlist checks (latency, fanout, SLVT share, utilization, unknown
+outputs after reset, scan shift through all 12 chains) pass on the committed
+layout. The RTL is frozen at `61e1ce3` (`doc/spec.rst`).
 
-Open, each with a row in `signoff/pending`: the IR drop of VDD at the lane 0
-coefficient memory, the crossing list, the `rtl` check's mismatch on the
-engine's block exponents, and the run record (`runs/signoff.csv`).
+Open: a whole sign-off run of the committed layout with `--record`, which
+writes `runs/signoff.csv` and judges the `rtl` check on the frozen RTL (it
+failed on the block exponents of RTL `6db42dd`); both stand in
+`signoff/pending`. Hold at FF has 2.5 ps of margin, at SRAM inputs.
 
 The design holds about twice the 50,000 cells that the requirement estimates,
 most of it in the update engine (two pipelined complex multiply-accumulate
