@@ -38,7 +38,7 @@ just before it; "signoff-1" the first whole run (RTL `6db42dd`).
 | West ports, 529 ps in and out | met | met (slack, sdc) | timing |
 | Observation input, 366 ps | met | met | timing |
 | Register port, 1.6 ns | met | met | timing |
-| Port registers near the mean clock arrival | 30 ps | 15.7 ps | signoff-1 |
+| Port registers near the mean clock arrival | 30 ps | 8.2 ps | timing |
 | Sinks per register | at most 24 | at most 24 | own check, committed layout |
 | SLVT share | at most 32% of cells | 10.4% | own check, committed layout |
 | Static IR drop per rail | at most 3% | VDD 2.71%, VSS 1.49% | full-2 |
