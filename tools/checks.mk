@@ -16,6 +16,7 @@ FINAL_NETLIST ?= $(firstword $(wildcard $(CHECK_DESIGN_DIR)/results/6_final.v) $
 PLACED_ODB ?= $(CHECK_DESIGN_DIR)/results/3_5_place_dp.odb
 SYNTH_NETLIST_FILE ?= $(CHECK_DESIGN_DIR)/synth/honeyguide_dpd.v
 FLOORPLAN_ODB ?= $(CHECK_DESIGN_DIR)/results/2_floorplan.odb
+PLACED_DEF_FILE ?= $(CHECK_DESIGN_DIR)/placed.def
 
 # Targets from the requirements
 LATENCY_CYCLES := 64
@@ -29,7 +30,7 @@ CHECK_SEED ?= 1
 
 CHECK_MODELS := $(CHECK_DIR)/cells.v sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v
 POPPY_SIM = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --seed $(CHECK_SEED)
-CHECKS := check-latency check-fanout check-slvt check-util check-xprop check-scan
+CHECKS := check-latency check-fanout check-slvt check-util check-floorplan check-xprop check-scan
 
 .PHONY: checks checks-bad $(CHECKS) $(CHECKS:%=%-bad)
 
@@ -115,6 +116,17 @@ check-util-bad: $(FLOORPLAN_ODB)
 	CHECK_ODB=$(FLOORPLAN_ODB) CHECK_DAMAGED_ODB=$(CHECK_DIR)/bad/floorplan.odb \
 	  $(LAYPNR) -threads 1 -exit tests/checks/damage_floorplan.tcl > $(CHECK_DIR)/bad/floorplan.log 2>&1
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-util FLOORPLAN_ODB=$(CHECK_DIR)/bad/floorplan.odb
+
+# Fixed outline, macros, ports and scan chains of the placed design
+check-floorplan: $(PLACED_DEF_FILE)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF_FILE) --config flow/config.mk
+
+# The same placement against an outline one site step wider
+check-floorplan-bad: $(PLACED_DEF_FILE)
+	mkdir -p $(CHECK_DIR)/bad
+	sed 's/^export CORE_WIDTH_UM = .*/export CORE_WIDTH_UM = 236.304/' flow/config.mk > $(CHECK_DIR)/bad/config.mk
+	! $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF_FILE) --config $(CHECK_DIR)/bad/config.mk > $(CHECK_DIR)/bad/floorplan.txt
+	grep "^FAIL die" $(CHECK_DIR)/bad/floorplan.txt
 
 # Four-state run of the synthesized netlist, with a core and a configuration reset in traffic
 check-xprop: $(CHECK_DIR)/cells.v $(SYNTH_NETLIST_FILE)

@@ -50,7 +50,7 @@ ORFS = flock $(BUILD_DIR)/flow.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)
 # variable that no later step lists.
 step_key = $(shell $(PYTHON) scripts/step_key.py $(KEYS)/$(1).key $(2))
 
-FLOORPLAN_SETTINGS := CORE_UTILIZATION_TARGET CORE_ASPECT_WIDE CORE_MARGIN_UM PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
+FLOORPLAN_SETTINGS := CORE_UTILIZATION_TARGET CORE_ASPECT_WIDE CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
 	IO_CONSTRAINTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 MACRO_SETTINGS := MACRO_PLACEMENT_TCL MACRO_HALO_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO HOLD_BUFFERS_PER_PIN
 TAPCELL_SETTINGS := TAPCELL_TCL
@@ -88,7 +88,8 @@ CTS_KEY := $(call step_key,4_cts,--after $(KEYS)/3_5_place_dp.key --files flow/c
 	--settings $(CTS_SETTINGS))
 GLOBAL_ROUTE_KEY := $(call step_key,5_1_grt,--after $(KEYS)/4_cts.key \
 	--settings $(GLOBAL_ROUTE_SETTINGS))
-DETAIL_ROUTE_KEY := $(call step_key,5_route,--after $(KEYS)/5_1_grt.key --settings $(DETAIL_ROUTE_SETTINGS))
+DETAIL_ROUTE_KEY := $(call step_key,5_3_fillcell,--after $(KEYS)/5_1_grt.key --settings $(DETAIL_ROUTE_SETTINGS))
+ECO_KEY := $(call step_key,5_route,--after $(KEYS)/5_3_fillcell.key --files flow/eco.tcl)
 FINAL_KEY := $(call step_key,6_final,--after $(KEYS)/5_route.key --files flow/final_report.tcl --settings $(FINAL_SETTINGS))
 VIEWS_KEY := $(call step_key,views,--after $(KEYS)/6_final.key --files flow/views.tcl constraints/func.sdc)
 PICTURE_KEY := $(call step_key,picture,--after $(KEYS)/6_final.key --files flow/layout_picture.tcl)
@@ -133,7 +134,16 @@ $(eval $(call orfs_step,3_4_place_resized,3_3_place_gp,do-3_4_place_resized))
 $(eval $(call orfs_step,3_5_place_dp,3_4_place_resized,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call orfs_step,4_cts,3_5_place_dp,do-4_1_cts do-4_cts))
 $(eval $(call orfs_step,5_1_grt,4_cts,do-5_1_grt))
-$(eval $(call orfs_step,5_route,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call orfs_step,5_3_fillcell,5_1_grt,do-5_2_route do-5_3_fillcell))
+
+# Timing ECO on the routed database (flow/eco.tcl), run through the flow's own environment. It writes
+# 5_4_eco.odb, which goes on as the routed result, and its endpoint record in reports/5_4_eco.rpt.
+$(RESULTS)/5_route.odb: $(KEYS)/5_route.key | $(RESULTS)/5_3_fillcell.odb
+	rm -f $@ $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null || { rm -f $@; exit 1; }
+	test -f $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-5_route.sdc
 $(eval $(call orfs_step,6_final,5_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
 $(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
