@@ -13,32 +13,35 @@ it follow.
 Core size
 ---------
 
-The core is sized for 54 % utilization at a 1.4 to 1 aspect ratio. ``floorplan.tcl`` measures the
-netlist before the floorplan is made. It adds up the standard cells, counting every plain flop at the
-size of its scan twin because the scan swap right after the floorplan grows it, and the macros. Then
+The outline is fixed. It was sized once, from the frozen netlist (RTL ``61e1ce3``, 102,704 cells after synthesis), for 54 %
+utilization at a 1.4 to 1 aspect ratio, and ``flow/config.mk`` holds the result as
+``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM``. A later netlist change therefore can't move the outline, and
+the floorplan only reports the utilization that it starts from.
 
-* core area = (cell area + macro area) / 0.54,
-* width = sqrt(1.4 x core area), rounded to a whole number of 0.432 um steps,
-* height = core area / width, rounded to a whole number of 2.16 um steps.
+``floorplan.tcl`` measures the netlist before the floorplan is made. It adds up the standard cells,
+counting every plain flop at the size of its scan twin because the scan swap right after the
+floorplan grows it, and the macros. For the frozen netlist:
 
-A step of 0.432 um is 8 placement sites and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks, so
-the core edges and the macros that sit flush with them fall on sites, rows and tracks alike.
-
-For example, a netlist of about 112,000 cells with two lanes gives:
-
-=========================  ====================
+=========================  =============================================================
 Quantity                   Value
-=========================  ====================
-Standard cells, as scan    17,300 um2
-Macros                     6,086 um2
-Core                       246.240 x 174.960 um
-Utilization                54.3 %
-Die                        250.560 x 179.280 um
-=========================  ====================
+=========================  =============================================================
+Standard cells, as scan    15,594 um2
+Macros (7)                 5,852 um2
+Core area at 54 %          (15,594 + 5,852) / 0.54 = 39,714 um2
+Width at 1.4 to 1          sqrt(1.4 x 39,714) = 235.80 um, nearest 546 x 0.432 um
+Height                     39,714 / 235.872 = 168.37 um, nearest 78 x 2.16 um
+Core                       235.872 x 168.480 um, 39,740 um2
+Starting utilization       54.0 %
+Die                        240.192 x 172.800 um, 41,505 um2
+=========================  =============================================================
 
-This is larger than the 190 x 136 um of the plan, because the netlist holds more than twice the
-7,800 um2 of cells that the plan assumed. The script needs no change when the netlist shrinks or
-grows. With one lane the same RTL gives 14,776 um2 of cells and a core of 231.120 x 166.320 um.
+The width is a whole number of 0.432 um steps and the height of 2.16 um steps. A step of 0.432 um is
+8 placement sites and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks, so the core edges and the
+macros that sit flush with them fall on sites, rows and tracks alike. The die is within the
+41,510 um2 of the specification's limits.
+
+This is larger than the 190 x 136 um of the plan, because the netlist holds about twice the
+7,800 um2 of cells that the plan assumed.
 
 The die is the core plus 2.16 um on every side. The margin holds the pins at the die edge and gives
 their wires room to turn into the core. It is a whole number of rows and tracks too, so the core keeps

@@ -1,4 +1,4 @@
-# Core outline from the netlist's own area
+# Fixed core outline, with the starting utilization of the netlist
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,15 +22,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core size at the target utilization and aspect ratio
-# Width is a whole number of 0.432 um steps (8 sites, 9 M5 tracks) and height of 2.16 um steps
-# (8 rows, 45 M4 tracks), so that the core edges and the macros flush with them sit on sites,
-# rows and tracks alike.
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION_TARGET) / 100.0)}]
-set width_step 0.432
-set height_step 2.16
-set core_width [expr {$width_step * round(sqrt($core_area * $::env(CORE_ASPECT_WIDE)) / $width_step)}]
-set core_height [expr {$height_step * round($core_area / $core_width / $height_step)}]
+# Fixed outline
+# The core was sized once, from the frozen netlist, for 54 % utilization at 1.4 to 1 (doc/flow.rst), and
+# stays fixed so that a later netlist change can't move the outline. The utilization it starts from is
+# reported below.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]

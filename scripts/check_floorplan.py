@@ -117,6 +117,12 @@ def main():
             halos[name] = [int(word) / dbu for word in words[at + 1:at + 5]]
     macros = {name: master for name, master in masters.items() if master.startswith("fake")}
 
+    # Fixed outline
+    want = (float(config["CORE_WIDTH_UM"]) + 2 * margin, float(config["CORE_HEIGHT_UM"]) + 2 * margin)
+    check(die[0] == 0 and die[1] == 0 and abs(die[2] - want[0]) < 0.0005 and abs(die[3] - want[1]) < 0.0005,
+          "die %.3f x %.3f um, %.0f um2 (fixed outline %.3f x %.3f um)"
+          % (die[2] - die[0], die[3] - die[1], (die[2] - die[0]) * (die[3] - die[1]), want[0], want[1]))
+
     # Utilization and aspect ratio
     area = sum(sizes[master][0] * sizes[master][1] for master in masters.values()
                if not master.startswith(("FILLER", "DECAP")))

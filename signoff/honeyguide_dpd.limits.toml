@@ -91,3 +91,8 @@ max = 64
 [[goal]]
 figure = "bench_update_max_cycles"
 max = 1000
+
+# Outline at RTL freeze: 54% starting utilization at 1.4 to 1 gives a die of 240.192 x 172.800 um
+[[goal]]
+figure = "die_area_um2"
+max = 41510
