@@ -9,6 +9,9 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 
+# Record of the operand copies and fanout buffers (target clones)
+include tools/clones.mk
+
 # Sign-off and continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/honeyguide_dpd.toml
@@ -28,9 +31,11 @@ signoff-early: flow-ci
 # Full sign-off of the routed layout. It needs up to 40 GB at this size, so nothing else heavy may run beside it.
 .PHONY: signoff signoff-timing
 # The project's own netlist checks run first, since they take about a minute.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 # Timing, electrical and constraint checks alone, between layouts
 SIGNOFF_CHECKS_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
