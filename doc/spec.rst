@@ -28,14 +28,17 @@ Qm.f           signed two's complement, m integer bits including sign
 Size
 ~~~~
 
-The requirement estimates about 50,000 cells. The first synthesis at the
-slow corner gave 111,875 cells (19,279 registers) with ``LANES = 2`` and
-97,036 cells (15,766 registers) with ``LANES = 1``; ``LANES = 1`` is the nearer,
-so the block is built with one lane and ten terms per band at the same sample
-rate. Both values build and simulate. The update engine holds most of the
-registers, and ``runs/`` records the counts. Registered decodes and operand
-copies added for the 813.8 ps stages then brought the count to 102,585 cells
-(17,223 registers, 19,991 um2).
+The planned size is about 100,000 cells with ``LANES = 1``, which is the
+``cells`` figure of the specification's limits. The trial synthesis
+(``runs/trial-synthesis.rst``, commit ``0eba94e``) is its source: 111,618 cells
+(19,398 registers) with ``LANES = 2`` and 96,868 cells (15,885 registers) with
+``LANES = 1``. The original estimate of the requirements was about 50,000
+cells, and one lane is the nearer to it, so the block is built with one lane and
+ten terms per band at the same sample rate. Both values build and simulate.
+The update engine holds most of the cells (about 61,000 and 8,600 registers at
+one lane). Registered decodes and operand copies added for the 813.8 ps stages
+then brought the frozen RTL (``61e1ce3``) to 102,704 cells (17,229
+registers, 20,071 um2).
 
 Rounding
 ~~~~~~~~
@@ -494,18 +497,19 @@ served only while adaptation is stopped.
 Floorplan and clocking
 ----------------------
 
-The block is one rectangle 1.4 times as wide as it is tall, sized for 54%
-utilization from the synthesized cell area (plain flops counted at the size of
-their scan twins) and the 6,086 um2 of macros. With one lane that gives a core
-of 235.872 x 168.480 um in a die of 240.192 x 172.800 um; ``doc/flow.rst``
-derives it and places every macro and pin.
+The block is one rectangle 1.4 times as wide as it is tall. Its outline is
+fixed: it was sized once for 54% utilization from the frozen netlist's cell
+area (plain flops counted at the size of their scan twins) and the 5,852 um2 of
+the seven macros. That gives a core of 235.872 x 168.480 um in a die of
+240.192 x 172.800 um (41,505 um2); ``doc/flow.rst`` derives it and places every
+macro and pin.
 
 ==========  =====================================================================
 Region      Contents
 ==========  =====================================================================
 West        input and output registers at the ``tx_`` pins, front end, basis
-            generator, term register file, the lane, and the two coefficient
-            memories at the north and south edges with their pins facing the lane
+            generator, term register file, the lane, and its coefficient
+            memory in the north-west corner with its pins facing the lane
 Centre      the two capture banks against the north edge, pins facing each other
             across a 20 um channel that holds the capture controller
 East        the four P banks as a 2 x 2 block in the north-east corner, the update
