@@ -1,4 +1,5 @@
-# Netlist and layout checks beside the sign-off command, run with Poppy and laypnr (make -f tools/checks.mk checks)
+# Netlist, layout and hand-off view checks beside the sign-off command, run with Poppy, laypnr and OpenSTA
+# (make -f tools/checks.mk checks, and check-views for the views)
 # Each check-NAME-bad target runs its check on a damaged or generated bad input and passes only when the check fails.
 
 CHECK_DESIGN_DIR ?= build/honeyguide_dpd
@@ -152,3 +153,112 @@ check-scan-bad: $(CHECK_DIR)/cells.v $(FINAL_NETLIST)
 	$(call scan_run,$(CHECK_DIR)/bad/scan,$(CHECK_DIR)/bad/scan.v)
 	! $(PYTHON) scripts/check_scan.py --netlist $(CHECK_DIR)/bad/scan.v --liberty-dir $(CHECK_LIBERTY) \
 	  --log $(CHECK_DIR)/bad/scan/run.log
+
+# Hand-off views, each read as the top would first read it. The timing session reads the routed
+# database that wrote the views, and OpenSTA reads the netlist and constraints as an integrator would.
+CHECK_VIEWS ?= $(CHECK_DESIGN_DIR)/views
+CHECK_VIEWS_DEF ?= $(CHECK_DESIGN_DIR)/final/honeyguide_dpd.def
+CHECK_VIEWS_ODB ?= $(CHECK_DESIGN_DIR)/results/6_final.odb
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+VIEWS_DESIGN := honeyguide_dpd
+STA ?= sta
+
+# Model against block. At the tables' own points what is left is rounding and the derate of the
+# model's delay arcs, under 1 ps, so 3 ps stands out. It is about 1% of the 285 ps that the west
+# paths keep inside the block, and under half the 8 ps hold uncertainty.
+OCV_PCT := 5
+VIEWS_TOLERANCE_PS := 3
+VIEWS_PORTS := tx_ obs_ reg_
+# Input transition (ps) and external load (fF) of each point: the tables' corner, and about what
+# the specification's BUFx2 port driver gives at the west and east pins at SS, with the SDC's load.
+VIEWS_POINTS := 0 0 80 5
+
+VIEW_CHECKS := check-views-lef check-views-timing check-views-sdc
+
+.PHONY: check-views check-views-bad $(VIEW_CHECKS) $(VIEW_CHECKS:%=%-bad)
+
+check-views:
+	@passed=0; failed=""; for check in $(VIEW_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	echo "view checks: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+check-views-bad:
+	@failed=""; for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check-bad || failed="$$failed $$check-bad"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad views not caught:$$failed"; exit 1; else echo "every view check failed on its bad view"; fi
+
+# Abstract against the routed DEF
+check-views-lef:
+	@echo "LEF of $(CHECK_VIEWS) against $(CHECK_VIEWS_DEF)"
+	$(PYTHON) scripts/check_views_lef.py --lef $(CHECK_VIEWS)/$(VIEWS_DESIGN).lef --def $(CHECK_VIEWS_DEF) \
+	  --macro $(VIEWS_DESIGN)
+
+check-views-lef-bad:
+	mkdir -p $(VIEWS_CHECK_DIR)/bad
+	$(PYTHON) tests/checks/damage_views.py --view $(CHECK_VIEWS)/$(VIEWS_DESIGN).lef --move-pin tx_in_valid \
+	  --grow-size 54 --out $(VIEWS_CHECK_DIR)/bad/$(VIEWS_DESIGN).lef
+	$(PYTHON) scripts/check_views_lef.py --lef $(VIEWS_CHECK_DIR)/bad/$(VIEWS_DESIGN).lef --def $(CHECK_VIEWS_DEF) \
+	  --macro $(VIEWS_DESIGN) > $(VIEWS_CHECK_DIR)/bad/lef.log; status=$$?; cat $(VIEWS_CHECK_DIR)/bad/lef.log; \
+	  test $$status -ne 0 && grep -q "^  SIZE" $(VIEWS_CHECK_DIR)/bad/lef.log && grep -q "^  tx_in_valid:" $(VIEWS_CHECK_DIR)/bad/lef.log
+
+# Liberty at SS and FF against the block's own port timing at that corner, one session a corner
+define views_timing
+	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(VIEWS_CHECK_DIR)/timing_$(1).txt
+	VIEWS_CORNER=$(1) VIEWS_ODB=$(CHECK_VIEWS_ODB) VIEWS_SPEF=$(CHECK_VIEWS)/$(VIEWS_DESIGN).spef \
+	  VIEWS_SDC=$(CHECK_VIEWS)/views.sdc VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/timing_$(1).txt \
+	  VIEWS_PORTS='$(VIEWS_PORTS:%=%*)' VIEWS_POINTS='$(VIEWS_POINTS)' PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/views_timing.tcl > $(VIEWS_CHECK_DIR)/timing_$(1).log 2>&1 \
+	  || { tail -5 $(VIEWS_CHECK_DIR)/timing_$(1).log; exit 1; }
+endef
+
+define views_compare
+	$(PYTHON) scripts/check_views_timing.py --figures $(VIEWS_CHECK_DIR)/timing_$(1).txt --liberty $(2) \
+	  --ports $(VIEWS_PORTS) --derate $(OCV_PCT) --tolerance $(VIEWS_TOLERANCE_PS)
+endef
+
+check-views-timing:
+	@echo "Liberty of $(CHECK_VIEWS) against $(CHECK_VIEWS_ODB)"
+	$(call views_timing,SS)
+	$(call views_timing,FF)
+	status=0; \
+	$(call views_compare,SS,$(CHECK_VIEWS)/$(VIEWS_DESIGN)_ss.lib) || status=1; \
+	$(call views_compare,FF,$(CHECK_VIEWS)/$(VIEWS_DESIGN)_ff.lib) || status=1; \
+	exit $$status
+
+check-views-timing-bad:
+	$(call views_timing,SS)
+	mkdir -p $(VIEWS_CHECK_DIR)/bad
+	$(PYTHON) tests/checks/damage_views.py --view $(CHECK_VIEWS)/$(VIEWS_DESIGN)_ss.lib --shift-setup tx_in_valid \
+	  --ps 5 --out $(VIEWS_CHECK_DIR)/bad/$(VIEWS_DESIGN)_ss.lib
+	$(call views_compare,SS,$(VIEWS_CHECK_DIR)/bad/$(VIEWS_DESIGN)_ss.lib) > $(VIEWS_CHECK_DIR)/bad/timing.log; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/bad/timing.log; \
+	  test $$status -ne 0 && grep -q "^  tx_in_valid setup rise" $(VIEWS_CHECK_DIR)/bad/timing.log
+
+# Hand-off SDC against the hand-off netlist. Any warning or error of the timer while it reads the
+# constraints fails, since each one is an object that the constraints name and the netlist lacks.
+VIEWS_SDC_FILE ?= $(CHECK_VIEWS)/$(VIEWS_DESIGN).sdc
+VIEWS_SDC_LOG ?= $(VIEWS_CHECK_DIR)/sdc
+
+check-views-sdc:
+	@echo "SDC $(VIEWS_SDC_FILE) against $(CHECK_VIEWS)/$(VIEWS_DESIGN).v"
+	mkdir -p $(dir $(VIEWS_SDC_LOG))
+	VIEWS_CORNER=SS VIEWS_NETLIST=$(CHECK_VIEWS)/$(VIEWS_DESIGN).v VIEWS_SDC=$(VIEWS_SDC_FILE) DESIGN=$(VIEWS_DESIGN) \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) $(STA) -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_SDC_LOG).log 2>&1; \
+	  status=$$?; sed -n '/^reading /,$$p' $(VIEWS_SDC_LOG).log > $(VIEWS_SDC_LOG)_read.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^read " $(VIEWS_SDC_LOG)_read.log \
+	    || grep -E -m 20 "Warning|Error" $(VIEWS_SDC_LOG)_read.log; then \
+	    echo "FAIL views sdc: $(VIEWS_SDC_FILE) (exit $$status)"; exit 1; fi; \
+	  grep "^read " $(VIEWS_SDC_LOG)_read.log; echo "PASS views sdc: no warning or error"
+
+check-views-sdc-bad:
+	mkdir -p $(VIEWS_CHECK_DIR)/bad
+	$(PYTHON) tests/checks/damage_views.py --view $(CHECK_VIEWS)/$(VIEWS_DESIGN).sdc --rename-port \
+	  --out $(VIEWS_CHECK_DIR)/bad/$(VIEWS_DESIGN).sdc
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-sdc \
+	  VIEWS_SDC_FILE=$(VIEWS_CHECK_DIR)/bad/$(VIEWS_DESIGN).sdc VIEWS_SDC_LOG=$(VIEWS_CHECK_DIR)/bad/sdc
+	grep "_old" $(VIEWS_CHECK_DIR)/bad/sdc_read.log
