@@ -6,9 +6,10 @@ set out $::env(VIEWS_DIR)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # Libraries of this corner alone
+# The kit holds two releases of one FF library. The oldest of each is the one that the flow reads.
 foreach vt {LVT RVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
