@@ -5,7 +5,31 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_en test_mode} {
-  lassign [[$block findBTerm $port] getFirstPinLocation] x y
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+
+# Port buffers at their pins
+# Global placement pulls each port buffer toward its loads, which left up to 85 um of wire between an
+# obs_ pin and its buffer. The timing model then missed how that wire's delay grows with the input
+# transition (4 ps of setup at the east pins). Each buffer goes to the core edge at its pin, and is
+# kept there, so the pin sees one buffer and the wire beyond it is repaired like any other net.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set master [$inst getMaster]
+  set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  set_dont_touch [get_cells [$inst getName]]
+  incr moved
+}
+utl::info FLW 902 "$moved port buffers moved to their pins"
