@@ -25,6 +25,8 @@ macro-clock-leaves, new    (working)   GDS                    +5      0       +4
 signoff-1                  6db42dd     full sign-off          +17     0       +6     0         0    16,569
 final-route                61e1ce3     GDS                    +12     0       +2     0         0    16,625
 final-route, fanout 24     5b20813     GDS                    +9      0       +3     0         0    16,732
+signoff-3                  9ef7805     full sign-off          +12     0       +8     0         0    16,733
+ports-at-pins              9081f83     GDS, view checks       +8      0       +10    0         0    16,700
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 For the GDS rows without sign-off timing, WNS and hold are the flow's final report on the extracted
