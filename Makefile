@@ -17,10 +17,14 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/honeyguide_dpd.toml
 SIGNOFF_CHECKS_CI := lock,design,bench,mutants,coverage
 
-.PHONY: model-test signoff-ci signoff-early ci
+.PHONY: model-test signoff-ci signoff-early mutant-proofs ci
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Proofs that the surviving mutants change no output (tb/README.rst)
+mutant-proofs:
+	$(PYTHON) tb/prove_survivors.py
 
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/ci -j 4
@@ -42,4 +46,4 @@ SIGNOFF_CHECKS_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 signoff-timing: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_TIMING) --out build/signoff/timing -j 4
 
-ci: model-test signoff-ci flow-ci equiv-ci signoff-early
+ci: model-test mutant-proofs signoff-ci flow-ci equiv-ci signoff-early
