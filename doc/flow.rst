@@ -59,7 +59,7 @@ east edge. Every macro is flush with the core edges that it touches.
 Macro                Orient  Pins face    Place
 ===================  ======  ===========  ===========================================
 lane 0 coefficients  MY      east         north-west corner
-lane 1 coefficients  MY      east         south-west corner
+lane 1 coefficients  MY      east         south-west corner (two lanes only)
 capture bank 0       MY      east         north edge, west of the capture channel
 capture bank 1       R0      west         north edge, east of the capture channel
 P bank 0             MY      east         north-east block, west column, north row
@@ -102,9 +102,9 @@ Pins
 =====  ==================================================  =====  ==========================================
 Edge   Ports (in order)                                    Layer  Stretch
 =====  ==================================================  =====  ==========================================
-West   ``tx_in_*`` then ``tx_corr_*``, north to south      M4     between the two coefficient macros
+West   ``tx_in_*`` then ``tx_corr_*``, north to south      M4     a coefficient macro's height in from both ends
 East   ``obs_valid``, ``obs_i``, ``obs_q``                 M4     below the P block
-South  ``reg_*``                                           M5     from the lane 1 macro to the middle
+South  ``reg_*``                                           M5     from a coefficient macro's width to the middle
 South  ``rst_cfg_n``, ``clk_cfg``, ``clk_core``,           M5     the middle 6 um of the edge
        ``rst_core_n``
 South  ``scan_en``, ``test_mode``, then ``scan_in[k]``,    M5     from the middle to the east end
@@ -162,11 +162,18 @@ so no chain ends on a first stage and the first stage drives no new flop. ``scan
 first flop of chain k and the last one drives ``scan_out[k]``. ``SDFH`` has only ``QN``, so the data
 inverts at every flop of a chain.
 
-For the netlist above, the core chains hold 1,715 to 1,719 flops each and the configuration chain 520.
+For the frozen netlist the core chains hold 1,518 to 1,521 flops each and the configuration chain 520.
 
 The constraints hold ``scan_en`` and ``test_mode`` constant in each mode, so the placement step's port
 buffering leaves them out, and ``port_buffers.tcl`` gives each of them its own buffer after global
 placement. Repair then builds the ``scan_en`` tree.
+
+Global placement pulls every port buffer toward its loads, which left the buffers of the ``obs_`` pins
+up to 85 um inside the block. The timing model then missed how the delay of that wire grows with the
+input transition, and its setup at ``obs_valid`` was 3.9 ps optimistic at 80 ps. ``port_buffers.tcl``
+therefore moves each of the 252 port buffers to the core edge at its pin and marks it
+``dont_touch``, so the pin sees one buffer and the wire beyond it is repaired like any other net. The
+model and the block then agree within 0.8 ps (``make check-views``).
 
 Clock tree
 ----------
@@ -198,20 +205,20 @@ repair in every step. The sign-off modes hold ``scan_en`` at 0 or 1 by case anal
 net itself gets its buffer tree from the design repair of the placement step, below the port buffer of
 ``port_buffers.tcl``: about 150 buffers in ten levels.
 
-For the netlist with one lane the trees came out as follows (SS corner, before routing):
+For the frozen netlist the trees came out as follows (SS corner, before routing, build of ``e8da5eb``):
 
 ==========  =======  =======  ==========  ==========  ======
 Clock       Sinks    Buffers  Levels      Latency     Skew
 ==========  =======  =======  ==========  ==========  ======
-clk_core    16,701   859      up to 9     333-353 ps  20 ps
-clk_cfg     522      35       up to 5     215-218 ps  3 ps
+clk_core    16,707   1,097    up to 8     330-353 ps  23 ps
+clk_cfg     522      48       up to 6     245-251 ps  6 ps
 ==========  =======  =======  ==========  ==========  ======
 
 The clock gates sit above the leaves, so ``report_clock_skew`` prints close to 285 ps for
 ``clk_core``. That is the gating check from an enable register to its clock gate, not skew between
 registers. The sign-off check wants every register on a port path within 30 ps (or 5 % of the period)
-of the mean arrival, at every corner. On the extracted layout the worst of them is 16 ps off, and the
-slowest clock edge at a register is 27 ps at the typical corner.
+of the mean arrival, at every corner. In ``runs/signoff-3.rst`` the worst of them is 8.2 ps off, and the
+slowest clock edge at a register is 26.5 ps at the typical corner.
 
 Routing and finishing
 ---------------------
@@ -224,10 +231,21 @@ extracts the parasitics, writes the final database, DEF, netlist and SPEF, and m
 ``final_report.tcl`` reads the SPEF once for each corner, because the stock report reads it once for
 both and leaves hold at the fast corner a few ps off.
 
-The first global routes overflowed on about 2,200 gcell edges, most of them around the P block and
-the coefficient macro. Three more rounds brought that to none, and it stayed so through the repairs
-of the step. The tightest gcell, at the north edge beside the P block, is at 93 % of what detailed
-routing can fill. Detailed routing then closes with no fault.
+Between the route and the final step, ``eco.tcl`` closes what routing took back. It extracts the routed
+database, reads the parasitics for each corner and lists every endpoint under the flow's margins (setup
+below 0, hold below the 10 ps of ``HOLD_SLACK_MARGIN``). With none it passes the database on unchanged.
+Otherwise it takes the fillers out, repairs setup and then hold with ``-hold_missed_only``, legalizes
+only the new and resized cells while the others are locked, takes up the wires of every net on a
+changed cell, routes them again incrementally and puts the fillers back. Without
+``-hold_missed_only`` the repair also pads endpoints that already meet the margin, and took 2,228
+buffers for seven endpoints. ``reports/5_4_eco.rpt`` gives each endpoint with its slack before and after
+and each cell that changed. Detailed routing takes most of its hold back at the SRAM write-data pins,
+which need about 50 ps of hold, so that is where the ECO acts. Run again on its own result, the stage
+finds no endpoint short and passes the database on byte for byte.
+
+The first global routes overflow on about 1,200 gcell edges (1,655 tracks), most of them around the
+P block and the coefficient macro. The router's further rounds bring that to 17 tracks on 17 edges, with no edge short of tracks (build of
+``e8da5eb``). Detailed routing then closes with no fault.
 
 Hand-off views
 --------------
@@ -243,7 +261,7 @@ File                        Contents
 ==========================  =========================================================
 ``honeyguide_dpd.lef``      abstract, pins and obstructions of every layer in use
 ``honeyguide_dpd_ss.lib``   timing model at SS, 0.63 V, 100 C
-``honeyguide_dpd_ff.lib``   timing model at FF, 0.77 V, 25 C
+``honeyguide_dpd_ff.lib``   timing model at FF, 0.77 V, 0 C
 ``honeyguide_dpd.v``        final netlist, without filler and tap cells
 ``honeyguide_dpd.spef``     extracted parasitics
 ``honeyguide_dpd.sdc``      functional constraints as the timer read them on the final layout
@@ -259,28 +277,30 @@ M8 straps every 25 um, VDD a quarter pitch above the block's origin and VSS thre
 alternate every 12.5 um. ``scripts/feed_points.py`` reads the M7 straps of each rail from the final DEF
 and writes every crossing as a feed point into ``signoff/honeyguide_dpd.feeds.toml``, which the
 sign-off configuration includes. The sign-off drop analysis then feeds the grid only there, with the
-macro power of the limits file. For the current core that is 147 points on VDD and 132 on VSS.
+macro power of the limits file. For the fixed outline that is 154 points on each rail.
 
 Results
 -------
 
-The table gives the flow's own figures for the netlist with one lane (102,585 cells after synthesis),
-with the flow's SDC at both corners (``scan_en`` free). Slack before the tree is by ideal clocks, and
-the final figures are on the extracted parasitics. Times are wall clock on four threads.
+The table gives the flow's own figures for the frozen netlist (102,704 cells after synthesis) in the
+fixed outline, from the build of ``e8da5eb`` that ``runs/signoff-4.rst`` signed off. The flow's SDC is
+used at both corners (``scan_en`` free). Slack at placement is by ideal clocks, and the final figures are
+on the extracted parasitics. Times are wall clock on four threads.
 
 =================  ========  =========  ========  ========  =====  ======  ========
 Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util    Time
 =================  ========  =========  ========  ========  =====  ======  ========
-Placement          -20       -117       -5.7      .         .      55.3 %  1.4 min
-Clock tree         +15       0          +9.2      .         .      .       1.4 min
-Global route       +11       0          +10.2     0         .      56.9 %  0.7 min
-Detailed route     .         .          .         .         0      56.9 %  0.6 min
-Final, extracted   +13       0          +6.8      .         0      56.9 %  0.8 min
+Placement          -39       -134       .         .         .      55.3 %  1.0 min
+Clock tree         +14       0          +10.0     .         .      55.8 %  1.2 min
+Global route       +9        0          .         0         .      56.7 %  0.7 min
+Detailed route     .         .          .         .         0      56.7 %  0.4 min
+ECO                +8.2      0          +10.3     .         0      56.7 %  0.4 min
+Final, extracted   +8.2      0          +10.3     .         0      56.7 %  0.3 min
 =================  ========  =========  ========  ========  =====  ======  ========
 
-The cell area is 22,572 um2 with 114,314 cells besides filler and taps, of which 11.1 % are SLVT.
-Repair added about 4,550 hold buffers, 2,829 of them after the tree. From the RTL to the views the flow
-takes about seven minutes, and from the placed design to the GDS about four.
+The ECO found 10 endpoints under the hold margin, the worst +4.1 ps at a write address pin of the
+coefficient memory, and added 11 hold buffers. The cell area is 16,700 um2 besides the macros, and
+10.1 % of the 114,017 cells are SLVT. From the RTL to the views the flow takes about seven minutes.
 
 Checks
 ------
@@ -293,7 +313,8 @@ Checks
 * a supply pin that is not on its net, or a supply grid that is not in one piece with the macro pins,
 * any miss of ``scripts/check_floorplan.py``.
 
-``scripts/check_floorplan.py`` reads the placed DEF and ``flow/config.mk`` and checks utilization
+``scripts/check_floorplan.py`` reads the placed DEF and ``flow/config.mk`` and checks the fixed outline
+(the die must equal the core of ``CORE_WIDTH_UM`` by ``CORE_HEIGHT_UM`` plus the margin), utilization
 (within 3 points of 54 %), the aspect ratio (within 2 %), the halos and pin-side bands of every macro,
 the macro orientations and edges of the table above, the side of every port, the routing layers
 (M1 to M7, for the settings, the pins and the supply wires), and the 12 chains, each from
