@@ -27,6 +27,7 @@ final-route                61e1ce3     GDS                    +12     0       +2
 final-route, fanout 24     5b20813     GDS                    +9      0       +3     0         0    16,732
 signoff-3                  9ef7805     full sign-off          +12     0       +8     0         0    16,733
 ports-at-pins              9081f83     GDS, view checks       +8      0       +10    0         0    16,700
+signoff-4                  e8da5eb     full sign-off, PASS    +10     0       +10    0         0    16,700
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 For the GDS rows without sign-off timing, WNS and hold are the flow's final report on the extracted
