@@ -1,0 +1,313 @@
+Honeyguide-DPD integration notes
+================================
+
+Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is
+240.192 x 172.800 um with a core of 235.872 x 168.480 um, and it runs from one supply pair, VDD and
+VSS, at 0.7 V nominal. The SoC places two instances, one for each transmit chain, and they share
+nothing but the SoC's grid. Each has its own clocks, resets, register port and scan ports, takes the
+carriers of its own chain and returns the corrections to it.
+
+The function of every port is given in *Honeyguide-DPD interface* (section Ports) and the behaviour
+behind it in *Honeyguide-DPD specification*. Each figure below names the run that made it, by its
+record in ``runs/`` and its commit.
+
+Pins
+----
+
+``flow/pins.tcl`` places every signal pin by hand and fixes it. Each pin is a 0.024 x 0.084 um shape
+on the outline. The transmit interface is on the west edge, the observation input on the east edge,
+and all the rest on the south edge. The north edge has no pins. A bus runs from bit 0, which is the
+northernmost pin on the west and east edges and the westernmost on the south edge.
+
+Positions are in block coordinates, from the final DEF of the signed-off layout (signoff-4,
+``e8da5eb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 24 10
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Position (um)
+     - Pitch
+   * - West
+     - M4
+     - ``tx_in_valid``, ``tx_in_c0_i``, ``tx_in_c0_q``, ``tx_in_c1_i``, ``tx_in_c1_q``
+     - y 140.556 to 86.844
+     - 0.84 um
+   * - West
+     - M4
+     - ``tx_corr_valid``, ``tx_corr_up_i``, ``tx_corr_up_q``, ``tx_corr_lo_i``, ``tx_corr_lo_q``
+     - y 85.980 to 32.220
+     - 0.84 um
+   * - East
+     - M4
+     - ``obs_valid``, ``obs_i``, ``obs_q``
+     - y 83.484 to 4.236
+     - 2.48 um
+   * - South
+     - M5
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``,
+       ``reg_irq``
+     - x 12.588 to 114.108
+     - 1.27 um
+   * - South
+     - M5
+     - ``rst_cfg_n``, ``clk_cfg``, ``clk_core``, ``rst_core_n``
+     - x 117.084 to 123.084
+     - 2.0 um
+   * - South
+     - M5
+     - ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 11
+     - x 126.108 to 235.932
+     - 4.39 um
+
+``clk_cfg`` is at x = 119.100 um and ``clk_core`` at x = 121.116 um.
+
+The supply pins are the block's M7 straps, 22 for each rail. They are 0.544 um wide and run from
+y = 2.151 to 170.649 um. VSS straps are centred at x = 4.86 + 10.8 k um and VDD straps at
+x = 10.26 + 10.8 k um, for k = 0 to 21, so the rails alternate every 5.4 um.
+
+Supply
+------
+
+The block's grid has rails on M1 and M2 and straps on M5, M6 and M7 (*Layout flow*, section Power
+grid). M8 and M9 belong to the SoC's grid. The SoC feeds each rail from horizontal M8 straps that
+cross the block's M7 straps of the same rail, with a V7 via array at every crossing.
+
+The block's drop analysis assumed M8 straps every 25 um on each rail, VDD at y = 6.25 + 25 k um and
+VSS at y = 18.75 + 25 k um (k = 0 to 6) in block coordinates, so that the rails alternate every
+12.5 um. That gives 154 feed points on each rail, which ``scripts/feed_points.py`` writes from the
+final layout into ``signoff/honeyguide_dpd.feeds.toml``. The analysis holds every feed point at the
+ideal supply. An M8 grid at another offset with the same pitch should give a similar drop but has not
+been analysed, and a wider pitch needs its own analysis.
+
+The specification's limit of 3% static drop covers both levels, because the drop of the SoC's grid
+down to the feed points adds to the block's own.
+
+====  ===============================  ===========================  =============================
+Rail  Block, at ideal feed points      Left for the SoC's grid      Run
+====  ===============================  ===========================  =============================
+VDD   2.71% (19.0 mV)                  0.29% (about 2.0 mV)         signoff-4, ``e8da5eb``
+VSS   1.49% (about 10.4 mV)            1.51% (about 10.6 mV)        signoff-4, ``e8da5eb``
+====  ===============================  ===========================  =============================
+
+VDD leaves the SoC very little. Its grid must bring VDD to all 154 points within about 2 mV while the
+block draws about 95 mA (66.7 mW at 0.7 V, see Power). The V7 arrays should be checked for cut
+spacing, because inside the block the default via array between M6 and M7 put cuts closer than the
+kit allows.
+
+Placement rules
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Rule
+     - Reason
+   * - Orientation R0, MX, MY or R180 only
+     - The M7 supply straps must stay vertical to cross the SoC's horizontal M8 straps. The west edge
+       (east under MY) must face the route to the DAC, for which the 529 ps budgets were set.
+   * - No SoC routing on M1 to M7 over the block
+     - The abstract obstructs M1 to M7 and the threshold-voltage layers over the whole outline.
+   * - Only the SoC's grid on M8 and M9 over the block
+     - The feed points assume the M8 straps above, and the block's parasitics were extracted with
+       nothing above M7.
+   * - Standard cells at least 1.08 um from the outline
+     - The block cuts its own rows by the same 1.08 um (four rows) around its macros. The gap lets the
+       SoC's rows end in their own end caps and leaves the pin wires room to turn.
+   * - Pins reached from outside, on the pin's layer
+     - Every pin sits on the outline on its own layer (M4 west and east, M5 south), and the block's
+       2.16 um margin around the core belongs to the block.
+
+Clocks and port budgets
+-----------------------
+
+``clk_core`` runs at 1228.8 MHz and ``clk_cfg`` at 250 MHz, asynchronous to each other. Each drives
+its own tree from its pin in the middle of the south edge, and the SRAMs sit on leaf buffers of the
+register tree, so the whole block is clocked together. The Liberty views carry each tree as clock-tree
+arcs on its clock pin.
+
+Every port budget counts from the mean clock arrival at the port registers, not from the pin. The
+SoC must therefore balance the block's insertion delay against the registers on the far side of each
+interface. For the transmit interface these are the registers of the upsampler and combiner by the
+DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 312 ps (at SS) before it
+reaches them. Whatever stays unbalanced comes out of the 529 ps or out of the hold margin of 0 ps
+below. The block's insertion delay is mostly cell delay and falls by almost half from SS to FF, so the
+balance should be made with both Liberty views and not with one number.
+
+==========  ==========  ========  ========  ===============================
+Clock       SS          TT        FF        Run
+==========  ==========  ========  ========  ===============================
+clk_core    311.6 ps    222.6 ps  172.0 ps  signoff-4, ``e8da5eb``
+clk_cfg     228.7 ps    160.1 ps  121.5 ps  signoff-4, ``e8da5eb``
+==========  ==========  ========  ========  ===============================
+
+In signoff-4 the skew of ``clk_core`` was 24.3 ps, and every port register sat within 8.9 ps of the
+mean arrival (the limit is 30 ps).
+
+The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
+output delay that the SoC may use from the common edge. The minimum is 0 ps in every case, so an
+input may change at the pin at the common edge at the earliest, and an output may change right after
+it.
+Inputs were timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
+
+===================================================  ========  ========  ========
+Ports                                                Clock     Outside   Inside
+===================================================  ========  ========  ========
+``tx_in_valid``, ``tx_in_c*`` in, ``tx_corr_*`` out  clk_core  529 ps    285 ps
+``obs_*`` in                                         clk_core  366 ps    448 ps
+``reg_*`` in and out                                 clk_cfg   1,600 ps  2,400 ps
+``scan_in[0..10]``, ``scan_out[0..10]``, function    clk_core  325.5 ps  488.3 ps
+``scan_in[11]``, ``scan_out[11]``, function          clk_cfg   1,600 ps  2,400 ps
+Every data port, shift                               10 ns     4,000 ps  6,000 ps
+===================================================  ========  ========  ========
+
+``rst_core_n`` and ``rst_cfg_n`` are held only to one period of their own clock from pin to
+synchronizer (813.8 ps and 4 ns), with no hold check. ``scan_en`` and ``test_mode`` are constant in
+each mode and have no budget.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and they need no order. Each goes to a two-flop
+synchronizer in its own domain, which asserts at once and releases on the second rising edge of its
+clock at which the pin is high. All other flops reset synchronously from the synchronizer, so the
+domain's clock must run for the reset to act. A reset pulse of 1 ns is enough (bench run
+``reset_core``). A reset of one domain leaves the other running (specification, Reset and
+initialization).
+
+After ``rst_core_n`` rises, the core clears its coefficient memories, loads both initial matrices and
+clears capture. Call the first rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high
+edge 0. The core is ready at edge 300.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Port
+     - Reset
+     - First transfer
+   * - ``tx_in_valid`` and the carriers
+     - ``rst_core_n``
+     - Accepted from edge 300. Strobes before it are ignored and set no flag.
+   * - ``obs_valid``, ``obs_i``, ``obs_q``
+     - ``rst_core_n``
+     - Taken from edge 300. Samples before it are ignored.
+   * - ``tx_corr_*``
+     - ``rst_core_n``
+     - Zero from the first edge of the reset. The first ``tx_corr_valid`` comes 64 cycles after the
+       first accepted strobe, and the corrections stay zero until coefficients are written and
+       swapped in.
+   * - ``reg_*``, registers of the port
+     - ``rst_cfg_n``
+     - A request raised in the cycle in which ``rst_cfg_n`` rises is served, with every register at
+       its reset value.
+   * - ``reg_*``, core access or commit
+     - ``rst_core_n``
+     - Completes with ``reg_err`` until the core is ready. ``STATUS.CORE_READY`` shows readiness up
+       to three ``clk_cfg`` cycles after edge 300.
+
+While ``rst_cfg_n`` is low, ``reg_ack`` stays low, and a request cut by the reset is never answered.
+The host should therefore be reset with the block, or drop its open request. After a core reset the
+active settings are back at their reset values, so software must commit them again and load
+coefficients.
+
+Scan
+----
+
+There are 12 chains, built by ``flow/scan_stitch.tcl`` after the first global placement. Chains 0 to
+10 hold the ``clk_core`` flops in eleven vertical strips of equal count, and chain 11 holds the
+``clk_cfg`` flops, so no chain crosses a domain. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and both ends lie near the south edge. The four flops of the two reset synchronizers
+have an asynchronous set and are left off the chains.
+
+==========================  ==============  =========  ==========
+Chains                      Shift clock     Flops      Inverting
+==========================  ==============  =========  ==========
+0, 1, 3, 6, 7 and 9         ``clk_core``    1,518      no
+2, 5, 8 and 10              ``clk_core``    1,519      yes
+4                           ``clk_core``    1,521      yes
+11                          ``clk_cfg``     520        no
+==========================  ==============  =========  ==========
+
+The lengths are those of the signed-off layout (signoff-4, ``e8da5eb``), as the own scan check traced
+and shifted them on its final netlist. The scan flops have only a ``QN`` output, so the data inverts
+at every flop and a chain of odd length inverts from ``scan_in`` to ``scan_out``.
+
+The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
+selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
+on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both
+to 0. The longest chain takes 15.2 us to load. In signoff-4 shift mode met setup with +556.1 ps at SS
+and hold with +10.0 ps at FF. A change of ``scan_en`` is not timed in either mode, so the
+tester should leave a full shift period between a change of ``scan_en`` and the next clock edge.
+
+Views
+-----
+
+``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
+views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
+is that of release 1.0 (``runs/release-1.0.rst``), whose layout is the one signed off in signoff-4.
+
+==========================  ==========================  ===============================================
+File                        Corner                      Contents
+==========================  ==========================  ===============================================
+``honeyguide_dpd.lef``                                  outline, signal pins, supply pins on M7, and
+                                                        M1 to M7 obstructed over the whole block
+``honeyguide_dpd_ss.lib``   SS, 0.63 V, 100 C           timing model with clock-tree arcs
+``honeyguide_dpd_ff.lib``   FF, 0.77 V, 0 C             timing model with clock-tree arcs
+``honeyguide_dpd.v``                                    final netlist, without filler and tap cells
+``honeyguide_dpd.spef``     one set of RC rules         extracted parasitics
+``honeyguide_dpd.sdc``      functional mode             constraints as read on the final layout, with
+                                                        each budget tied to a port register's clock pin
+                                                        near the mean arrival
+``honeyguide_dpd.gds``                                  merged layout, with the SRAM macros as empty
+                                                        cells
+==========================  ==========================  ===============================================
+
+The kit's SRAM models have typical timing only, and both Liberty views use them for every arc that
+passes an SRAM. Those arcs are estimates, and so are the slack of every path that touches an SRAM,
+the power of the SRAMs and the static drop. The SRAMs have no layout, so DRC and LVS took them as
+black boxes by their LEF pins. There is no view of shift mode.
+
+The timing models carry each clock tree as arcs on its clock pin, so the SoC must time them with
+propagated clocks. With ideal clocks OpenSTA drops those arcs, and every port check moves by the
+insertion delay. The models' setup and hold values already hold the block's 5% OCV, but their
+clock-to-output arcs do not, so the SoC applies its own cell-delay derate to them. ``make check-views``
+compares the models with the block's own timing at both corners, within 3 ps.
+
+Power
+-----
+
+The power comes from the testbench's sustained workload run, both bands flowing and the engine
+adapting, at TT.
+
+=============================  ==========  =====================
+Figure                         Value       Run
+=============================  ==========  =====================
+Total                          66.5 mW     signoff-4, ``e8da5eb``
+SRAM macros (estimate)         41.4 mW     signoff-4, ``e8da5eb``
+Registers                      11.4 mW     signoff-4, ``e8da5eb``
+Combinational cells            8.9 mW      signoff-4, ``e8da5eb``
+Clock network                  4.9 mW      signoff-4, ``e8da5eb``
+Leakage, within the above      1.0 mW      signoff-4, ``e8da5eb``
+=============================  ==========  =====================
+
+Two instances draw about 133 mW, about 190 mA at 0.7 V. Note that the static drop analysis feeds the
+seven macros with the 14 mW that the specification's limits assume, not with the 41.4 mW that their
+Liberty gives the power analysis.
+
+Known limits
+------------
+
+* Hold at FF keeps +10.0 ps and setup at SS +10.5 ps (signoff-4). Flat timing at the SoC can read
+  a block's hold a few ps worse than the block alone, so the SoC should not spend that margin.
+* Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
+  Views).
+* The SoC's grid has only 0.29% of VDD drop left (see Supply).
+* There are no capture-mode constraints and no memory test. The SRAMs are reached only through the
+  functional paths.
+* The block holds about twice the 50,000 cells of the first estimate and runs one kernel lane, so it
+  has seven SRAM macros instead of eight (specification, Size).
