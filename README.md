@@ -7,69 +7,102 @@ the upper and lower third-order spur bands, filters it with adaptive
 coefficients and returns one 16-bit I/Q correction per band exactly 64 cycles
 later. In the background it captures carriers, corrections and the observed
 residual, and a recursive least squares engine refines the coefficients. The
-block is hardened flat on ASAP7.
+block is hardened flat on ASAP7 in a fixed outline of 240.192 x 172.800 um.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the RTL frozen at `61e1ce3`, made by
-`make views`.
+The picture is the released layout, made by `make views` at `a2a894f`.
 
-**Status: not signed off.** No run has yet given SIGNOFF PASS. The first full
-sign-off (`runs/signoff-1.rst`) failed four checks. On the frozen RTL the
-crossings and the IR drop now pass, and the timing checks pass every item on
-the committed layout (`runs/signoff-2.rst`); a whole run of the committed
-layout with `--record` has not been made. `signoff/pending` lists what stays
-open.
+**Status: signed off.** Release 1.0 (`a2a894f`) gives SIGNOFF PASS at the
+sign-off's release bars, from a clean clone with an empty build folder
+(`runs/release-1.0.rst`), and `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the run named in the last column (records in `runs/`).
-"timing" is the sign-off's slack, clocks, electrical and constraint checks on
-the committed layout (commit `5b20813`); "full-2" the whole run on the layout
-just before it; "signoff-1" the first whole run (RTL `6db42dd`).
+Every figure comes from the release run `runs/release-1.0.rst` (commit
+`a2a894f`): the last column names the sign-off check, or the project's own
+check that `make signoff` runs first. Earlier figures are in the run records
+of `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sample interval | at most 20 cycles | 20 | bench, `workload` |
-| Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | bench; own check on the routed netlist |
+| Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | bench; own check on the final netlist |
 | RLS iteration | at most 1,000 cycles | 216 | bench, `workload` |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +11.8 ps (func), +553 ps (shift) | timing |
-| Hold at SS, TT and FF | slack >= 0 | +2.5 ps at FF, +19.9 ps at SS | timing |
-| West ports, 529 ps in and out | met | met (slack, sdc) | timing |
-| Observation input, 366 ps | met | met | timing |
-| Register port, 1.6 ns | met | met | timing |
-| Port registers near the mean clock arrival | 30 ps | 8.2 ps | timing |
-| Sinks per register | at most 24 | at most 24 | own check, committed layout |
-| SLVT share | at most 32% of cells | 10.4% | own check, committed layout |
-| Static IR drop per rail | at most 3% | VDD 2.71%, VSS 1.49% | full-2 |
-| Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | full-2 |
-| DRC, LVS, router violations | none | 0, pass, 0 | signoff-1, full-2 |
-| Cells | about 50,000 | 102,585 synthesized, about 114,000 placed | synthesis of `61e1ce3` |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +10.5 ps (func), +556.1 ps (shift) | slack |
+| Hold at SS, TT and FF | slack >= 0 | +10.0 ps at FF, +15.9 ps at TT, +22.8 ps at SS | slack |
+| West ports, 529 ps in and out | met | met | slack, sdc |
+| Observation input, 366 ps | met | met | slack, sdc |
+| Register port, 1.6 ns | met | met | slack, sdc |
+| Port registers near the mean clock arrival | 30 ps | 8.9 ps | clocks |
+| Clock insertion, `clk_core` at SS | | 311.6 ps, skew 24.3 ps | clocks |
+| Sinks per register | at most 24 | at most 24 | own check, final netlist |
+| SLVT share | at most 32% of cells | 10.1% | own check, final netlist |
+| Starting utilization | 54% | 54.0% at the floorplan, 56.7% routed | own check; size |
+| Die area | at most 41,510 um2 | 41,505 um2 (240.192 x 172.800 um) | goals |
+| Static IR drop per rail | at most 3% | VDD 2.71%, VSS 1.49% | ir |
+| Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | crossings |
+| DRC, LVS, router violations | none | 0, pass, 0 | drc, lvs, routing |
+| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 3,200 of 53,488 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
+| Cells | about 100,000 planned (original estimate about 50,000) | 102,697 synthesized, 114,017 placed | size |
 | SRAM macros | eight | seven (one lane needs one coefficient memory) | layout |
-| Power, typical workload | | 66.7 mW, 41.4 mW of it in the SRAMs | signoff-1 |
+| Power, typical workload | | 66.5 mW, 41.4 mW of it in the SRAMs (estimate) | power |
+| Testbench | | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | coverage, mutants |
 
-## Status
+## Closed and open
 
 Closed: the specification and both design reviews, the bit-exact reference
-model, every RTL unit at full size, the self-checking testbench (seven runs,
-99.7% of lines and 99.2% of branches, 28 of 30 and 19 of 20 mutants caught),
-constraints for both modes, synthesis, floorplan, scan, clock tree, routing,
-GDS and the hand-off views (LEF, Liberty at SS and FF, SDC, SPEF, netlist).
-The own netlist checks (latency, fanout, SLVT share, utilization, unknown
-outputs after reset, scan shift through all 12 chains) pass on the committed
-layout. The RTL is frozen at `61e1ce3` (`doc/spec.rst`).
+model, the RTL (frozen at `61e1ce3`), the self-checking testbench (seven
+runs), constraints for both modes, synthesis, the fixed floorplan, scan,
+clock tree, routing, the timing ECO on the routed database, GDS and the
+hand-off views, the fanout clone record (`runs/fanout-clones.rst`) and the
+integration notes (`doc/integration.rst`). The sign-off command passes every
+check and `signoff/pending` is empty. The project's own checks pass on the
+final netlist: latency of exactly 64 cycles, at most 24 sinks per register,
+SLVT share, utilization, the fixed outline, no unknown control output after
+reset and scan shift through all 12 chains. The view checks pass on the
+released views.
 
-Open: a whole sign-off run of the committed layout with `--record`, which
-writes `runs/signoff.csv` and judges the `rtl` check on the frozen RTL (it
-failed on the block exponents of RTL `6db42dd`); both stand in
-`signoff/pending`. Hold at FF has 2.5 ps of margin, at SRAM inputs.
+Open, and known limits:
 
-The design holds about twice the 50,000 cells that the requirement estimates,
-most of it in the update engine (two pipelined complex multiply-accumulate
-units and the vector stores). `LANES = 1` is the count nearest the estimate
-(96,868 cells against 111,618 with two lanes at the trial synthesis,
-`runs/trial-synthesis.rst`), so the block runs ten terms per band, as the
-requirement allows, and has seven SRAM macros instead of eight.
+- Nothing is pending at the sign-off. The items below are limits that a
+  user of the block should know.
+- The SoC's grid has only 0.29% of the 3% VDD drop left (about 2 mV), since
+  the block itself uses 2.71% at the assumed 25 um M8 strap pitch
+  (`doc/integration.rst`, Supply).
+- The SRAMs have typical-only timing models, so every path, power figure and
+  drop that touches them is an estimate. The drop analysis feeds the macros
+  the 14 mW of the specification's limits, while the power analysis gives
+  them 41.4 mW from their Liberty.
+- There are no capture-mode constraints (a change of `scan_en` is not timed)
+  and no memory test.
+- The block holds about twice the original estimate of 50,000 cells, most of
+  it in the update engine, and runs one kernel lane (`LANES = 1`, ten terms
+  per band), so it has seven SRAM macros instead of eight
+  (`doc/spec.rst`, Size; `runs/trial-synthesis.rst`).
+- Where the specification's limits misstate or omit the requirements:
+  `cells = 100000` is the planned size from the trial synthesis, not the
+  requirements' estimate; the limits have no port entries for the scan ports
+  in functional mode, the functional ports in shift mode or the drivers of
+  the clock, reset and test ports, which `signoff/honeyguide_dpd.toml` adds
+  (40% of the clock for the scan ports in func mode, 4 ns in shift, BUFx2
+  drivers); and the requirements' eight SRAMs assume two lanes.
+- Three mutants survive; each is shown equivalent to the design by a short
+  argument whose properties `tb/prove_survivors.py` proves by k-induction
+  (`tb/README.rst`). Flips of the low bits of the reciprocal seed table are
+  seldom seen by the bench.
+- The sign-off's RTL check proves 15,008 of 18,208 register next states and
+  leaves the rest (mostly in the lane's products) to 64 random runs of 20,000
+  cycles, which found no difference.
+- From a random start state some RTL assertions fire at time 0, before reset
+  acts (RTL simulation only; `tb/README.rst`).
+- The "before" column of `runs/fanout-clones.rst` reads a placement of
+  `6db42dd^` that is kept only in a build cache; `make clones` needs that
+  database re-placed on a new machine.
+- ASAP7 has no sign-off DRC deck beyond the flow's: the deck ran on 90 of the
+  die's 450 windows, and 34,237 markers in 13 rules that stock blocks break
+  too are not judged. LVS traced metal and vias to the cells' pins without
+  device extraction, and the SRAMs are black boxes.
 
 ## Build and test
 
@@ -77,35 +110,59 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the sign-off's `lock`, `design`, `bench`,
-`mutants` and `coverage` checks, synthesis and the layout flow through global placement with
-the floorplan, scan and constraint checks, the equivalence proof of the placed
-netlist against the RTL, and the early sign-off run on the placed design.
+It runs the model's tests, the proofs of the surviving mutants, the sign-off's
+`lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis and the
+layout flow through global placement with the floorplan, scan and constraint
+checks, the equivalence proof of the placed netlist against the RTL, and the
+early sign-off run on the placed design.
 
-`make` builds everything from the committed files up to the routed layout, its
-views and the picture; `make signoff` also runs the own netlist checks and the
-full sign-off (about 80 minutes and up to 20 GB). Other targets: `synth`,
-`floorplan`, `place`, `cts`, `route`, `final`, `views`, `checks`.
+`make` builds everything from the committed files up to the routed layout,
+its views and the picture, in about eight minutes. `make signoff` also runs
+the own netlist checks and then the whole sign-off (about 75 minutes and up
+to 20 GB); `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+and `SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
+`synth`, `floorplan`, `place`, `cts`, `grt`, `route` (with the ECO), `final`,
+`views`, `checks`, `checks-bad`, `check-views`, `check-views-bad`, `clones`.
 
-The project needs the `signoff` command installed on the machine, which is the
-project's sign-off, the ASAP7 platform of OpenROAD-flow-scripts in
-`FLOW_HOME`, Verilator and Python 3.11 with `pytest` (see `requirements.txt`).
-The synthesis, layout, simulation and equivalence programs and how each step
-uses them are listed in [tools/README.rst](tools/README.rst).
+The hand-off views are built by `make views` from the final routed database
+into `build/honeyguide_dpd/views`: the abstract `honeyguide_dpd.lef`, the
+timing models `honeyguide_dpd_ss.lib` and `honeyguide_dpd_ff.lib`, the netlist
+`honeyguide_dpd.v`, the parasitics `honeyguide_dpd.spef` and the functional
+constraints `honeyguide_dpd.sdc`; `make final` writes the GDS. `make
+check-views` reads them as the SoC would first use them:
+
+- `check-views-lef`: the LEF outline equals the final DEF's die, and every
+  pin has the DEF's shapes, layers and direction to 1 nm.
+- `check-views-timing`: at SS and FF, the models' setup and hold at the
+  `tx_`, `obs_` and `reg_` inputs and their clock-to-output delays agree with
+  the block's own timing to 3 ps, at 0 ps and 80 ps input transitions.
+- `check-views-sdc`: OpenSTA reads the SDC against the netlist without a
+  warning or an error.
+
+`make check-views-bad` shows each check failing on a damaged copy. The models
+must be timed with propagated clocks and the top's OCV derates
+(`doc/integration.rst`).
+
+The project needs the `signoff` command installed on the machine, which is
+the project's sign-off and the only judge of SIGNOFF PASS, the ASAP7 platform
+of OpenROAD-flow-scripts in `FLOW_HOME`, Verilator, OpenSTA, SymbiYosys with
+Yices, and Python 3.11 with `pytest` (see `requirements.txt`). The synthesis,
+layout, simulation and equivalence programs and how each step uses them are
+listed in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, floorplan and flow notes |
+| `doc/` | specification, interface, design review, flow notes and integration notes |
 | `model/` | bit-exact reference model in Python |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `sim/` | simulation models of the SRAM macros |
-| `tb/` | top-level testbench and its run table |
+| `tb/` | top-level testbench, its run table and the proofs of the surviving mutants |
 | `tests/` | model tests, generated cases, unit benches, netlist-check benches |
 | `constraints/` | SDC for the functional and scan shift modes, and the layout's additions |
-| `flow/` | floorplan, pins, power grid, scan, clock tree and layout scripts |
-| `scripts/` | own checks, floorplan check, generators |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and layout scripts |
+| `scripts/` | own checks, view checks, floorplan check, generators |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `signoff/` | sign-off configuration, the locked limits, feed points and the pending list |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, the sign-off record `signoff.csv` and a record of each run that decided something |
