@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import feed_points  # noqa: E402
+
 # Expected side of each port, first match wins
 PORT_SIDES = [("tx_", "west"), ("obs_", "east"), ("", "south")]
 
@@ -194,6 +197,22 @@ def main():
     supply_layers = {words[i + 1] for words in sections["SPECIALNETS"] for i, word in enumerate(words)
                      if word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words)}
     check(supply_layers <= set(ROUTING_LAYERS), "supply wires on %s" % ", ".join(sorted(supply_layers)))
+
+    # Feed points on M6-M7 vias
+    # Every crossing of an assumed SoC M8 strap with an M7 strap of its rail must have an M6 strap of
+    # that rail and their via right under it, so that the current drops straight into M6.
+    def_text = open(args.def_file).read()
+    vias = collections.defaultdict(list)
+    for words in sections["SPECIALNETS"]:
+        statement = " ".join(words)
+        for x, y in re.findall(r"(?:ROUTED|NEW) M6 \d+ \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) via6_7\S*", statement):
+            vias[(words[1], int(x))].append(int(y) / dbu)
+    for net, points in sorted(feed_points.feed_points(feed_points.m7_straps(def_text)).items()):
+        missing = [(x, y) for x, y in points
+                   if not any(abs(via - y) <= 0.02 for via in vias.get((net, round(x * dbu)), []))]
+        check(points and not missing, "%s: %d of %d feed points on an M6-M7 via%s" % (
+            net, len(points) - len(missing), len(points),
+            "" if not missing else ", first miss at (%.3f, %.3f)" % missing[0]))
 
     # Scan chains: scan_in[k] to scan_out[k] through SI and QN, one clock domain each
     directions = {words[1]: words[words.index("DIRECTION") + 1] for words in sections["PINS"] if "DIRECTION" in words}
