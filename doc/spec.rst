@@ -537,9 +537,20 @@ uncertainty, with 5% on-chip variation on every cell and net and 10% on the
 typical-only SRAM views. The pipeline holds at most one 16 x 9 partial-product
 array, or one carry-propagate adder of about 40 bits, per stage.
 
-The power grid has M1 and M2 rails and M5, M6 and M7 straps; the M7 straps are
-the supply pins, and M8 and M9 stay free for the SoC's grid, whose M8 straps
-are assumed to cross every 25 um. Signals route on M2 to M7.
+The power grid has M1 and M2 rails and M5, M6 and M7 straps. The M7 straps are
+the supply pins, and M8 and M9 stay free for the SoC's grid. We assume the
+SoC's M8 straps horizontal, every 25 um for each rail, VDD at y = 6.25 + 25k um
+and VSS at y = 18.75 + 25k um in block coordinates, and the block is fed where
+they cross its M7 straps, at 154 points on each rail. Signals route on M2 to
+M7.
+
+The 3% static drop allowed on each rail covers the block and the SoC's grid
+together, because the SoC's drop down to the feed points adds to the block's
+own. The block takes at most 1.5% (10.5 mV) on each rail at those feed points,
+and the SoC's grid has the other 1.5%. The block's figure is the sign-off's
+static analysis at TT with the workload's power, in which each macro draws its
+Liberty power plus 2.5, 2 or 1 mW for a 256x128, 256x64 or 64x64 macro. The
+sign-off configuration holds the 1.5% as a goal on that figure.
 
 RTL freeze
 ----------

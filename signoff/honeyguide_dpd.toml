@@ -167,3 +167,8 @@ scheme = "qualified"
 from = ["u_core_bridge.response"]
 to = ["u_reg_interface.response_hold"]
 reason = "the response is held while ack_level is high, and the configuration side copies it through a clock gate opened from the synchronized level"
+
+# The block's share of the 3% static drop; the SoC's grid down to the feed points has the other half.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
