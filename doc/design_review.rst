@@ -92,3 +92,55 @@ Second review
      - medium
      - ``FREEZE`` stops the bank swap at a window boundary, so one complete window stays readable.
      - bench ``freeze``
+
+Third review: power grid of release 1.1
+---------------------------------------
+
+The grid plan for release 1.1 (``runs/grid-1.1.rst``) was reviewed from the requirements, the
+specification's floorplan and grid sections and the plan alone, by worked cases on tracks, edges, via
+rules, macro halos and the drop at each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The sign-off's analysis gives each macro its Liberty power plus the specification's figure (41.4 mW for the seven macros), where the requirements assume 2.5, 2 and 1 mW per macro (14 mW). On that basis the coefficient memory draws 1.4 mA instead of 11.1 mA, and release 1.0 would already be within 1.5%.
+     - high
+     - None to the grid: the release is judged by the figure that the sign-off's ``ir`` check reports, so the grid is sized for the larger power. With the requirements' macro power the same analysis of release 1.0 gives 0.77% on VDD and 0.84% on VSS. The specification and the integration notes now state which power the drop figures rest on.
+     - ``runs/grid-1.1.rst``
+   * - G2
+     - The kit has no via rule for V5 under a 0.544 um M6 strap, so the plan left the M5-M6 via open.
+     - high
+     - The grid generator builds it from the kit's default rule as an array of 8 x 2 cuts of 24 x 32 nm with 34 nm between cuts, above the deck's 33 nm. Its markers fall in V5.M6.AUX.2, a rule that stock blocks and release 1.0 already break and that the sign-off does not judge.
+     - ``drc`` and ``routing`` checks of the first grid build, ``runs/grid-1.1.rst``
+   * - G3
+     - The plan overstated the M6 tracks left: the straps take 52% of them, so M6 use would be about 50%, and any place above 58% use in release 1.0 would overflow.
+     - medium
+     - Judged at global route: the router moved horizontal wiring to M4 and M2. M6 use fell to 20%, and the first build had one overflowing M6 edge, over P bank 2.
+     - global route of both grid builds, ``runs/grid-1.1.rst``
+   * - G4
+     - The plan's macro M5 straps at 0.54 um would short or merge with the core's M5 straps if both ran over a macro.
+     - medium
+     - None needed: the core grid stops at each macro's halo and only the macro grid's straps run over a macro. The layout notes said otherwise and now say this.
+     - floorplan check on the placed DEF
+   * - G5
+     - Macro M5 straps every 0.54 um per rail leave no M5 track over a macro, not "most".
+     - low
+     - The RAMs keep straps every 1.08 um, which gave the same drop, and only the coefficient memory gets 0.54 um.
+     - global route of the second grid build, ``runs/grid-1.1.rst``
+   * - G6
+     - The M6 straps line up with the feed points for one placement of the SoC's M8 straps only. Shifted by half a strap pitch, the analysis loses feed rows and reads 4.2% on VDD.
+     - low
+     - The integration notes state the assumed M8 offsets as a placement rule, and that another offset needs its own drop analysis.
+     - ``doc/integration.rst``, Supply and Placement rules
+   * - G7
+     - The top ``tx_`` pins might lie beside the coefficient memory, whose M4 obstruction would block their wires.
+     - low
+     - None needed: the topmost ``tx_`` pin is at y = 140.556 um, below the memory's halo at 141.528 um.
+     - ``doc/integration.rst``, Pins

@@ -116,27 +116,43 @@ The pins are fixed, so the flow's own pin placer leaves them where they are.
 Power grid
 ----------
 
-``pdn.tcl`` builds one grid for the core and a macro grid for every SRAM. M8 and M9 stay free for the
-SoC.
+``pdn.tcl`` builds one grid for the core and a macro grid for each kind of SRAM. M8 and M9 stay free
+for the SoC. Pitches are per rail, and the two rails alternate within each pitch.
 
-=====  ==============  =========  ========  ==========================================
-Layer  Use             Width      Pitch     Notes
-=====  ==============  =========  ========  ==========================================
-M1     rails           0.018 um   row       on the cell rows
-M2     rails           0.018 um   row       on the cell rows
-M5     straps          0.12 um    5.4 um    vertical, cross every SRAM supply bar
-M5     macro straps    0.12 um    1.08 um   vertical, over each SRAM only
-M6     straps          0.288 um   5.4 um    horizontal
-M7     straps, pins    0.544 um   10.8 um   vertical, the block's supply pins
-=====  ==============  =========  ========  ==========================================
+=====  ===================  =========  ==========  =============================================
+Layer  Use                  Width      Pitch       Notes
+=====  ===================  =========  ==========  =============================================
+M1     rails                0.018 um   row         on the cell rows
+M2     rails                0.018 um   row         on the cell rows
+M5     straps               0.12 um    5.4 um      vertical, stacked vias down to the M2 rails
+M5     RAM straps           0.12 um    1.08 um     vertical, over each RAM and its halo only
+M5     regfile straps       0.12 um    0.54 um     vertical, over the coefficient memory only
+M6     straps               0.544 um   2.778 um    horizontal, one under every assumed SoC M8 strap
+M7     straps, pins         0.544 um   10.8 um     vertical, the block's supply pins
+=====  ===================  =========  ==========  =============================================
 
-The SRAMs bring their supplies as M4 bars across their full width. The core's M5 straps cross every
-bar, and the macro grid puts a via at each crossing, so every supply bar reaches the grid. The macro
-grid adds M5 straps of its own at a fifth of the core pitch, joined to the core's M6. The coefficient
-macro is only 8.4 um wide, and with the core straps alone its current of about 10 mA climbed through
-the vias of two straps and dropped 3.7 % of VDD. The vias
-between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the default array puts cuts 34 nm apart
-where the kit asks for 45 nm.
+The SRAMs bring their supplies as M4 bars across their full width. The core grid stops at each macro's
+halo, and the macro grid lays its own M5 straps over the macro with a via on every bar they cross, and
+joins them to the core's M6 straps above. The coefficient memory is read in every cycle and has four
+to eight times the power density of a RAM, so its straps are twice as dense, and every bar has a via
+within 0.27 um of any point.
+
+The M6 straps are the widest that the kit allows and repeat nine times in the SoC's M8 pitch of 25 um
+(2.778 um). The first VSS strap is placed so that a VSS strap lies centred under every VSS M8 strap
+of the SoC (y = 18.75 + 25k um), and since nine is odd, the VDD strap half a pitch later then lies
+under every VDD M8 strap (y = 6.25 + 25k um). Current from the SoC therefore drops from each feed point
+straight into an M6 strap of its rail, and the drop analysis finds a mesh node inside every feed box.
+The floorplan check fails if a feed point has no M6-M7 via of its rail under it.
+
+The vias between M6 and M7 are full 7 x 7 arrays at a cut pitch of 0.08 um, 48 nm between cuts
+against the kit's 45 nm (the default array puts cuts 34 nm apart). Between a 0.12 um M5 strap and a
+0.544 um M6 strap the kit has no via rule of its own, and the grid generator builds an array of
+8 x 2 cuts of 24 x 32 nm, 34 nm apart, from the default rule.
+
+The straps take about half of the M6 tracks (17% before release 1.1), about half of the M5 tracks
+over the RAMs and every M5 track over the coefficient memory. Global routing moves horizontal wiring from M6 to M4 and M2 instead, and signals cross the
+SRAMs on M6 and M7. ``runs/grid-1.1.rst`` gives the reasons for each figure and the drop before and
+after.
 
 Taps
 ----
@@ -276,8 +292,10 @@ The SoC feeds the block from its M8 straps, which cross the block's M7 straps. W
 M8 straps every 25 um, VDD a quarter pitch above the block's origin and VSS three quarters, so the rails
 alternate every 12.5 um. ``scripts/feed_points.py`` reads the M7 straps of each rail from the final DEF
 and writes every crossing as a feed point into ``signoff/honeyguide_dpd.feeds.toml``, which the
-sign-off configuration includes. The sign-off drop analysis then feeds the grid only there, with the
-macro power of the limits file. For the fixed outline that is 154 points on each rail.
+sign-off configuration includes. The sign-off drop analysis then feeds the grid only there. It gives
+each macro its Liberty power from the workload plus the figure of the limits file (41.4 mW for the
+seven macros, against the 14 mW of the limits alone). For the fixed outline that is 154 points on each
+rail.
 
 Results
 -------
