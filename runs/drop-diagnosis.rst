@@ -27,12 +27,12 @@ of either rail reaches 7.1 mV. The next points, each at least 20 um from the one
 Rail  Drop (mV)  Place (um)        Terminal
 ====  =========  ================  ===========================================================
 VDD   19.0       (6.34, 156.53)    coefficient memory ``u_coef_store.u_coef_lane0.u_macro``
-VDD   6.7        (203.42, 170.37)  clock leaf buffer of P bank 1, in the P channel
+VDD   6.7        (203.42, 170.37)  clock leaf buffer of P bank 0, in the P channel
 VDD   6.2        (26.68, 169.29)   logic at the north edge, east of the coefficient memory
-VDD   5.9        (203.20, 127.17)  clock leaf buffer of P bank 3, in the P channel
+VDD   5.9        (203.20, 127.17)  clock leaf buffer of P bank 2, in the P channel
 VDD   5.8        (91.42, 112.05)   clock leaf buffer beside capture bank 0
 VSS   10.4       (6.34, 156.53)    coefficient memory
-VSS   7.0        (203.20, 127.44)  clock leaf buffer of P bank 3
+VSS   7.0        (203.20, 127.44)  clock leaf buffer of P bank 2
 VSS   5.6        (203.44, 160.38)  logic in the P channel
 VSS   5.2        (91.42, 111.78)   clock leaf buffer beside capture bank 0
 ====  =========  ================  ===========================================================

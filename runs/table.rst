@@ -28,7 +28,11 @@ final-route, fanout 24     5b20813     GDS                    +9      0       +3
 signoff-3                  9ef7805     full sign-off          +12     0       +8     0         0    16,733
 ports-at-pins              9081f83     GDS, view checks       +8      0       +10    0         0    16,700
 signoff-4                  e8da5eb     full sign-off, PASS    +10     0       +10    0         0    16,700
+grid-01                    (working)   GDS, sign-off timing   +3      0       +9     1         0    16,720
+grid-02                    9c6e6a8     GDS, sign-off ir       +8      0       +8     8         0    16,732
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
-For the GDS rows without sign-off timing, WNS and hold are the flow's final report on the extracted
-layout: the worst over both corners, with the flow's own SDC, in which ``scan_en`` is free.
+The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
+overflowing edges, which detailed routing cleared. For the GDS rows without sign-off timing, WNS and
+hold are the flow's final report on the extracted layout: the worst over both corners, with the flow's
+own SDC, in which ``scan_en`` is free.
