@@ -113,8 +113,8 @@ supply pin to reach the grid, passed in release 1.0.
 The DRC deck ran on ``grid-01`` only, whose vias are the same as those of ``grid-02``. It found no
 violation. The markers of the rules that stock blocks break too, which the sign-off does not judge,
 rose from 34,237 to 81,564, nearly all in V5.M6.AUX.2 (5,753 to 26,860) and V6.M7.AUX.2 (1,716 to
-26,481): the deck wants each V5 and V6 cut as wide as the wire above it, which no cut of the wider
-arrays is, as no cut of release 1.0's arrays was.
+26,481): the deck wants each V5 and V6 cut as wide as the wire above it, and the square cuts of the new
+arrays are not. Release 1.0's six-cut M6-M7 arrays broke the same rule.
 The final DEF of the whole sign-off build equals that of ``grid-02`` byte for byte; the whole
 sign-off of the committed grid is in ``runs/signoff-5.rst``. A grid with M6 straps only under the
 feed rows over the SRAMs, and the requirements' own macro power (0.77% and 0.84% on release 1.0),
