@@ -32,7 +32,8 @@ signoff-ci:
 signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DIR)/global_place.def --out build/signoff/early -j 4
 
-# Full sign-off of the routed layout. It needs up to 40 GB at this size, so nothing else heavy may run beside it.
+# Full sign-off of the routed layout. Its peak was about 21 GB of memory in use on the whole machine
+# (runs/signoff-5.rst), so nothing else heavy may run beside it.
 .PHONY: signoff signoff-timing
 # The project's own netlist checks run first, since they take about a minute.
 # SIGNOFF_FLAGS takes --record or --release.
