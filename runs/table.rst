@@ -30,7 +30,7 @@ ports-at-pins              9081f83     GDS, view checks       +8      0       +1
 signoff-4                  e8da5eb     full sign-off, PASS    +10     0       +10    0         0    16,700
 grid-01                    (working)   GDS, sign-off timing   +3      0       +9     1         0    16,720
 grid-02                    9c6e6a8     GDS, sign-off ir       +8      0       +8     8         0    16,732
-signoff-5                  22bb4f9     full sign-off, PASS    +8      0       +8     0         0    16,581
+signoff-5                  22bb4f9     full sign-off, PASS    +8      0       +8     0         0    16,732
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
