@@ -301,24 +301,28 @@ Results
 -------
 
 The table gives the flow's own figures for the frozen netlist (102,704 cells after synthesis) in the
-fixed outline, from the build of ``e8da5eb`` that ``runs/signoff-4.rst`` signed off. The flow's SDC is
-used at both corners (``scan_en`` free). Slack at placement is by ideal clocks, and the final figures are
-on the extracted parasitics. Times are wall clock on four threads.
+fixed outline with the grid of release 1.1, from the build that ``runs/signoff-5.rst`` signed off. The
+flow's SDC is used at both corners (``scan_en`` free). Slack at placement is by ideal clocks, and the
+final figures are on the extracted parasitics. Times are wall clock on four threads, with two sign-off
+runs of trial builds beside the flow, so they are longer than on an idle machine.
 
 =================  ========  =========  ========  ========  =====  ======  ========
 Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util    Time
 =================  ========  =========  ========  ========  =====  ======  ========
-Placement          -39       -134       .         .         .      55.3 %  1.0 min
-Clock tree         +14       0          +10.0     .         .      55.8 %  1.2 min
-Global route       +9        0          .         0         .      56.7 %  0.7 min
-Detailed route     .         .          .         .         0      56.7 %  0.4 min
-ECO                +8.2      0          +10.3     .         0      56.7 %  0.4 min
-Final, extracted   +8.2      0          +10.3     .         0      56.7 %  0.3 min
+Placement          -39       -134       .         .         .      55.3 %  1.5 min
+Clock tree         +14       0          +10.0     .         .      55.8 %  2.3 min
+Global route       +9.7      0          +10.0     8         .      56.8 %  1.4 min
+Detailed route     .         .          .         .         0      56.8 %  0.6 min
+ECO                +3.4      0          +10.3     .         0      56.8 %  0.4 min
+Final, extracted   +3.4      0          +10.3     .         0      56.8 %  0.4 min
 =================  ========  =========  ========  ========  =====  ======  ========
 
-The ECO found 10 endpoints under the hold margin, the worst +4.1 ps at a write address pin of the
-coefficient memory, and added 11 hold buffers. The cell area is 16,700 um2 besides the macros, and
-10.1 % of the 114,017 cells are SLVT. From the RTL to the views the flow takes about seven minutes.
+Placement is the same as in release 1.0, since the grid does not change it. Global routing left eight
+overflowing edges over and beside the SRAMs, where M6 is the only free horizontal layer, and detailed
+routing cleared them. The detours cost 6 ps of setup from global to detailed route, against 1 ps
+before the wider M6 straps. The ECO found 10 endpoints under the hold margin, the worst +3.0 ps, and
+added 10 hold buffers. The cell area is 16,732 um2 besides the macros, and 13.2 % of the 114,357 cells
+are SLVT. From the RTL to the views the flow takes about seven minutes.
 
 Checks
 ------
