@@ -19,8 +19,8 @@ on the outline. The transmit interface is on the west edge, the observation inpu
 and all the rest on the south edge. The north edge has no pins. A bus runs from bit 0, which is the
 northernmost pin on the west and east edges and the westernmost on the south edge.
 
-Positions are in block coordinates, from the final DEF of the signed-off layout (signoff-4,
-``e8da5eb``).
+Positions are in block coordinates, from the final DEF of release 1.1 (``2f1ac53``). Release 1.1 kept
+every pin of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -79,24 +79,31 @@ cross the block's M7 straps of the same rail, with a V7 via array at every cross
 The block's drop analysis assumed M8 straps every 25 um on each rail, VDD at y = 6.25 + 25 k um and
 VSS at y = 18.75 + 25 k um (k = 0 to 6) in block coordinates, so that the rails alternate every
 12.5 um. That gives 154 feed points on each rail, which ``scripts/feed_points.py`` writes from the
-final layout into ``signoff/honeyguide_dpd.feeds.toml``. The analysis holds every feed point at the
-ideal supply. An M8 grid at another offset with the same pitch should give a similar drop but has not
-been analysed, and a wider pitch needs its own analysis.
+final layout into ``signoff/honeyguide_dpd.feeds.toml``. The block's M6 straps repeat nine times in
+that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies right under each of these M8
+straps. The analysis holds every feed point at the ideal supply, and gives each SRAM its Liberty power
+plus the 2.5, 2 or 1 mW that the specification assumes for it.
 
 The specification's limit of 3% static drop covers both levels, because the drop of the SoC's grid
-down to the feed points adds to the block's own.
+down to the feed points adds to the block's own. The block takes at most half of it on each rail.
 
 ====  ===============================  ===========================  =============================
 Rail  Block, at ideal feed points      Left for the SoC's grid      Run
 ====  ===============================  ===========================  =============================
-VDD   2.71% (19.0 mV)                  0.29% (about 2.0 mV)         signoff-4, ``e8da5eb``
-VSS   1.49% (about 10.4 mV)            1.51% (about 10.6 mV)        signoff-4, ``e8da5eb``
+VDD   1.19% (8.3 mV)                   1.81% (about 12.7 mV)        release 1.1, ``2f1ac53``
+VSS   0.65% (4.55 mV)                  2.35% (about 16.5 mV)        release 1.1, ``2f1ac53``
 ====  ===============================  ===========================  =============================
 
-VDD leaves the SoC very little. Its grid must bring VDD to all 154 points within about 2 mV while the
-block draws about 95 mA (66.7 mW at 0.7 V, see Power). The V7 arrays should be checked for cut
-spacing, because inside the block the default via array between M6 and M7 put cuts closer than the
-kit allows.
+The SoC's grid must bring each rail to all 154 points within that share while the block draws about
+95 mA (see Power). Release 1.0 took 2.71% of VDD and left the SoC only 0.29%.
+
+The figures hold for M8 straps at the offsets above. The drop analysis only feeds a rail where a node
+of its mesh lies inside the 0.544 um feed box, and the block puts an M6-M7 via there for each assumed
+strap. With the M8 straps shifted by half an M6 pitch (1.39 um), an exploratory run of the same
+analysis found no node in some feed boxes, lost whole feed rows and read 4.2% on VDD. An SoC grid at
+another offset or pitch therefore needs its own analysis. Even at the assumed offsets the analysis
+misses the 22 VSS points of the row at y = 18.75 um, so the VSS figure is pessimistic
+(``runs/grid-1.1.rst``).
 
 Placement rules
 ---------------
@@ -115,6 +122,12 @@ Placement rules
    * - Only the SoC's grid on M8 and M9 over the block
      - The feed points assume the M8 straps above, and the block's parasitics were extracted with
        nothing above M7.
+   * - The SoC's M8 VDD straps cross the block at y = 6.25 + 25 k um and its VSS straps at
+       y = 18.75 + 25 k um, in block coordinates
+     - The block's M6 straps and their vias lie under these positions, and its drop figures hold only
+       for them (see Supply). In R0 or MY this means a block origin 0 modulo 25 um against the SoC's
+       M8 pattern, and in MX or R180 an origin of 14.7 um modulo 25 um, if the SoC's VDD straps are at
+       6.25 + 25 k um.
    * - Standard cells at least 1.08 um from the outline
      - The block cuts its own rows by the same 1.08 um (four rows) around its macros. The gap lets the
        SoC's rows end in their own end caps and leaves the pin wires room to turn.
@@ -133,7 +146,7 @@ arcs on its clock pin.
 Every port budget counts from the mean clock arrival at the port registers, not from the pin. The
 SoC must therefore balance the block's insertion delay against the registers on the far side of each
 interface. For the transmit interface these are the registers of the upsampler and combiner by the
-DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 312 ps (at SS) before it
+DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 310 ps (at SS) before it
 reaches them. Whatever stays unbalanced comes out of the 529 ps or out of the hold margin of 0 ps
 below. The block's insertion delay is mostly cell delay and falls by almost half from SS to FF, so the
 balance should be made with both Liberty views and not with one number.
@@ -141,11 +154,11 @@ balance should be made with both Liberty views and not with one number.
 ==========  ==========  ========  ========  ===============================
 Clock       SS          TT        FF        Run
 ==========  ==========  ========  ========  ===============================
-clk_core    311.6 ps    222.6 ps  172.0 ps  signoff-4, ``e8da5eb``
-clk_cfg     228.7 ps    160.1 ps  121.5 ps  signoff-4, ``e8da5eb``
+clk_core    309.9 ps    219.4 ps  168.2 ps  release 1.1, ``2f1ac53``
+clk_cfg     253.7 ps    179.2 ps  137.1 ps  release 1.1, ``2f1ac53``
 ==========  ==========  ========  ========  ===============================
 
-In signoff-4 the skew of ``clk_core`` was 24.3 ps, and every port register sat within 8.9 ps of the
+In release 1.1 the skew of ``clk_core`` was 29.0 ps, and every port register sat within 8.4 ps of the
 mean arrival (the limit is 30 ps).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
@@ -233,15 +246,15 @@ Chains                      Shift clock     Flops      Inverting
 11                          ``clk_cfg``     520        no
 ==========================  ==============  =========  ==========
 
-The lengths are those of the signed-off layout (signoff-4, ``e8da5eb``), as the own scan check traced
-and shifted them on its final netlist. The scan flops have only a ``QN`` output, so the data inverts
+The lengths are those of release 1.1 (``2f1ac53``), the same as in release 1.0, as the own scan check
+traced and shifted them on its final netlist. The scan flops have only a ``QN`` output, so the data inverts
 at every flop and a chain of odd length inverts from ``scan_in`` to ``scan_out``.
 
 The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
 on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both
-to 0. The longest chain takes 15.2 us to load. In signoff-4 shift mode met setup with +556.1 ps at SS
-and hold with +10.0 ps at FF. A change of ``scan_en`` is not timed in either mode, so the
+to 0. The longest chain takes 15.2 us to load. In release 1.1 shift mode met setup with +553.4 ps at SS
+and hold with +7.6 ps at FF. A change of ``scan_en`` is not timed in either mode, so the
 tester should leave a full shift period between a change of ``scan_en`` and the next clock edge.
 
 Views
@@ -249,7 +262,7 @@ Views
 
 ``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
 views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
-is that of release 1.0 (``runs/release-1.0.rst``), whose layout is the one signed off in signoff-4.
+is that of release 1.1 (``runs/release-1.1.rst``), whose layout is the one signed off in signoff-5.
 
 ==========================  ==========================  ===============================================
 File                        Corner                      Contents
@@ -287,26 +300,31 @@ adapting, at TT.
 =============================  ==========  =====================
 Figure                         Value       Run
 =============================  ==========  =====================
-Total                          66.5 mW     signoff-4, ``e8da5eb``
-SRAM macros (estimate)         41.4 mW     signoff-4, ``e8da5eb``
-Registers                      11.4 mW     signoff-4, ``e8da5eb``
-Combinational cells            8.9 mW      signoff-4, ``e8da5eb``
-Clock network                  4.9 mW      signoff-4, ``e8da5eb``
-Leakage, within the above      1.0 mW      signoff-4, ``e8da5eb``
+Total                          66.8 mW     release 1.1, ``2f1ac53``
+SRAM macros (estimate)         41.4 mW     release 1.1, ``2f1ac53``
+Registers                      11.4 mW     release 1.1, ``2f1ac53``
+Combinational cells            9.1 mW      release 1.1, ``2f1ac53``
+Clock network                  4.9 mW      release 1.1, ``2f1ac53``
+Leakage, within the above      1.1 mW      release 1.1, ``2f1ac53``
 =============================  ==========  =====================
 
-Two instances draw about 133 mW, about 190 mA at 0.7 V. Note that the static drop analysis feeds the
-seven macros with the 14 mW that the specification's limits assume, not with the 41.4 mW that their
-Liberty gives the power analysis.
+Release 1.1 draws 0.23 mW more than release 1.0 (66.5 mW), 0.19 mW of it in the combinational cells
+and 0.05 mW in the clock network, because the wider M6 straps moved some wires to detours.
+
+Two instances draw about 133 mW, about 190 mA at 0.7 V. The SRAM figure is each macro's Liberty power
+from the workload plus the 2.5, 2 or 1 mW that the specification assumes for it (14 mW in all), and
+the static drop analysis uses the same figures.
 
 Known limits
 ------------
 
-* Hold at FF keeps +10.0 ps and setup at SS +10.5 ps (signoff-4). Flat timing at the SoC can read
-  a block's hold a few ps worse than the block alone, so the SoC should not spend that margin.
+* Hold at FF keeps +7.6 ps and setup at SS +7.9 ps (release 1.1), against +10.0 ps and +10.5 ps in
+  release 1.0. Flat timing at the SoC can read a block's hold a few ps worse than the block alone, so
+  the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
   Views).
-* The SoC's grid has only 0.29% of VDD drop left (see Supply).
+* The block's drop figures hold for the SoC's M8 straps at the assumed offsets only, and the VSS
+  figure leaves out one row of feed points (see Supply).
 * There are no capture-mode constraints and no memory test. The SRAMs are reached only through the
   functional paths.
 * The block holds about twice the 50,000 cells of the first estimate and runs one kernel lane, so it
