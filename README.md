@@ -129,9 +129,10 @@ early sign-off run on the placed design.
 
 `make` builds everything from the committed files up to the routed layout,
 its views and the picture, in about eight minutes. `make signoff` also runs
-the own netlist checks and then the whole sign-off (about 90 minutes, with
-about 21 GB of memory in use machine-wide at its peak); `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
-and `SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
+the own netlist checks and then the whole sign-off, in about 90 minutes with
+about 21 GB of memory in use on the whole machine at its peak
+(`runs/signoff-5.rst`). `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route` (with the ECO), `final`,
 `views`, `checks`, `checks-bad`, `check-views`, `check-views-bad`, `clones`.
 
