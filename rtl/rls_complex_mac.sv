@@ -1,8 +1,10 @@
 // Pipelined complex multiply-accumulate unit of the update engine.
-// Operands are registered, the four real products take three stages, the
-// next stage forms the complex parts (with either operand conjugated) and the
-// last stage accumulates. A result with its tag leaves on every operation that
-// is marked last, MAC_LATENCY cycles after the operands were presented.
+// The complex product takes three real multiplications, ar*br, ai*bi and
+// (ar + ai)(br + bi), with either operand conjugated by the sign of its sums.
+// Operands and sums are registered, the products take three stages, the next
+// stage forms the complex parts and the last stage accumulates. A result with
+// its tag leaves on every operation that is marked last, MAC_LATENCY cycles
+// after the operands were presented.
 module rls_complex_mac #(
   parameter int TAG_WIDTH = 8
 ) (
@@ -26,27 +28,30 @@ module rls_complex_mac #(
 
   localparam int PRODUCT_STAGES = 3;
 
-  // Operand registers, one copy for each multiplier that takes the operand
-  logic signed [24:0] a_re_q [2];
-  logic signed [24:0] a_im_q [2];
-  logic signed [23:0] b_re_q [2];
-  logic signed [23:0] b_im_q [2];
+  // Operand registers, with the sums of the third product. Conjugating an
+  // operand negates its imaginary part, so its sum becomes a difference.
+  logic signed [24:0] a_re_q;
+  logic signed [24:0] a_im_q;
+  logic signed [23:0] b_re_q;
+  logic signed [23:0] b_im_q;
+  logic signed [25:0] a_sum_q;
+  logic signed [24:0] b_sum_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        a_re_q[copy] <= '0;
-        a_im_q[copy] <= '0;
-        b_re_q[copy] <= '0;
-        b_im_q[copy] <= '0;
-      end
+      a_re_q <= '0;
+      a_im_q <= '0;
+      b_re_q <= '0;
+      b_im_q <= '0;
+      a_sum_q <= '0;
+      b_sum_q <= '0;
     end else if (in_valid) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        a_re_q[copy] <= a_re;
-        a_im_q[copy] <= a_im;
-        b_re_q[copy] <= b_re;
-        b_im_q[copy] <= b_im;
-      end
+      a_re_q <= a_re;
+      a_im_q <= a_im;
+      b_re_q <= b_re;
+      b_im_q <= b_im;
+      a_sum_q <= conj_a ? 26'(a_re) - 26'(a_im) : 26'(a_re) + 26'(a_im);
+      b_sum_q <= conj_b ? 25'(b_re) - 25'(b_im) : 25'(b_re) + 25'(b_im);
     end
   end
 
@@ -79,32 +84,26 @@ module rls_complex_mac #(
   // Real products
   logic signed [48:0] product_rr;
   logic signed [48:0] product_ii;
-  logic signed [48:0] product_ri;
-  logic signed [48:0] product_ir;
+  logic signed [50:0] product_sum;
 
-  rls_multiplier u_multiplier_rr (.clk, .rst, .a(a_re_q[0]), .b(b_re_q[0]), .product(product_rr));
-  rls_multiplier u_multiplier_ii (.clk, .rst, .a(a_im_q[0]), .b(b_im_q[0]), .product(product_ii));
-  rls_multiplier u_multiplier_ri (.clk, .rst, .a(a_re_q[1]), .b(b_im_q[1]), .product(product_ri));
-  rls_multiplier u_multiplier_ir (.clk, .rst, .a(a_im_q[1]), .b(b_re_q[1]), .product(product_ir));
+  rls_multiplier u_multiplier_rr (.clk, .rst, .a(a_re_q), .b(b_re_q), .product(product_rr));
+  rls_multiplier u_multiplier_ii (.clk, .rst, .a(a_im_q), .b(b_im_q), .product(product_ii));
+  rls_multiplier #(.A_WIDTH(26), .B_WIDTH(25)) u_multiplier_sum (
+    .clk, .rst, .a(a_sum_q), .b(b_sum_q), .product(product_sum)
+  );
 
-  // Signs of the complex parts, decoded a stage ahead so that each adder has
-  // its own select registers
+  // Sign of ai*bi in both parts, decoded a stage ahead. With one operand
+  // conjugated, re = ar*br + ai*bi and im = sum - ar*br + ai*bi.
   control_t before_parts;
-  logic real_sum;
-  logic imag_conj_a;
-  logic imag_conj_b;
+  logic one_conj;
 
   assign before_parts = control[PRODUCT_STAGES - 1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      real_sum <= 1'b0;
-      imag_conj_a <= 1'b0;
-      imag_conj_b <= 1'b0;
+      one_conj <= 1'b0;
     end else begin
-      real_sum <= before_parts.conj_a || before_parts.conj_b;
-      imag_conj_a <= before_parts.conj_a;
-      imag_conj_b <= before_parts.conj_b;
+      one_conj <= before_parts.conj_a ^ before_parts.conj_b;
     end
   end
 
@@ -117,17 +116,12 @@ module rls_complex_mac #(
       part_re <= '0;
       part_im <= '0;
     end else begin
-      if (real_sum) begin
+      if (one_conj) begin
         part_re <= 50'(product_rr) + 50'(product_ii);
+        part_im <= 50'(product_sum) - 50'(product_rr) + 50'(product_ii);
       end else begin
         part_re <= 50'(product_rr) - 50'(product_ii);
-      end
-      if (imag_conj_a) begin
-        part_im <= 50'(product_ri) - 50'(product_ir);
-      end else if (imag_conj_b) begin
-        part_im <= 50'(product_ir) - 50'(product_ri);
-      end else begin
-        part_im <= 50'(product_ri) + 50'(product_ir);
+        part_im <= 50'(product_sum) - 50'(product_rr) - 50'(product_ii);
       end
     end
   end

@@ -1,32 +1,39 @@
-// Signed 25 x 24 multiplier in three stages of 16x9 partial products
-module rls_multiplier (
+// Signed A_WIDTH x B_WIDTH multiplier in three stages of 16x9 partial products
+module rls_multiplier #(
+  parameter int A_WIDTH = 25,
+  parameter int B_WIDTH = 24
+) (
   input  logic clk,
   input  logic rst,
-  input  logic signed [24:0] a,
-  input  logic signed [23:0] b,
-  output logic signed [48:0] product
+  input  logic signed [A_WIDTH-1:0] a,
+  input  logic signed [B_WIDTH-1:0] b,
+  output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
+
+  localparam int HIGH_WIDTH = A_WIDTH - 16;
+  localparam int TOP_WIDTH = B_WIDTH - 18;
+  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
 
   // Operand slices, a = a_high * 2^16 + a_low and b = b2 * 2^18 + b1 * 2^9 + b0
   logic [15:0] a_low;
-  logic signed [8:0] a_high;
+  logic signed [HIGH_WIDTH-1:0] a_high;
   logic [8:0] b0;
   logic [8:0] b1;
-  logic signed [5:0] b2;
+  logic signed [TOP_WIDTH-1:0] b2;
 
   assign a_low = a[15:0];
-  assign a_high = a[24:16];
+  assign a_high = a[A_WIDTH-1:16];
   assign b0 = b[8:0];
   assign b1 = b[17:9];
-  assign b2 = b[23:18];
+  assign b2 = b[B_WIDTH-1:18];
 
   // Stage 1, partial products
   logic [24:0] low_0;
   logic [24:0] low_1;
-  logic signed [22:0] low_2;
-  logic signed [18:0] high_0;
-  logic signed [18:0] high_1;
-  logic signed [14:0] high_2;
+  logic signed [16+TOP_WIDTH:0] low_2;
+  logic signed [HIGH_WIDTH+9:0] high_0;
+  logic signed [HIGH_WIDTH+9:0] high_1;
+  logic signed [HIGH_WIDTH+TOP_WIDTH-1:0] high_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -47,16 +54,17 @@ module rls_multiplier (
   end
 
   // Stage 2, row sums
-  logic signed [40:0] low_sum;
-  logic signed [32:0] high_sum;
+  logic signed [B_WIDTH+16:0] low_sum;
+  logic signed [PRODUCT_WIDTH-17:0] high_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       low_sum <= '0;
       high_sum <= '0;
     end else begin
-      low_sum <= $signed({16'd0, low_0}) + ($signed({16'd0, low_1}) <<< 9) + (41'(low_2) <<< 18);
-      high_sum <= 33'(high_0) + (33'(high_1) <<< 9) + (33'(high_2) <<< 18);
+      low_sum <= $signed({16'd0, low_0}) + ($signed({16'd0, low_1}) <<< 9) + ((B_WIDTH+17)'(low_2) <<< 18);
+      high_sum <= (PRODUCT_WIDTH-16)'(high_0) + ((PRODUCT_WIDTH-16)'(high_1) <<< 9)
+                  + ((PRODUCT_WIDTH-16)'(high_2) <<< 18);
     end
   end
 
@@ -65,7 +73,7 @@ module rls_multiplier (
     if (rst) begin
       product <= '0;
     end else begin
-      product <= 49'(low_sum) + (49'(high_sum) <<< 16);
+      product <= PRODUCT_WIDTH'(low_sum) + (PRODUCT_WIDTH'(high_sum) <<< 16);
     end
   end
 

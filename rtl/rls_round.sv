@@ -9,7 +9,7 @@ module rls_round #(
   input  logic signed [49:0] x_im,
   input  logic [5:0] shift,
   input  logic round_enable,
-  input  logic [1:0] width_select,
+  input  logic [2:0] width_select,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic out_valid,
   output logic signed [23:0] y_re,
@@ -18,9 +18,10 @@ module rls_round #(
 );
 
   // Output widths
-  localparam logic [1:0] WIDTH_18 = 2'd0;
-  localparam logic [1:0] WIDTH_19 = 2'd1;
-  localparam logic [1:0] WIDTH_20 = 2'd2;
+  localparam logic [2:0] WIDTH_18 = 3'd0;
+  localparam logic [2:0] WIDTH_19 = 3'd1;
+  localparam logic [2:0] WIDTH_20 = 3'd2;
+  localparam logic [2:0] WIDTH_16 = 3'd3;
 
   // Half an LSB of the result
   logic signed [50:0] half;
@@ -36,7 +37,7 @@ module rls_round #(
   logic stage1_valid;
   logic [TAG_WIDTH-1:0] stage1_tag;
   logic [5:0] stage1_shift [2];
-  logic [1:0] stage1_width;
+  logic [2:0] stage1_width;
   logic signed [50:0] biased_re;
   logic signed [50:0] biased_im;
 
@@ -64,7 +65,7 @@ module rls_round #(
   // Stage 2, arithmetic shift
   logic stage2_valid;
   logic [TAG_WIDTH-1:0] stage2_tag;
-  logic [1:0] stage2_width;
+  logic [2:0] stage2_width;
   logic signed [50:0] shifted_re;
   logic signed [50:0] shifted_im;
 
@@ -86,13 +87,14 @@ module rls_round #(
 
   // Stage 3, saturate
   function automatic logic signed [23:0] saturate(input logic signed [50:0] value,
-                                                  input logic [1:0] width);
+                                                  input logic [2:0] width);
     logic signed [50:0] top;
     top = 51'sd8388607;
     case (width)
       WIDTH_18: top = 51'sd131071;
       WIDTH_19: top = 51'sd262143;
       WIDTH_20: top = 51'sd524287;
+      WIDTH_16: top = 51'sd32767;
       default: top = 51'sd8388607;
     endcase
     if (value > top) begin

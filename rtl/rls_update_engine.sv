@@ -1,11 +1,11 @@
 // RLS update engine of both spur bands.
 // In each capture window with a job it runs up to five iterations on the bank
-// that capture is not writing. An iteration rebuilds the basis vector u from
-// the captured carriers, forms pi = P u, gamma, its reciprocal, the gain and the
-// a-priori error on two complex MAC units, writes the new coefficients into the
-// shadow set and writes P back in pairs through the generated bank schedule.
-// After reset the engine loads both initial matrices, and between iterations it
-// serves matrix reads and PINIT for the register port.
+// that capture is not writing. One complex MAC unit, one rounding unit and one
+// matrix update unit do all of an iteration's arithmetic in turn: the envelopes
+// and basis terms of the captured sample, pi = P u, gamma, the Newton step, the
+// gain, the new coefficients for the shadow set and the write pass of P through
+// the generated bank schedule. After reset the engine loads both initial
+// matrices, and between iterations it serves matrix reads and PINIT.
 module rls_update_engine
   import dpd_pkg::*;
   import p_schedule_pkg::*;
@@ -48,9 +48,6 @@ module rls_update_engine
 
   localparam int TERMS = 10 * LANES;
   localparam int LANE_TERMS = 10;
-  // The per-lane vectors hold ten terms in 16 entries and both lanes for every
-  // LANES, so that no 4-bit index can read past their end
-  localparam int VECTOR_ENTRIES = 16;
   localparam int ROW_WORDS = (TERMS + 3) / 4;
   localparam int SLOTS = (TERMS == 20) ? P_SLOTS_20 : P_SLOTS_10;
   localparam int MAC_LATENCY = 6;
@@ -61,6 +58,15 @@ module rls_update_engine
   localparam int UPDATE_AGE = READ_AGE + READ_LATENCY;
   localparam int WRITE_AGE = UPDATE_AGE + UPDATE_LATENCY;
   localparam int DRAIN_CYCLES = WRITE_AGE + 2;
+
+  // Basis rebuild: six envelope steps, five first kernel products, eight
+  // kernel terms and the segment terms, with one result per term, envelope and
+  // first product
+  localparam int ENVELOPE_STEPS = 6;
+  localparam int FIRST_PRODUCTS = 5;
+  localparam int KERNEL_TERMS = 8;
+  localparam int REBUILD_STEPS = ENVELOPE_STEPS + FIRST_PRODUCTS + TERMS;
+  localparam int REBUILD_RESULTS = ENVELOPE_STEPS / 2 + FIRST_PRODUCTS + TERMS;
 
   // The write pass pipeline must match the lag of the generated schedule
   if (WRITE_AGE - READ_AGE != P_WRITE_LAG) begin : gen_lag_check
@@ -83,16 +89,26 @@ module rls_update_engine
   } wide_t;
 
   // Operations, carried in the MAC tag with an index
-  typedef enum logic [2:0] {
-    OP_PRODUCT = 3'd0,
-    OP_GAMMA = 3'd1,
-    OP_ERROR = 3'd2,
-    OP_NEWTON1 = 3'd3,
-    OP_NEWTON2 = 3'd4,
-    OP_GAIN = 3'd5,
-    OP_WEIGHT = 3'd6,
-    OP_MATRIX = 3'd7
+  typedef enum logic [3:0] {
+    OP_PRODUCT = 4'd0,
+    OP_GAMMA = 4'd1,
+    OP_ERROR = 4'd2,
+    OP_NEWTON1 = 4'd3,
+    OP_NEWTON2 = 4'd4,
+    OP_GAIN = 4'd5,
+    OP_WEIGHT = 4'd6,
+    OP_MATRIX = 4'd7,
+    OP_ENVELOPE = 4'd8,
+    OP_FIRST = 4'd9,
+    OP_BASIS = 4'd10
   } operation_t;
+
+  // Rounding widths of the rounding unit
+  localparam logic [2:0] ROUND_18 = 3'd0;
+  localparam logic [2:0] ROUND_19 = 3'd1;
+  localparam logic [2:0] ROUND_20 = 3'd2;
+  localparam logic [2:0] ROUND_16 = 3'd3;
+  localparam logic [2:0] ROUND_24 = 3'd4;
 
   // Sequencer phases, held one-hot. Every test of the phase is then one register,
   // and a transition clears the bit of its phase and sets the next one, so that
@@ -105,6 +121,7 @@ module rls_update_engine
     PHASE_BAND_INIT,
     PHASE_MAT_READ,
     PHASE_FETCH,
+    PHASE_REBUILD,
     PHASE_PRODUCT,
     PHASE_SUMS,
     PHASE_NORMALIZE,
@@ -122,25 +139,19 @@ module rls_update_engine
     return PHASES'(1) << value;
   endfunction
 
-  // Reads of the ten-entry vectors stay inside them for every index
-  function automatic logic [3:0] lane_entry(input logic [3:0] index);
-    return (index < 4'(LANE_TERMS)) ? index : 4'd0;
+  // Reads of the vectors stay inside them for every index
+  function automatic logic [4:0] term_entry(input logic [4:0] index);
+    return (index < 5'(TERMS)) ? index : 5'd0;
   endfunction
 
+  // Coefficient lane and address of a term
   function automatic logic term_lane(input logic [4:0] term);
-    return (LANES == 2) && (term >= 5'd10);
+    return (LANES == 2) && (term >= 5'(LANE_TERMS));
   endfunction
 
-  function automatic logic [3:0] term_index(input logic [4:0] term);
-    if (term >= 5'd20) begin
-      return 4'd0;
-    end
-    if (term >= 5'd10) begin
-      return lane_entry(4'(term - 5'd10));
-    end
-    return lane_entry(term[3:0]);
+  function automatic logic [3:0] lane_address(input logic [4:0] term);
+    return term_lane(term) ? 4'(term - 5'(LANE_TERMS)) : term[3:0];
   endfunction
-
 
   // Bank and address of entry (row, column) of the upper triangle
   function automatic logic [1:0] entry_bank(input logic [4:0] row, input logic [4:0] column);
@@ -158,11 +169,6 @@ module rls_update_engine
   function automatic logic [7:0] entry_address(input logic band, input logic [4:0] row,
                                                input logic [4:0] column);
     return {band, entry_offset(row, column)};
-  endfunction
-
-  // Term index of sum step s, where steps 0 to 9 form G and 10 to 19 the sum of w u
-  function automatic logic [3:0] sum_term(input logic [4:0] step);
-    return (step < 5'd10) ? step[3:0] : 4'(step - 5'd10);
   endfunction
 
   function automatic logic [17:0] inverse_lambda(input int n);
@@ -283,29 +289,36 @@ module rls_update_engine
 
   // Phase counters
   logic [2:0] fetch_count;
-  logic [4:0] pair_count;
+  logic [4:0] rebuild_step;
+  logic [4:0] rebuild_landed;
+  logic [4:0] row_count;
   logic [4:0] column_count;
-  logic [4:0] sums_count;
+  logic [5:0] sums_count;
   logic [2:0] normalize_count;
   logic [2:0] newton_step;
-  logic [3:0] lane_count;
+  logic [4:0] term_count;
   logic [7:0] slot_count;
   logic [4:0] drain_count;
-  logic [4:0] pair_next;
+  logic [4:0] row_next;
   logic [4:0] column_next;
 
-  // Term of the lane vectors read in SUMS, GAIN and WEIGHTS, registered with
-  // the counters and copied once for each vector that it selects
+  // Term of the vectors read in SUMS, GAIN and WEIGHTS, registered with the
+  // counters and copied once for each vector that it selects
   localparam int SELECT_TERM = 0;
   localparam int SELECT_PRODUCT = 1;
   localparam int SELECT_GAIN = 2;
   localparam int SELECT_WEIGHT = 3;
   localparam int SELECTS = 4;
 
-  logic [SELECTS-1:0][3:0] lane_select;
+  logic [SELECTS-1:0][4:0] term_select;
 
-  function automatic logic [SELECTS-1:0][3:0] select_copies(input logic [3:0] index);
-    return {SELECTS{lane_entry(index)}};
+  function automatic logic [SELECTS-1:0][4:0] select_copies(input logic [4:0] index);
+    return {SELECTS{term_entry(index)}};
+  endfunction
+
+  // Term of sums step s, where steps below TERMS form G and the rest the sum of w u
+  function automatic logic [4:0] sum_term(input logic [5:0] step);
+    return (step < 6'(TERMS)) ? step[4:0] : 5'(step - 6'(TERMS));
   endfunction
 
   // Initialization counters
@@ -333,7 +346,8 @@ module rls_update_engine
                            && (mat_pending_col < 5'(TERMS));
 
   // Results that steer the sequence
-  logic [4:0] basis_landed;
+  logic taps_ready;
+  logic rebuild_issue;
   logic [4:0] product_landed;
   logic [4:0] gain_landed;
   logic value_valid;
@@ -344,7 +358,7 @@ module rls_update_engine
   logic indefinite;
   logic reload;
   logic signed [1:0] exponent_shift;
-  logic [LANES-1:0][9:0] weight_valid;
+  logic [TERMS-1:0] weight_valid;
   logic weights_complete;
 
   assign weights_complete = &weight_valid;
@@ -401,13 +415,14 @@ module rls_update_engine
       phase <= one_hot(PHASE_INIT);
       iteration_busy <= 1'b0;
       fetch_count <= '0;
-      pair_count <= '0;
+      rebuild_step <= '0;
+      row_count <= '0;
       column_count <= '0;
       sums_count <= '0;
       normalize_count <= '0;
       newton_step <= '0;
-      lane_count <= '0;
-      lane_select <= select_copies('0);
+      term_count <= '0;
+      term_select <= select_copies('0);
       slot_count <= '0;
       drain_count <= '0;
       init_address <= '0;
@@ -425,7 +440,7 @@ module rls_update_engine
       exponent <= {2{6'(E_INIT)}};
     end else begin
       mat_done <= 1'b0;
-      pair_count <= pair_next;
+      row_count <= row_next;
       column_count <= column_next;
 
       if (mat_req) begin
@@ -507,29 +522,40 @@ module rls_update_engine
         if (fetch_count != 3'd5) begin
           fetch_count <= fetch_count + 3'd1;
         end
-        if (basis_landed != '0) begin
+        if (taps_ready) begin
+          rebuild_step <= '0;
           phase[PHASE_FETCH] <= 1'b0;
+          phase[PHASE_REBUILD] <= 1'b1;
+        end
+      end
+
+      if (phase[PHASE_REBUILD]) begin
+        if (rebuild_issue) begin
+          rebuild_step <= rebuild_step + 5'd1;
+        end
+        if (rebuild_landed == 5'(REBUILD_RESULTS)) begin
+          phase[PHASE_REBUILD] <= 1'b0;
           phase[PHASE_PRODUCT] <= 1'b1;
         end
       end
 
       if (phase[PHASE_PRODUCT]) begin
-        if (pair_count == 5'(TERMS / 2) && product_landed == 5'(TERMS)) begin
+        if (row_count == 5'(TERMS) && product_landed == 5'(TERMS)) begin
           sums_count <= '0;
-          lane_select <= select_copies('0);
+          term_select <= select_copies('0);
           phase[PHASE_PRODUCT] <= 1'b0;
           phase[PHASE_SUMS] <= 1'b1;
         end
       end
 
       if (phase[PHASE_SUMS]) begin
-        if (sums_count < 5'd10 || (sums_count < 5'd20 && weights_complete)) begin
-          sums_count <= sums_count + 5'd1;
-          lane_select <= select_copies(sum_term(sums_count + 5'd1));
+        if (sums_count < 6'(TERMS) || (sums_count < 6'(2 * TERMS) && weights_complete)) begin
+          sums_count <= sums_count + 6'd1;
+          term_select <= select_copies(sum_term(sums_count + 6'd1));
         end
-        if (sums_count == 5'd20 && value_valid) begin
+        if (sums_count == 6'(2 * TERMS) && value_valid) begin
           normalize_count <= '0;
-          lane_select <= select_copies(lane_count);
+          term_select <= select_copies('0);
           phase[PHASE_SUMS] <= 1'b0;
           phase[PHASE_NORMALIZE] <= 1'b1;
         end
@@ -553,8 +579,8 @@ module rls_update_engine
           end
           3'd4: begin
             if (reciprocal_valid) begin
-              lane_count <= '0;
-              lane_select <= select_copies('0);
+              term_count <= '0;
+              term_select <= select_copies('0);
               phase[PHASE_NEWTON] <= 1'b0;
               phase[PHASE_GAIN] <= 1'b1;
             end
@@ -564,21 +590,21 @@ module rls_update_engine
       end
 
       if (phase[PHASE_GAIN]) begin
-        if (lane_count != 4'(LANE_TERMS)) begin
-          lane_count <= lane_count + 4'd1;
-          lane_select <= select_copies(lane_count + 4'd1);
+        if (term_count != 5'(TERMS)) begin
+          term_count <= term_count + 5'd1;
+          term_select <= select_copies(term_count + 5'd1);
         end else if (gain_landed == 5'(TERMS) && error_valid) begin
-          lane_count <= '0;
-          lane_select <= select_copies('0);
+          term_count <= '0;
+          term_select <= select_copies('0);
           phase[PHASE_GAIN] <= 1'b0;
           phase[PHASE_WEIGHTS] <= 1'b1;
         end
       end
 
       if (phase[PHASE_WEIGHTS]) begin
-        lane_count <= lane_count + 4'd1;
-        lane_select <= select_copies(lane_count + 4'd1);
-        if (lane_count == 4'(LANE_TERMS - 1)) begin
+        term_count <= term_count + 5'd1;
+        term_select <= select_copies(term_count + 5'd1);
+        if (term_count == 5'(TERMS - 1)) begin
           slot_count <= '0;
           if (reload) begin
             init_address <= {band, 7'd0};
@@ -656,21 +682,17 @@ module rls_update_engine
     end
   end
 
-  // Taps, envelopes and d = c - r
+  // Taps and d = c - r
   logic capture_arrival;
   logic [2:0] arrival_slot;
   logic signed [3:0][15:0] tap_x0_i;
   logic signed [3:0][15:0] tap_x0_q;
   logic signed [3:0][15:0] tap_x1_i;
   logic signed [3:0][15:0] tap_x1_q;
-  logic [3:0][17:0] tap_envelope;
   logic signed [15:0] correction_re;
   logic signed [15:0] correction_im;
   logic signed [16:0] desired_re;
   logic signed [16:0] desired_im;
-  logic envelope_valid;
-  logic [17:0] envelope;
-  logic [2:0] envelope_count;
 
   assign capture_arrival = fetch_valid[2];
   assign arrival_slot = fetch_slot[2];
@@ -715,105 +737,190 @@ module rls_update_engine
     end
   end
 
-  envelope_unit u_envelope (
-    .clk(engine_clk),
-    .rst,
-    .in_valid(capture_arrival && arrival_slot < 3'd4),
-    .x0_i(capture_entry[15:0]),
-    .x0_q(capture_entry[31:16]),
-    .x1_i(capture_entry[47:32]),
-    .x1_q(capture_entry[63:48]),
-    .out_valid(envelope_valid),
-    .env(envelope)
-  );
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      taps_ready <= 1'b0;
+    end else if (start) begin
+      taps_ready <= 1'b0;
+    end else if (capture_arrival && arrival_slot == 3'd3) begin
+      taps_ready <= 1'b1;
+    end
+  end
+
+  // Basis rebuild operations.
+  // Band 0 takes A = x1 and B = x0. Each step is decoded a cycle ahead from the
+  // taps and envelopes, which are settled by then, while the first products and
+  // kernel terms that a later step multiplies are read as it issues. A step
+  // waits until the results that it needs have landed, counted in issue order.
+  typedef struct packed {
+    logic valid;
+    operation_t operation;
+    logic [4:0] index;
+    logic [4:0] need;
+    logic conj_a;
+    logic conj_b;
+    logic accumulate;
+    logic last;
+    logic [1:0] a_source;
+    logic [4:0] a_select;
+    term_t a;
+    logic signed [18:0] b_re;
+    logic signed [15:0] b_im;
+  } rebuild_op_t;
+
+  localparam logic [1:0] SOURCE_OPERAND = 2'd0;
+  localparam logic [1:0] SOURCE_FIRST = 2'd1;
+  localparam logic [1:0] SOURCE_TERM = 2'd2;
+
+  term_t [3:0] a_tap;
+  term_t [3:0] b_tap;
+  logic [2:0][17:0] envelope;
+  logic [17:0] threshold [4];
+
+  assign threshold[0] = engine_tag.theta1;
+  assign threshold[1] = engine_tag.theta2;
+  assign threshold[2] = engine_tag.theta3;
+  assign threshold[3] = engine_tag.theta4;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      a_tap[t] = band ? '{im: tap_x0_q[t], re: tap_x0_i[t]} : '{im: tap_x1_q[t], re: tap_x1_i[t]};
+      b_tap[t] = band ? '{im: tap_x1_q[t], re: tap_x1_i[t]} : '{im: tap_x0_q[t], re: tap_x0_i[t]};
+    end
+  end
+
+  // Kernel terms as (first product, tap of B)
+  function automatic logic [2:0] kernel_first(input int kernel);
+    case (kernel)
+      0: return 3'd0;
+      1: return 3'd1;
+      2: return 3'd2;
+      3: return 3'd3;
+      4: return 3'd0;
+      5: return 3'd1;
+      default: return 3'd4;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] kernel_tap(input int kernel);
+    case (kernel)
+      0: return 2'd0;
+      1: return 2'd1;
+      2: return 2'd2;
+      3: return 2'd3;
+      4: return 2'd1;
+      5: return 2'd0;
+      6: return 2'd0;
+      default: return 2'd1;
+    endcase
+  endfunction
+
+  logic [4:0] rebuild_step_next;
+  rebuild_op_t rebuild_decoded;
+  rebuild_op_t rebuild_op;
+
+  assign rebuild_step_next = phase[PHASE_FETCH] ? 5'd0 :
+                             rebuild_issue ? rebuild_step + 5'd1 : rebuild_step;
+
+  always_comb begin
+    int step;
+    int kernel;
+    int segment;
+    logic [17:0] level;
+    logic [17:0] theta;
+
+    step = int'(rebuild_step_next);
+    rebuild_decoded = '0;
+    rebuild_decoded.operation = OP_BASIS;
+    rebuild_decoded.last = 1'b1;
+    level = '0;
+    theta = '0;
+    if (step < ENVELOPE_STEPS) begin
+      // |x0|^2 + |x1|^2 of tap step/2, as conj(x) x summed over both carriers
+      rebuild_decoded.valid = 1'b1;
+      rebuild_decoded.operation = OP_ENVELOPE;
+      rebuild_decoded.index = 5'(step / 2);
+      rebuild_decoded.conj_a = 1'b1;
+      rebuild_decoded.accumulate = step[0];
+      rebuild_decoded.last = step[0];
+      if (step[0]) begin
+        rebuild_decoded.a = '{im: tap_x1_q[step / 2], re: tap_x1_i[step / 2]};
+      end else begin
+        rebuild_decoded.a = '{im: tap_x0_q[step / 2], re: tap_x0_i[step / 2]};
+      end
+      rebuild_decoded.b_re = 19'(rebuild_decoded.a.re);
+      rebuild_decoded.b_im = rebuild_decoded.a.im;
+    end else if (step < ENVELOPE_STEPS + FIRST_PRODUCTS) begin
+      // A[a] A[b] for (a, b) of (0, 0) to (3, 3), then (0, 1)
+      rebuild_decoded.valid = 1'b1;
+      rebuild_decoded.operation = OP_FIRST;
+      rebuild_decoded.index = 5'(step - ENVELOPE_STEPS);
+      if (step - ENVELOPE_STEPS < 4) begin
+        rebuild_decoded.a = a_tap[step - ENVELOPE_STEPS];
+        rebuild_decoded.b_re = 19'(a_tap[step - ENVELOPE_STEPS].re);
+        rebuild_decoded.b_im = a_tap[step - ENVELOPE_STEPS].im;
+      end else begin
+        rebuild_decoded.a = a_tap[0];
+        rebuild_decoded.b_re = 19'(a_tap[1].re);
+        rebuild_decoded.b_im = a_tap[1].im;
+      end
+    end else if (step < ENVELOPE_STEPS + FIRST_PRODUCTS + KERNEL_TERMS) begin
+      // p conj(B[c]) once p has landed
+      kernel = step - ENVELOPE_STEPS - FIRST_PRODUCTS;
+      rebuild_decoded.valid = 1'b1;
+      rebuild_decoded.index = 5'(kernel);
+      rebuild_decoded.need = 5'(ENVELOPE_STEPS / 2 + 1) + 5'(kernel_first(kernel));
+      rebuild_decoded.conj_b = 1'b1;
+      rebuild_decoded.a_source = SOURCE_FIRST;
+      rebuild_decoded.a_select = 5'(kernel_first(kernel));
+      rebuild_decoded.b_re = 19'(b_tap[kernel_tap(kernel)].re);
+      rebuild_decoded.b_im = b_tap[kernel_tap(kernel)].im;
+    end else if (step < REBUILD_STEPS) begin
+      // Segment of threshold k on tap t scales kernel term t once it has landed
+      segment = step - ENVELOPE_STEPS - FIRST_PRODUCTS - KERNEL_TERMS;
+      level = envelope[segment / 4];
+      theta = threshold[segment % 4];
+      rebuild_decoded.valid = 1'b1;
+      rebuild_decoded.index = 5'(KERNEL_TERMS + segment);
+      rebuild_decoded.need = 5'(ENVELOPE_STEPS / 2 + FIRST_PRODUCTS + 1 + segment / 4);
+      rebuild_decoded.a_source = SOURCE_TERM;
+      rebuild_decoded.a_select = 5'(segment / 4);
+      rebuild_decoded.b_re = (level > theta) ? $signed({1'b0, level - theta}) : 19'sd0;
+    end
+  end
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
-      tap_envelope <= '0;
-      envelope_count <= '0;
-    end else if (start) begin
-      envelope_count <= '0;
-    end else if (envelope_valid) begin
-      tap_envelope[3 - envelope_count[1:0]] <= envelope;
-      envelope_count <= envelope_count + 3'd1;
+      rebuild_op <= '0;
+    end else begin
+      rebuild_op <= rebuild_decoded;
     end
   end
 
-  // Basis vector, one term per cycle once the envelopes are in
-  logic [4:0] basis_issued;
-  logic basis_issue;
-  logic basis_out_valid;
-  logic signed [15:0] basis_out_i;
-  logic signed [15:0] basis_out_q;
-  term_t [1:0][VECTOR_ENTRIES-1:0] basis_vector;
+  assign rebuild_issue = phase[PHASE_REBUILD] && rebuild_op.valid
+                         && rebuild_landed >= rebuild_op.need;
 
-  assign basis_issue = iteration_busy && (envelope_count == 3'd4) && (basis_issued < 5'(TERMS));
-
-  always_ff @(posedge engine_clk) begin
-    if (rst) begin
-      basis_issued <= '0;
-    end else if (start) begin
-      basis_issued <= '0;
-    end else if (basis_issue) begin
-      basis_issued <= basis_issued + 5'd1;
-    end
-  end
-
-  basis_term #(.TERMS(TERMS)) u_basis (
-    .clk(engine_clk),
-    .rst,
-    .in_valid(basis_issue),
-    .term(basis_issued),
-    .band,
-    .x0_i(tap_x0_i),
-    .x0_q(tap_x0_q),
-    .x1_i(tap_x1_i),
-    .x1_q(tap_x1_q),
-    .env(tap_envelope),
-    .theta1(engine_tag.theta1),
-    .theta2(engine_tag.theta2),
-    .theta3(engine_tag.theta3),
-    .theta4(engine_tag.theta4),
-    .out_valid(basis_out_valid),
-    .term_i(basis_out_i),
-    .term_q(basis_out_q)
-  );
-
-  assign basis_load = basis_out_valid;
-
-  always_ff @(posedge engine_clk) begin
-    if (rst) begin
-      basis_landed <= '0;
-    end else if (start) begin
-      basis_landed <= '0;
-    end else if (basis_out_valid) begin
-      basis_landed <= basis_landed + 5'd1;
-    end
-  end
-
-  always_ff @(posedge basis_clk) begin
-    if (rst) begin
-      basis_vector <= '0;
-    end else if (basis_out_valid) begin
-      basis_vector[term_lane(basis_landed)][lane_entry(term_index(basis_landed))] <= '{im: basis_out_q, re: basis_out_i};
-    end
-  end
+  // Basis vector u. The first kernel products are held in the first entries
+  // of pm, which pi = P u writes only after every kernel term has landed.
+  term_t [TERMS-1:0] basis_vector;
 
   // Active coefficients of the band, taken from the lanes' reads.
   // Samples accepted before the swap at the start edge still read the old set
   // for up to 53 cycles, so a word is taken only from the new active set. The
   // shadow writes must come after those reads, which an assertion checks.
-  word_t [1:0][VECTOR_ENTRIES-1:0] weights;
+  word_t [TERMS-1:0] weights;
 
   logic [LANES-1:0] weight_capture;
+  logic [LANES-1:0][4:0] snoop_term;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      snoop_term[lane] = 5'(lane * LANE_TERMS) + 5'(snoop_addr[lane][3:0]);
       weight_capture[lane] = iteration_busy && snoop_valid[lane]
                              && snoop_addr[lane][5] == active_set[band]
                              && snoop_addr[lane][4] == band
                              && snoop_addr[lane][3:0] < 4'(LANE_TERMS)
-                             && !weight_valid[lane][lane_entry(snoop_addr[lane][3:0])];
+                             && !weight_valid[term_entry(snoop_term[lane])];
     end
   end
 
@@ -827,7 +934,7 @@ module rls_update_engine
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (weight_capture[lane]) begin
-          weight_valid[lane][lane_entry(snoop_addr[lane][3:0])] <= 1'b1;
+          weight_valid[term_entry(snoop_term[lane])] <= 1'b1;
         end
       end
     end
@@ -839,73 +946,65 @@ module rls_update_engine
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (weight_capture[lane]) begin
-          weights[lane][lane_entry(snoop_addr[lane][3:0])] <= snoop_data[lane];
+          weights[term_entry(snoop_term[lane])] <= snoop_data[lane];
         end
       end
     end
   end
 
-  // Matrix reads of pi = P u, rows 2p and 2p+1 at one column per cycle.
-  // Each MAC unit sums one row, so an off-diagonal entry is read twice and no
-  // accumulator is needed per row. The read is registered from the counters'
-  // next values with its banks, addresses and term decoded, because the bank
-  // ports and the MAC operands leave no time for decoding after the counters.
+  // Matrix reads of pi = P u, one entry of row i per cycle.
+  // The MAC sums one row, so an off-diagonal entry is read twice. The read is
+  // registered from the counters' next values with its bank and address
+  // decoded, because the bank ports leave no time for decoding after the
+  // counters.
   typedef struct packed {
     logic valid;
     logic [4:0] row;
     logic [4:0] column;
-    logic [1:0] first_bank;
-    logic [1:0] second_bank;
-    logic column_lane;
-    logic [3:0] column_entry;
+    logic [1:0] bank;
   } product_read_t;
 
-  function automatic product_read_t product_position(input logic valid, input logic [4:0] pair,
+  function automatic product_read_t product_position(input logic valid, input logic [4:0] row,
                                                      input logic [4:0] column);
     product_read_t position;
     position.valid = valid;
-    position.row = 5'(pair * 2);
+    position.row = row;
     position.column = column;
-    position.first_bank = entry_bank(position.row, column);
-    position.second_bank = entry_bank(position.row + 5'd1, column);
-    position.column_lane = term_lane(column);
-    position.column_entry = lane_entry(term_index(column));
+    position.bank = entry_bank(row, column);
     return position;
   endfunction
 
   logic product_next;
   product_read_t product_read;
-  logic [6:0] product_offset [2];
+  logic [6:0] product_offset;
   product_read_t product_age [READ_LATENCY];
 
   always_comb begin
-    pair_next = pair_count;
+    row_next = row_count;
     column_next = column_count;
     product_next = 1'b0;
-    if (phase[PHASE_FETCH] && basis_landed != '0) begin
-      pair_next = '0;
+    if (phase[PHASE_REBUILD] && rebuild_landed == 5'(REBUILD_RESULTS)) begin
+      row_next = '0;
       column_next = '0;
       product_next = 1'b1;
-    end else if (phase[PHASE_PRODUCT] && pair_count != 5'(TERMS / 2)) begin
+    end else if (phase[PHASE_PRODUCT] && row_count != 5'(TERMS)) begin
       if (column_count == 5'(TERMS - 1)) begin
-        pair_next = pair_count + 5'd1;
+        row_next = row_count + 5'd1;
         column_next = '0;
       end else begin
         column_next = column_count + 5'd1;
       end
-      product_next = pair_next != 5'(TERMS / 2);
+      product_next = row_next != 5'(TERMS);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       product_read <= product_position(1'b0, '0, '0);
-      product_offset[0] <= '0;
-      product_offset[1] <= '0;
+      product_offset <= '0;
     end else begin
-      product_read <= product_position(product_next, pair_next, column_next);
-      product_offset[0] <= entry_offset(5'(pair_next * 2), column_next);
-      product_offset[1] <= entry_offset(5'(pair_next * 2) + 5'd1, column_next);
+      product_read <= product_position(product_next, row_next, column_next);
+      product_offset <= entry_offset(row_next, column_next);
     end
   end
 
@@ -925,7 +1024,6 @@ module rls_update_engine
   // Write pass slots and their ages
   typedef struct packed {
     logic valid;
-    logic second;
     logic [4:0] row;
     logic [4:0] column;
   } slot_t;
@@ -962,18 +1060,14 @@ module rls_update_engine
 
   // Banks and addresses of the write pass reads and writes, decoded one age ahead
   typedef struct packed {
-    logic [1:0] first_bank;
-    logic [1:0] second_bank;
-    logic [6:0] first_offset;
-    logic [6:0] second_offset;
+    logic [1:0] bank;
+    logic [6:0] offset;
   } access_t;
 
   function automatic access_t slot_access(input slot_t slot);
     access_t access;
-    access.first_bank = entry_bank(slot.row, slot.column);
-    access.second_bank = entry_bank(slot.row, slot.column + 5'd1);
-    access.first_offset = entry_offset(slot.row, slot.column);
-    access.second_offset = entry_offset(slot.row, slot.column + 5'd1);
+    access.bank = entry_bank(slot.row, slot.column);
+    access.offset = entry_offset(slot.row, slot.column);
     return access;
   endfunction
 
@@ -996,12 +1090,12 @@ module rls_update_engine
   logic [3:0][7:0] bank_addr;
   logic [3:0][35:0] bank_wdata;
   logic [3:0][35:0] bank_rdata;
-  logic [3:0] read_mask_first;
-  logic [3:0] read_mask_second;
-  logic [3:0] write_mask_first;
-  logic [3:0] write_mask_second;
-  logic [17:0] lane_update_re [2];
-  logic [17:0] lane_update_im [2];
+  logic [3:0] read_mask_product;
+  logic [3:0] read_mask_pass;
+  logic [3:0] read_mask_port;
+  logic [3:0] write_mask;
+  logic [17:0] update_re;
+  logic [17:0] update_im;
   slot_t read_slot;
   slot_t write_slot;
 
@@ -1013,50 +1107,39 @@ module rls_update_engine
     bank_write = '0;
     bank_addr = '0;
     bank_wdata = '0;
-    read_mask_first = '0;
-    read_mask_second = '0;
-    write_mask_first = '0;
-    write_mask_second = '0;
+    read_mask_product = '0;
+    read_mask_pass = '0;
+    read_mask_port = '0;
+    write_mask = '0;
 
     // Reads of pi = P u
     if (product_read.valid) begin
-      read_mask_first[product_read.first_bank] = 1'b1;
-      read_mask_second[product_read.second_bank] = 1'b1;
-      bank_addr[product_read.first_bank] = {band, product_offset[0]};
-      bank_addr[product_read.second_bank] = {band, product_offset[1]};
+      read_mask_product[product_read.bank] = 1'b1;
+      bank_addr[product_read.bank] = {band, product_offset};
     end
 
     // Write pass reads
     if (read_slot.valid) begin
-      read_mask_first[read_access.first_bank] = 1'b1;
-      bank_addr[read_access.first_bank] = {band, read_access.first_offset};
-      if (read_slot.second) begin
-        read_mask_second[read_access.second_bank] = 1'b1;
-        bank_addr[read_access.second_bank] = {band, read_access.second_offset};
-      end
+      read_mask_pass[read_access.bank] = 1'b1;
+      bank_addr[read_access.bank] = {band, read_access.offset};
     end
 
     // Register port read
     if (phase[PHASE_MAT_READ] && mat_read_wait == 2'd0) begin
-      read_mask_first[entry_bank(mat_pending_row, mat_pending_col)] = 1'b1;
+      read_mask_port[entry_bank(mat_pending_row, mat_pending_col)] = 1'b1;
       bank_addr[entry_bank(mat_pending_row, mat_pending_col)] =
         entry_address(mat_pending_band, mat_pending_row, mat_pending_col);
     end
 
     // Write pass writes
     if (write_slot.valid) begin
-      write_mask_first[write_access.first_bank] = 1'b1;
-      bank_addr[write_access.first_bank] = {band, write_access.first_offset};
-      bank_wdata[write_access.first_bank] = {lane_update_im[0], lane_update_re[0]};
-      if (write_slot.second) begin
-        write_mask_second[write_access.second_bank] = 1'b1;
-        bank_addr[write_access.second_bank] = {band, write_access.second_offset};
-        bank_wdata[write_access.second_bank] = {lane_update_im[1], lane_update_re[1]};
-      end
+      write_mask[write_access.bank] = 1'b1;
+      bank_addr[write_access.bank] = {band, write_access.offset};
+      bank_wdata[write_access.bank] = {update_im, update_re};
     end
 
-    bank_enable = read_mask_first | read_mask_second | write_mask_first | write_mask_second;
-    bank_write = write_mask_first | write_mask_second;
+    bank_enable = read_mask_product | read_mask_pass | read_mask_port | write_mask;
+    bank_write = write_mask;
 
     // Initial matrix, with 2^16 in every diagonal position
     if (init_active) begin
@@ -1086,14 +1169,12 @@ module rls_update_engine
   // One access per bank and cycle
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ((read_mask_first & read_mask_second) == '0)
+      assert ((read_mask_product & read_mask_pass) == '0 && (read_mask_product & read_mask_port) == '0
+              && (read_mask_pass & read_mask_port) == '0)
         else $error("two reads of one P bank in a cycle");
-      assert (((read_mask_first | read_mask_second) & (write_mask_first | write_mask_second)) == '0)
+      assert (((read_mask_product | read_mask_pass | read_mask_port) & write_mask) == '0)
         else $error("read and write of one P bank in a cycle");
-      assert ((write_mask_first & write_mask_second) == '0)
-        else $error("two writes of one P bank in a cycle");
-      assert (!init_active || (read_mask_first | read_mask_second | write_mask_first
-                               | write_mask_second) == '0)
+      assert (!init_active || (read_mask_product | read_mask_pass | read_mask_port | write_mask) == '0)
         else $error("P access during initialization");
     end
   end
@@ -1118,12 +1199,10 @@ module rls_update_engine
   logic mantissa_medium;
   logic diagonal_nonpositive;
   product_read_t product_data;
-  word_t entry_first;
-  word_t entry_second;
+  word_t entry_read;
 
   assign product_data = product_age[READ_LATENCY - 1];
-  assign entry_first = bank_rdata[product_data.first_bank];
-  assign entry_second = bank_rdata[product_data.second_bank];
+  assign entry_read = bank_rdata[product_data.bank];
 
   function automatic logic above(input logic signed [17:0] value, input int limit);
     return (int'(value) > limit) || (int'(value) < -limit);
@@ -1139,16 +1218,13 @@ module rls_update_engine
       mantissa_medium <= 1'b0;
       diagonal_nonpositive <= 1'b0;
     end else if (product_data.valid) begin
-      if ((product_data.column == product_data.row && entry_first.re <= 0)
-          || (product_data.column == product_data.row + 5'd1 && entry_second.re <= 0)) begin
+      if (product_data.column == product_data.row && entry_read.re <= 0) begin
         diagonal_nonpositive <= 1'b1;
       end
-      if (above(entry_first.re, 122879) || above(entry_first.im, 122879)
-          || above(entry_second.re, 122879) || above(entry_second.im, 122879)) begin
+      if (above(entry_read.re, 122879) || above(entry_read.im, 122879)) begin
         mantissa_large <= 1'b1;
       end
-      if (above(entry_first.re, 32767) || above(entry_first.im, 32767)
-          || above(entry_second.re, 32767) || above(entry_second.im, 32767)) begin
+      if (above(entry_read.re, 32767) || above(entry_read.im, 32767)) begin
         mantissa_medium <= 1'b1;
       end
     end
@@ -1161,7 +1237,7 @@ module rls_update_engine
     if (rst) begin
       exponent_shift <= '0;
       ceiling <= 1'b0;
-    end else if (phase[PHASE_SUMS] && sums_count == 5'd0) begin
+    end else if (phase[PHASE_SUMS] && sums_count == 6'd0) begin
       if (mantissa_large) begin
         exponent_shift <= 2'sd1;
         ceiling <= (band_exponent + 6'sd1 > 6'(E_MAX));
@@ -1176,8 +1252,8 @@ module rls_update_engine
   end
 
   // Vectors of the iteration
-  wide_t [1:0][VECTOR_ENTRIES-1:0] product_vector;
-  wide_t [1:0][VECTOR_ENTRIES-1:0] gain_vector;
+  wide_t [TERMS-1:0] product_vector;
+  wide_t [TERMS-1:0] gain_vector;
   logic signed [17:0] error_re;
   logic signed [17:0] error_im;
   logic [23:0] normalized;
@@ -1188,7 +1264,7 @@ module rls_update_engine
   logic double_error;
   logic [5:0] shift_matrix;
 
-  // MAC requests
+  // MAC request
   typedef struct packed {
     logic valid;
     logic signed [24:0] a_re;
@@ -1203,246 +1279,244 @@ module rls_update_engine
     logic [4:0] index;
   } mac_request_t;
 
-  mac_request_t mac_request [2];
-  term_t product_term;
-  word_t lane_weight [2];
-  wide_t lane_product [2];
-  wide_t lane_gain [2];
-  term_t lane_term [2];
-  wide_t row_gain;
-  wide_t column_product [2];
+  mac_request_t mac_request;
+  term_t rebuild_a;
+  term_t basis_read;
+  wide_t product_read_data;
+  wide_t gain_read;
+  word_t weight_read;
+  logic [4:0] basis_index;
+  logic [4:0] product_index;
+  logic [4:0] gain_index;
+  logic [4:0] weight_index;
 
-  // Registered indexes are clamped again where they are read, so that synthesis
-  // knows every read to stay inside its vector
-  assign product_term = basis_vector[(LANES == 2) && product_data.column_lane]
-                                    [lane_entry(product_data.column_entry)];
-  assign row_gain = gain_vector[term_lane(slot_issue.row)][lane_entry(term_index(slot_issue.row))];
-  assign column_product[0] = product_vector[term_lane(slot_issue.column)][lane_entry(term_index(slot_issue.column))];
-  assign column_product[1] = product_vector[term_lane(slot_issue.column + 5'd1)]
-                                            [lane_entry(term_index(slot_issue.column + 5'd1))];
+  // Each vector has one read, whose index the phase selects. Registered indexes
+  // are clamped again where they are read, so that synthesis knows every read
+  // to stay inside its vector.
+  assign basis_index = phase[PHASE_REBUILD] ? rebuild_op.a_select :
+                       phase[PHASE_PRODUCT] ? product_data.column : term_select[SELECT_TERM];
+  assign product_index = phase[PHASE_REBUILD] ? rebuild_op.a_select :
+                         slot_issue.valid ? slot_issue.column : term_select[SELECT_PRODUCT];
+  assign gain_index = slot_issue.valid ? slot_issue.row : term_select[SELECT_GAIN];
+  assign weight_index = phase[PHASE_SUMS] ? term_select[SELECT_WEIGHT] : round_index;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane_operands
-    if (lane < LANES) begin : gen_present
-      assign lane_term[lane] = basis_vector[lane][lane_entry(lane_select[SELECT_TERM])];
-      assign lane_product[lane] = product_vector[lane][lane_entry(lane_select[SELECT_PRODUCT])];
-      assign lane_gain[lane] = gain_vector[lane][lane_entry(lane_select[SELECT_GAIN])];
-    end else begin : gen_absent
-      assign lane_term[lane] = '0;
-      assign lane_product[lane] = '0;
-      assign lane_gain[lane] = '0;
-    end
+  assign basis_read = basis_vector[term_entry(basis_index)];
+  assign product_read_data = product_vector[term_entry(product_index)];
+  assign gain_read = gain_vector[term_entry(gain_index)];
+  assign weight_read = weights[term_entry(weight_index)];
+
+  always_comb begin
+    case (rebuild_op.a_source)
+      SOURCE_FIRST: rebuild_a = '{im: product_read_data.im[15:0], re: product_read_data.re[15:0]};
+      SOURCE_TERM: rebuild_a = basis_read;
+      default: rebuild_a = rebuild_op.a;
+    endcase
   end
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      mac_request[lane] = '0;
-      mac_request[lane].operation = OP_PRODUCT;
+    mac_request = '0;
+    mac_request.operation = OP_PRODUCT;
+
+    // Envelopes and basis terms
+    if (rebuild_issue) begin
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(rebuild_a.re);
+      mac_request.a_im = 25'(rebuild_a.im);
+      mac_request.b_re = 24'(rebuild_op.b_re);
+      mac_request.b_im = 24'(rebuild_op.b_im);
+      mac_request.conj_a = rebuild_op.conj_a;
+      mac_request.conj_b = rebuild_op.conj_b;
+      mac_request.accumulate = rebuild_op.accumulate;
+      mac_request.last = rebuild_op.last;
+      mac_request.operation = rebuild_op.operation;
+      mac_request.index = rebuild_op.index;
     end
 
     // pi = P u, lower triangle entries conjugated
     if (product_data.valid) begin
-      mac_request[0].valid = 1'b1;
-      mac_request[0].a_re = 25'(entry_first.re);
-      mac_request[0].a_im = 25'(entry_first.im);
-      mac_request[0].conj_a = product_data.column < product_data.row;
-      mac_request[1].valid = 1'b1;
-      mac_request[1].a_re = 25'(entry_second.re);
-      mac_request[1].a_im = 25'(entry_second.im);
-      mac_request[1].conj_a = product_data.column < product_data.row + 5'd1;
-      for (int lane = 0; lane < 2; lane++) begin
-        mac_request[lane].b_re = 24'(product_term.re);
-        mac_request[lane].b_im = 24'(product_term.im);
-        mac_request[lane].accumulate = product_data.column != 5'd0;
-        mac_request[lane].last = product_data.column == 5'(TERMS - 1);
-        mac_request[lane].operation = OP_PRODUCT;
-        mac_request[lane].index = product_data.row + 5'(lane);
-      end
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(entry_read.re);
+      mac_request.a_im = 25'(entry_read.im);
+      mac_request.b_re = 24'(basis_read.re);
+      mac_request.b_im = 24'(basis_read.im);
+      mac_request.conj_a = product_data.column < product_data.row;
+      mac_request.accumulate = product_data.column != 5'd0;
+      mac_request.last = product_data.column == 5'(TERMS - 1);
+      mac_request.operation = OP_PRODUCT;
+      mac_request.index = product_data.row;
     end
 
     // G = re(u^H pm), then the sum of w u
-    if (phase[PHASE_SUMS] && sums_count < 5'd10) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        mac_request[lane].valid = 1'b1;
-        mac_request[lane].a_re = 25'(lane_term[lane].re);
-        mac_request[lane].a_im = 25'(lane_term[lane].im);
-        mac_request[lane].b_re = lane_product[lane].re;
-        mac_request[lane].b_im = lane_product[lane].im;
-        mac_request[lane].conj_a = 1'b1;
-        mac_request[lane].accumulate = sums_count != 5'd0;
-        mac_request[lane].last = sums_count == 5'd9;
-        mac_request[lane].operation = OP_GAMMA;
-      end
+    if (phase[PHASE_SUMS] && sums_count < 6'(TERMS)) begin
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(basis_read.re);
+      mac_request.a_im = 25'(basis_read.im);
+      mac_request.b_re = product_read_data.re;
+      mac_request.b_im = product_read_data.im;
+      mac_request.conj_a = 1'b1;
+      mac_request.accumulate = sums_count != 6'd0;
+      mac_request.last = sums_count == 6'(TERMS - 1);
+      mac_request.operation = OP_GAMMA;
     end
-    if (phase[PHASE_SUMS] && sums_count >= 5'd10 && sums_count < 5'd20 && weights_complete) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        mac_request[lane].valid = 1'b1;
-        mac_request[lane].a_re = 25'(lane_term[lane].re);
-        mac_request[lane].a_im = 25'(lane_term[lane].im);
-        mac_request[lane].b_re = 24'(lane_weight[lane].re);
-        mac_request[lane].b_im = 24'(lane_weight[lane].im);
-        mac_request[lane].accumulate = sums_count != 5'd10;
-        mac_request[lane].last = sums_count == 5'd19;
-        mac_request[lane].operation = OP_ERROR;
-      end
+    if (phase[PHASE_SUMS] && sums_count >= 6'(TERMS) && sums_count < 6'(2 * TERMS)
+        && weights_complete) begin
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(basis_read.re);
+      mac_request.a_im = 25'(basis_read.im);
+      mac_request.b_re = 24'(weight_read.re);
+      mac_request.b_im = 24'(weight_read.im);
+      mac_request.accumulate = sums_count != 6'(TERMS);
+      mac_request.last = sums_count == 6'(2 * TERMS - 1);
+      mac_request.operation = OP_ERROR;
     end
 
     // Newton step on the seed
     if (phase[PHASE_NEWTON] && newton_step == 3'd1) begin
-      mac_request[0].valid = 1'b1;
-      mac_request[0].a_re = $signed({1'b0, normalized});
-      mac_request[0].b_re = $signed({6'd0, seed});
-      mac_request[0].last = 1'b1;
-      mac_request[0].operation = OP_NEWTON1;
+      mac_request.valid = 1'b1;
+      mac_request.a_re = $signed({1'b0, normalized});
+      mac_request.b_re = $signed({6'd0, seed});
+      mac_request.last = 1'b1;
+      mac_request.operation = OP_NEWTON1;
     end
     if (phase[PHASE_NEWTON] && newton_step == 3'd3) begin
-      mac_request[0].valid = 1'b1;
-      mac_request[0].a_re = 25'(half_step);
-      mac_request[0].b_re = $signed({6'd0, seed});
-      mac_request[0].last = 1'b1;
-      mac_request[0].operation = OP_NEWTON2;
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(half_step);
+      mac_request.b_re = $signed({6'd0, seed});
+      mac_request.last = 1'b1;
+      mac_request.operation = OP_NEWTON2;
     end
 
     // km = RND(pm R, 18, 24)
-    if (phase[PHASE_GAIN] && lane_count != 4'(LANE_TERMS)) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        mac_request[lane].valid = 1'b1;
-        mac_request[lane].a_re = 25'(lane_product[lane].re);
-        mac_request[lane].a_im = 25'(lane_product[lane].im);
-        mac_request[lane].b_re = $signed(reciprocal);
-        mac_request[lane].last = 1'b1;
-        mac_request[lane].operation = OP_GAIN;
-        mac_request[lane].index = 5'(lane_count);
-      end
+    if (phase[PHASE_GAIN] && term_count != 5'(TERMS)) begin
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(product_read_data.re);
+      mac_request.a_im = 25'(product_read_data.im);
+      mac_request.b_re = $signed(reciprocal);
+      mac_request.last = 1'b1;
+      mac_request.operation = OP_GAIN;
+      mac_request.index = term_count;
     end
 
     // conj(km) e for the coefficient update
     if (phase[PHASE_WEIGHTS]) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        mac_request[lane].valid = 1'b1;
-        mac_request[lane].a_re = 25'(lane_gain[lane].re);
-        mac_request[lane].a_im = 25'(lane_gain[lane].im);
-        mac_request[lane].b_re = double_error ? (24'(error_re) <<< 1) : 24'(error_re);
-        mac_request[lane].b_im = double_error ? (24'(error_im) <<< 1) : 24'(error_im);
-        mac_request[lane].conj_a = 1'b1;
-        mac_request[lane].last = 1'b1;
-        mac_request[lane].operation = OP_WEIGHT;
-        mac_request[lane].index = 5'(lane_count);
-      end
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(gain_read.re);
+      mac_request.a_im = 25'(gain_read.im);
+      mac_request.b_re = double_error ? (24'(error_re) <<< 1) : 24'(error_re);
+      mac_request.b_im = double_error ? (24'(error_im) <<< 1) : 24'(error_im);
+      mac_request.conj_a = 1'b1;
+      mac_request.last = 1'b1;
+      mac_request.operation = OP_WEIGHT;
+      mac_request.index = term_count;
     end
 
     // km_i conj(pm_j) of the write pass
     if (slot_issue.valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        mac_request[lane].a_re = 25'(row_gain.re);
-        mac_request[lane].a_im = 25'(row_gain.im);
-        mac_request[lane].b_re = column_product[lane].re;
-        mac_request[lane].b_im = column_product[lane].im;
-        mac_request[lane].conj_b = 1'b1;
-        mac_request[lane].last = 1'b1;
-        mac_request[lane].operation = OP_MATRIX;
-      end
-      mac_request[0].valid = 1'b1;
-      mac_request[1].valid = slot_issue.second;
+      mac_request.valid = 1'b1;
+      mac_request.a_re = 25'(gain_read.re);
+      mac_request.a_im = 25'(gain_read.im);
+      mac_request.b_re = product_read_data.re;
+      mac_request.b_im = product_read_data.im;
+      mac_request.conj_b = 1'b1;
+      mac_request.last = 1'b1;
+      mac_request.operation = OP_MATRIX;
     end
   end
 
-  // MAC units and rounding
-  logic [1:0] mac_valid;
-  logic signed [49:0] mac_re [2];
-  logic signed [49:0] mac_im [2];
-  logic [7:0] mac_tag [2];
-  logic [1:0] round_in_valid;
-  logic [5:0] round_shift [2];
-  logic [1:0] round_enable;
-  logic [1:0] round_width [2];
-  logic [1:0] round_valid;
-  logic signed [23:0] round_re [2];
-  logic signed [23:0] round_im [2];
-  logic [7:0] round_tag [2];
+  // MAC unit and rounding
+  localparam int TAG_WIDTH = 9;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_mac
-    rls_complex_mac #(.TAG_WIDTH(8)) u_mac (
-      .clk(engine_clk),
-      .rst,
-      .in_valid(mac_request[lane].valid),
-      .a_re(mac_request[lane].a_re),
-      .a_im(mac_request[lane].a_im),
-      .b_re(mac_request[lane].b_re),
-      .b_im(mac_request[lane].b_im),
-      .conj_a(mac_request[lane].conj_a),
-      .conj_b(mac_request[lane].conj_b),
-      .accumulate(mac_request[lane].accumulate),
-      .last(mac_request[lane].last),
-      .in_tag({mac_request[lane].operation, mac_request[lane].index}),
-      .out_valid(mac_valid[lane]),
-      .out_re(mac_re[lane]),
-      .out_im(mac_im[lane]),
-      .out_tag(mac_tag[lane])
-    );
-
-    always_comb begin
-      round_in_valid[lane] = mac_valid[lane];
-      round_shift[lane] = 6'd15;
-      round_enable[lane] = 1'b1;
-      round_width[lane] = 2'd3;
-      case (operation_t'(mac_tag[lane][7:5]))
-        OP_GAMMA: round_in_valid[lane] = 1'b0;
-        OP_ERROR: round_in_valid[lane] = 1'b0;
-        OP_NEWTON1: begin
-          round_shift[lane] = 6'd23;
-          round_enable[lane] = 1'b0;
-        end
-        OP_NEWTON2: round_shift[lane] = 6'd18;
-        OP_GAIN: round_shift[lane] = 6'd18;
-        // dw saturates to 19 bits and t to 20 bits. Past those limits the saturated
-        // coefficient and the saturated new entry come out the same as with the exact values.
-        OP_WEIGHT: begin
-          round_shift[lane] = shift_weight;
-          round_width[lane] = 2'd1;
-        end
-        OP_MATRIX: begin
-          round_shift[lane] = shift_matrix;
-          round_width[lane] = 2'd2;
-        end
-        default: ;
-      endcase
-    end
-
-    rls_round #(.TAG_WIDTH(8)) u_round (
-      .clk(engine_clk),
-      .rst,
-      .in_valid(round_in_valid[lane]),
-      .x_re(mac_re[lane]),
-      .x_im(mac_im[lane]),
-      .shift(round_shift[lane]),
-      .round_enable(round_enable[lane]),
-      .width_select(round_width[lane]),
-      .in_tag(mac_tag[lane]),
-      .out_valid(round_valid[lane]),
-      .y_re(round_re[lane]),
-      .y_im(round_im[lane]),
-      .out_tag(round_tag[lane])
-    );
-  end
-
+  logic mac_valid;
+  logic signed [49:0] mac_re;
+  logic signed [49:0] mac_im;
+  logic [TAG_WIDTH-1:0] mac_tag;
+  logic round_in_valid;
+  logic [5:0] round_shift;
+  logic round_enable;
+  logic [2:0] round_width;
+  logic round_valid;
+  logic signed [23:0] round_re;
+  logic signed [23:0] round_im;
+  logic [TAG_WIDTH-1:0] round_tag;
   operation_t mac_operation;
-  operation_t round_operation [2];
-  logic signed [49:0] other_re;
-  logic signed [49:0] other_im;
+  operation_t round_operation;
+  logic [4:0] round_index;
 
-  // Sums over both lanes take lane 1 only when it exists
-  assign other_re = (LANES == 2) ? mac_re[1] : '0;
-  assign other_im = (LANES == 2) ? mac_im[1] : '0;
+  rls_complex_mac #(.TAG_WIDTH(TAG_WIDTH)) u_mac (
+    .clk(engine_clk),
+    .rst,
+    .in_valid(mac_request.valid),
+    .a_re(mac_request.a_re),
+    .a_im(mac_request.a_im),
+    .b_re(mac_request.b_re),
+    .b_im(mac_request.b_im),
+    .conj_a(mac_request.conj_a),
+    .conj_b(mac_request.conj_b),
+    .accumulate(mac_request.accumulate),
+    .last(mac_request.last),
+    .in_tag({mac_request.operation, mac_request.index}),
+    .out_valid(mac_valid),
+    .out_re(mac_re),
+    .out_im(mac_im),
+    .out_tag(mac_tag)
+  );
 
-  assign mac_operation = operation_t'(mac_tag[0][7:5]);
-  assign round_operation[0] = operation_t'(round_tag[0][7:5]);
-  assign round_operation[1] = operation_t'(round_tag[1][7:5]);
+  assign mac_operation = operation_t'(mac_tag[8:5]);
+
+  always_comb begin
+    round_in_valid = mac_valid;
+    round_shift = 6'd15;
+    round_enable = 1'b1;
+    round_width = ROUND_24;
+    case (mac_operation)
+      OP_GAMMA: round_in_valid = 1'b0;
+      OP_ERROR: round_in_valid = 1'b0;
+      OP_FIRST: round_width = ROUND_16;
+      OP_BASIS: round_width = ROUND_16;
+      OP_NEWTON1: begin
+        round_shift = 6'd23;
+        round_enable = 1'b0;
+      end
+      OP_NEWTON2: round_shift = 6'd18;
+      OP_GAIN: round_shift = 6'd18;
+      // dw saturates to 19 bits and t to 20 bits. Past those limits the saturated
+      // coefficient and the saturated new entry come out the same as with the exact values.
+      OP_WEIGHT: begin
+        round_shift = shift_weight;
+        round_width = ROUND_19;
+      end
+      OP_MATRIX: begin
+        round_shift = shift_matrix;
+        round_width = ROUND_20;
+      end
+      default: ;
+    endcase
+  end
+
+  rls_round #(.TAG_WIDTH(TAG_WIDTH)) u_round (
+    .clk(engine_clk),
+    .rst,
+    .in_valid(round_in_valid),
+    .x_re(mac_re),
+    .x_im(mac_im),
+    .shift(round_shift),
+    .round_enable,
+    .width_select(round_width),
+    .in_tag(mac_tag),
+    .out_valid(round_valid),
+    .y_re(round_re),
+    .y_im(round_im),
+    .out_tag(round_tag)
+  );
+
+  assign round_operation = operation_t'(round_tag[8:5]);
+  assign round_index = round_tag[4:0];
 
   // G and V = ((2^n - 1) << (31 - E - n)) + G
   logic gamma_sum_valid;
-  logic signed [50:0] gamma_sum;
+  logic signed [49:0] gamma_sum;
   logic [47:0] lambda_term;
-  logic [47:0] value;
+  logic [47:0] norm_value;
 
   int lambda_high;
   int lambda_low;
@@ -1464,11 +1538,10 @@ module rls_update_engine
       gamma_sum <= '0;
       value_valid <= 1'b0;
       indefinite <= 1'b0;
-      value <= '0;
     end else begin
-      gamma_sum_valid <= mac_valid[0] && mac_operation == OP_GAMMA;
-      if (mac_valid[0] && mac_operation == OP_GAMMA) begin
-        gamma_sum <= 51'(mac_re[0]) + 51'(other_re);
+      gamma_sum_valid <= mac_valid && mac_operation == OP_GAMMA;
+      if (mac_valid && mac_operation == OP_GAMMA) begin
+        gamma_sum <= mac_re;
       end
       if (start) begin
         value_valid <= 1'b0;
@@ -1476,11 +1549,6 @@ module rls_update_engine
       end else if (gamma_sum_valid) begin
         value_valid <= 1'b1;
         indefinite <= diagonal_nonpositive || gamma_sum < 0;
-        if (gamma_sum < 0) begin
-          value <= lambda_term;
-        end else begin
-          value <= lambda_term + 48'(gamma_sum);
-        end
       end
     end
   end
@@ -1500,7 +1568,6 @@ module rls_update_engine
     return 18'(x);
   endfunction
 
-
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       error_sum_valid <= 1'b0;
@@ -1510,10 +1577,10 @@ module rls_update_engine
       error_re <= '0;
       error_im <= '0;
     end else begin
-      error_sum_valid <= mac_valid[0] && mac_operation == OP_ERROR;
-      if (mac_valid[0] && mac_operation == OP_ERROR) begin
-        error_sum_re <= (51'(desired_re) <<< 16) + 51'sd32768 - 51'(mac_re[0]) - 51'(other_re);
-        error_sum_im <= (51'(desired_im) <<< 16) + 51'sd32768 - 51'(mac_im[0]) - 51'(other_im);
+      error_sum_valid <= mac_valid && mac_operation == OP_ERROR;
+      if (mac_valid && mac_operation == OP_ERROR) begin
+        error_sum_re <= (51'(desired_re) <<< 16) + 51'sd32768 - 51'(mac_re);
+        error_sum_im <= (51'(desired_im) <<< 16) + 51'sd32768 - 51'(mac_im);
       end
       if (start) begin
         error_valid <= 1'b0;
@@ -1530,8 +1597,8 @@ module rls_update_engine
     end
   end
 
-  // Leading one of V, six steps of 32, 16, 8, 4, 2 and 1 bits
-  logic [47:0] norm_value;
+  // Leading one of V, six steps of 32, 16, 8, 4, 2 and 1 bits. V is formed
+  // in the shift register itself, before the first step.
   logic [5:0] leading_zeros;
   logic [5:0] leading_one;
 
@@ -1542,10 +1609,11 @@ module rls_update_engine
     if (rst) begin
       norm_value <= '0;
       leading_zeros <= '0;
+    end else if (gamma_sum_valid) begin
+      norm_value <= (gamma_sum < 0) ? lambda_term : lambda_term + 48'(gamma_sum);
     end else if (phase[PHASE_NORMALIZE]) begin
       case (normalize_count)
         3'd0: begin
-          norm_value <= value;
           leading_zeros <= '0;
         end
         3'd1: begin
@@ -1618,14 +1686,50 @@ module rls_update_engine
         half_valid <= 1'b0;
         reciprocal_valid <= 1'b0;
       end else begin
-        if (round_valid[0] && round_operation[0] == OP_NEWTON1) begin
+        if (round_valid && round_operation == OP_NEWTON1) begin
           half_valid <= 1'b1;
-          half_step <= 21'sd524288 - 21'(round_re[0]);
+          half_step <= 21'sd524288 - 21'(round_re);
         end
-        if (round_valid[0] && round_operation[0] == OP_NEWTON2) begin
+        if (round_valid && round_operation == OP_NEWTON2) begin
           reciprocal_valid <= 1'b1;
-          reciprocal <= round_re[0];
+          reciprocal <= round_re;
         end
+      end
+    end
+  end
+
+  // Rebuild results: envelopes, first products and basis terms
+  logic rebuild_result;
+  logic first_result;
+  logic envelope_result;
+  logic term_result;
+
+  assign envelope_result = round_valid && round_operation == OP_ENVELOPE;
+  assign first_result = round_valid && round_operation == OP_FIRST;
+  assign term_result = round_valid && round_operation == OP_BASIS;
+  assign rebuild_result = envelope_result || first_result || term_result;
+  assign basis_load = rebuild_result;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      rebuild_landed <= '0;
+    end else if (start) begin
+      rebuild_landed <= '0;
+    end else if (rebuild_result) begin
+      rebuild_landed <= rebuild_landed + 5'd1;
+    end
+  end
+
+  always_ff @(posedge basis_clk) begin
+    if (rst) begin
+      envelope <= '0;
+      basis_vector <= '0;
+    end else begin
+      if (envelope_result) begin
+        envelope[(round_index < 5'd3) ? round_index[1:0] : 2'd0] <= round_re[17:0];
+      end
+      if (term_result) begin
+        basis_vector[term_entry(round_index)] <= '{im: round_im[15:0], re: round_re[15:0]};
       end
     end
   end
@@ -1634,9 +1738,9 @@ module rls_update_engine
   logic product_result;
   logic gain_result;
 
-  assign product_result = round_valid[0] && round_operation[0] == OP_PRODUCT;
-  assign gain_result = round_valid[0] && round_operation[0] == OP_GAIN;
-  assign vector_load = product_result || gain_result;
+  assign product_result = round_valid && round_operation == OP_PRODUCT;
+  assign gain_result = round_valid && round_operation == OP_GAIN;
+  assign vector_load = product_result || gain_result || first_result;
 
   always_ff @(posedge engine_clk) begin
     if (rst) begin
@@ -1647,10 +1751,10 @@ module rls_update_engine
       gain_landed <= '0;
     end else begin
       if (product_result) begin
-        product_landed <= product_landed + 5'd2;
+        product_landed <= product_landed + 5'd1;
       end
       if (gain_result) begin
-        gain_landed <= gain_landed + 5'(LANES);
+        gain_landed <= gain_landed + 5'd1;
       end
     end
   end
@@ -1660,16 +1764,11 @@ module rls_update_engine
       product_vector <= '0;
       gain_vector <= '0;
     end else begin
-      if (product_result) begin
-        product_vector[term_lane(round_tag[0][4:0])][term_index(round_tag[0][4:0])] <=
-          '{im: round_im[0], re: round_re[0]};
-        product_vector[term_lane(round_tag[1][4:0])][term_index(round_tag[1][4:0])] <=
-          '{im: round_im[1], re: round_re[1]};
+      if (product_result || first_result) begin
+        product_vector[term_entry(round_index)] <= '{im: round_im, re: round_re};
       end
       if (gain_result) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          gain_vector[lane][lane_entry(round_tag[lane][3:0])] <= '{im: round_im[lane], re: round_re[lane]};
-        end
+        gain_vector[term_entry(round_index)] <= '{im: round_im, re: round_re};
       end
     end
   end
@@ -1677,17 +1776,9 @@ module rls_update_engine
   // New coefficients into the shadow set. The update reads the old coefficient
   // by its result's tag, with a read of its own, so that its path does not pass
   // the select of the sums' reads. The two never fall in the same cycle.
-  word_t prior_weight [2];
+  word_t prior_weight;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_weight_read
-    if (lane < LANES) begin : gen_present
-      assign lane_weight[lane] = weights[lane][lane_entry(lane_select[SELECT_WEIGHT])];
-      assign prior_weight[lane] = weights[lane][lane_entry(round_tag[0][3:0])];
-    end else begin : gen_absent
-      assign lane_weight[lane] = '0;
-      assign prior_weight[lane] = '0;
-    end
-  end
+  assign prior_weight = weight_read;
 
   function automatic logic signed [17:0] add_saturate(input logic signed [17:0] weight,
                                                       input logic signed [23:0] delta);
@@ -1709,11 +1800,12 @@ module rls_update_engine
       eng_coef_wdata <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        eng_coef_write[lane] <= round_valid[lane] && round_operation[lane] == OP_WEIGHT;
-        if (round_valid[lane] && round_operation[lane] == OP_WEIGHT) begin
-          eng_coef_addr[lane] <= {~active_set[band], band, round_tag[lane][3:0]};
-          eng_coef_wdata[lane] <= {add_saturate(prior_weight[lane].im, round_im[lane]),
-                                   add_saturate(prior_weight[lane].re, round_re[lane])};
+        eng_coef_write[lane] <= round_valid && round_operation == OP_WEIGHT
+                                && term_lane(round_index) == 1'(lane);
+        if (round_valid && round_operation == OP_WEIGHT && term_lane(round_index) == 1'(lane)) begin
+          eng_coef_addr[lane] <= {~active_set[band], band, lane_address(round_index)};
+          eng_coef_wdata[lane] <= {add_saturate(prior_weight.im, round_im),
+                                   add_saturate(prior_weight.re, round_re)};
         end
       end
     end
@@ -1721,56 +1813,48 @@ module rls_update_engine
 
   // New entries of the write pass, from t = SAT(RNDW(km_i conj(pm_j), L - 15), 20)
   slot_t update_slot;
-  logic [1:0] update_valid;
-  logic [1:0] update_out_valid;
+  logic update_out_valid;
+  logic [1:0] update_bank;
+  word_t update_entry;
 
   assign update_slot = slot_age[UPDATE_AGE];
-  assign update_valid = {update_slot.valid && update_slot.second, update_slot.valid};
 
-  // The first entry of a pair is in bank 0 or 2 and the second in bank 1 or 3,
-  // so one bit picks the pair. It is decoded one age ahead, with a copy for
-  // each part of each lane.
-  logic [1:0][1:0] update_upper;
-
+  // The bank of the entry is decoded one age ahead, with a copy for each part
   always_ff @(posedge engine_clk) begin
     if (rst) begin
-      update_upper <= '0;
+      update_bank <= '0;
     end else begin
-      update_upper <= {4{entry_bank(slot_age[UPDATE_AGE - 1].row, slot_age[UPDATE_AGE - 1].column) >= 2'd2}};
+      update_bank <= entry_bank(slot_age[UPDATE_AGE - 1].row, slot_age[UPDATE_AGE - 1].column);
     end
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_update
-    word_t entry;
+  assign update_entry.re = bank_rdata[update_bank][17:0];
+  assign update_entry.im = bank_rdata[update_bank][35:18];
 
-    assign entry.re = bank_rdata[{update_upper[lane][0], 1'(lane)}][17:0];
-    assign entry.im = bank_rdata[{update_upper[lane][1], 1'(lane)}][35:18];
+  rls_matrix_update u_update (
+    .clk(engine_clk),
+    .rst,
+    .in_valid(update_slot.valid),
+    .m_re(update_entry.re),
+    .m_im(update_entry.im),
+    .t_re(round_re[19:0]),
+    .t_im(round_im[19:0]),
+    .diagonal(update_slot.row == update_slot.column),
+    .inverse_lambda(scale),
+    .shift_select(2'(exponent_shift + 2'sd1)),
+    .out_valid(update_out_valid),
+    .y_re(update_re),
+    .y_im(update_im)
+  );
 
-    rls_matrix_update u_update (
-      .clk(engine_clk),
-      .rst,
-      .in_valid(update_valid[lane]),
-      .m_re(entry.re),
-      .m_im(entry.im),
-      .t_re(round_re[lane][19:0]),
-      .t_im(round_im[lane][19:0]),
-      .diagonal(lane == 0 && update_slot.row == update_slot.column),
-      .inverse_lambda(scale),
-      .shift_select(2'(exponent_shift + 2'sd1)),
-      .out_valid(update_out_valid[lane]),
-      .y_re(lane_update_re[lane]),
-      .y_im(lane_update_im[lane])
-    );
-
-    always_ff @(posedge clk) begin
-      if (!rst && update_valid[lane]) begin
-        assert (round_valid[lane] && round_operation[lane] == OP_MATRIX)
-          else $error("write pass product out of step with the matrix read");
-      end
-      if (!rst && write_slot.valid && (lane == 0 || write_slot.second)) begin
-        assert (update_out_valid[lane])
-          else $error("write pass entry out of step with the schedule");
-      end
+  always_ff @(posedge clk) begin
+    if (!rst && update_slot.valid) begin
+      assert (round_valid && round_operation == OP_MATRIX)
+        else $error("write pass product out of step with the matrix read");
+    end
+    if (!rst && write_slot.valid) begin
+      assert (update_out_valid)
+        else $error("write pass entry out of step with the schedule");
     end
   end
 
@@ -1810,10 +1894,17 @@ module rls_update_engine
         else $error("coefficient swap before the iteration finished");
       assert (eng_coef_write == '0 || iteration_cycle > 16'd54)
         else $error("shadow coefficient write while the lanes may still read that set");
-      assert (!(product_data.valid && product_data.column >= basis_landed))
+      assert (!(product_data.valid && rebuild_landed != 5'(REBUILD_RESULTS)))
         else $error("basis term used before it was formed");
+      assert (!(rebuild_issue && rebuild_op.a_source == SOURCE_TERM
+                && rebuild_landed <= 5'(ENVELOPE_STEPS / 2 + FIRST_PRODUCTS) + rebuild_op.a_select))
+        else $error("segment term issued before its kernel term landed");
       assert (!(phase[PHASE_NEWTON] && newton_step == 3'd0 && leading_one < 6'd15))
         else $error("leading one of V below bit 15");
+      assert (!(mac_request.valid && (rebuild_issue + product_data.valid + slot_issue.valid
+                                      + phase[PHASE_SUMS] + phase[PHASE_NEWTON] + phase[PHASE_GAIN]
+                                      + phase[PHASE_WEIGHTS]) > 2'd1))
+        else $error("two MAC requests in one cycle");
     end
   end
 
@@ -1823,19 +1914,17 @@ module rls_update_engine
     if (!rst && eng_init_done) begin
       assert ($onehot(phase))
         else $error("sequencer phase not one-hot");
-      assert (product_read == product_position(phase[PHASE_PRODUCT] && pair_count != 5'(TERMS / 2),
-                                               pair_count, column_count)
-              && product_offset[0] == entry_offset(product_read.row, product_read.column)
-              && product_offset[1] == entry_offset(product_read.row + 5'd1, product_read.column))
+      assert (product_read == product_position(phase[PHASE_PRODUCT] && row_count != 5'(TERMS),
+                                               row_count, column_count)
+              && product_offset == entry_offset(product_read.row, product_read.column))
         else $error("product read out of step with its counters");
-      assert (lane_select == select_copies(phase[PHASE_SUMS] ? sum_term(sums_count) : lane_count))
-        else $error("lane select out of step with its counters");
+      assert (term_select == select_copies(phase[PHASE_SUMS] ? sum_term(sums_count) : term_count))
+        else $error("term select out of step with its counters");
       assert (read_access == slot_access(read_slot) && write_access == slot_access(write_slot))
         else $error("write pass access out of step with its slot");
-      assert (update_upper == {4{entry_bank(update_slot.row, update_slot.column) >= 2'd2}})
+      assert (update_bank == entry_bank(update_slot.row, update_slot.column))
         else $error("write pass entry select out of step with its slot");
-      assert (!(phase[PHASE_SUMS] && ((round_valid[0] && round_operation[0] == OP_WEIGHT)
-                                      || (round_valid[1] && round_operation[1] == OP_WEIGHT))))
+      assert (!(phase[PHASE_SUMS] && round_valid && round_operation == OP_WEIGHT))
         else $error("coefficient update during the sums");
     end
   end

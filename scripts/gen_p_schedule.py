@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Bank schedule of the matrix write pass, written as rtl/p_schedule_pkg.sv.
 
-The write pass reads the upper triangle in pairs that start at each row's
-diagonal and writes every pair back WRITE_LAG cycles after its read. A slot is
-either a pair or a bubble; a bubble is placed wherever the next pair would use
-a bank that the write of that cycle uses.
+The write pass reads the upper triangle row by row from each diagonal, one
+entry per slot, and writes every entry back WRITE_LAG cycles after its read. A
+slot is either an entry or a bubble; a bubble is placed wherever the next entry
+lies in the bank that the write of that cycle uses.
 """
 
 import argparse
@@ -14,34 +14,27 @@ WRITE_LAG = 7
 TERM_COUNTS = (20, 10)
 
 
-def pairs(terms):
-    """Pairs (row, column, second) in row order; second is False for a pad."""
-    result = []
-    for row in range(terms):
-        for column in range(row, terms, 2):
-            result.append((row, column, column + 1 < terms))
-    return result
+def entries(terms):
+    """Entries (row, column) of the upper triangle in row order."""
+    return [(row, column) for row in range(terms) for column in range(row, terms)]
 
 
-def pair_banks(pair):
-    if pair is None:
+def entry_banks(entry):
+    if entry is None:
         return ()
-    row, column, second = pair
-    first = (row + column) % 4
-    if second:
-        return (first, (first + 1) % 4)
-    return (first,)
+    row, column = entry
+    return ((row + column) % 4,)
 
 
 def schedule(terms, lag=WRITE_LAG):
-    """Slots of the read side: a pair or None for a bubble."""
-    pending = pairs(terms)
+    """Slots of the read side: an entry or None for a bubble."""
+    pending = entries(terms)
     slots = []
     index = 0
     while index < len(pending):
         cycle = len(slots)
         written = slots[cycle - lag] if cycle >= lag else None
-        if set(pair_banks(pending[index])) & set(pair_banks(written)):
+        if set(entry_banks(pending[index])) & set(entry_banks(written)):
             slots.append(None)
         else:
             slots.append(pending[index])
@@ -56,15 +49,15 @@ def bank_use(terms, lag=WRITE_LAG):
     for cycle in range(len(slots) + lag):
         read = slots[cycle] if cycle < len(slots) else None
         written = slots[cycle - lag] if cycle >= lag else None
-        use.append((pair_banks(read), pair_banks(written)))
+        use.append((entry_banks(read), entry_banks(written)))
     return use
 
 
 def slot_word(slot):
     if slot is None:
         return 0
-    row, column, second = slot
-    return (1 << 11) | (int(second) << 10) | (row << 5) | column
+    row, column = slot
+    return (1 << 10) | (row << 5) | column
 
 
 def package_text():
@@ -79,14 +72,14 @@ def package_text():
     for terms in TERM_COUNTS:
         lines += [
             "",
-            f"  // Write pass at {terms} terms: {{valid, second, row[4:0], column[4:0]}}",
-            f"  function automatic logic [11:0] p_slot_{terms}(input logic [7:0] index);",
+            f"  // Write pass at {terms} terms: {{valid, row[4:0], column[4:0]}}",
+            f"  function automatic logic [10:0] p_slot_{terms}(input logic [7:0] index);",
             "    case (index)",
         ]
         for index, slot in enumerate(schedule(terms)):
-            lines.append(f"      8'd{index}: return 12'h{slot_word(slot):03x};")
+            lines.append(f"      8'd{index}: return 11'h{slot_word(slot):03x};")
         lines += [
-            "      default: return 12'h000;",
+            "      default: return 11'h000;",
             "    endcase",
             "  endfunction",
         ]
