@@ -106,7 +106,7 @@ LANES = 1
 TERMS = 10 * LANES
 
 # Length of every iteration from its start edge to its last memory write
-ITERATION_CYCLES = {1: 216, 2: 457}
+ITERATION_CYCLES = {1: 315, 2: 822}
 
 # Entries of the reciprocal seed table, indexed by gamma's mantissa
 SEED_ENTRIES = 128
