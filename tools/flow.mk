@@ -210,3 +210,13 @@ flow-ci: $(RESULTS)/3_3_place_gp.odb
 	status=$$?; grep -E "^(CHECK|FAIL)" $(CI_DIR)/shift.log; test $$status -eq 0
 	! grep -H "not found" $(CI_DIR)/func.log $(CI_DIR)/shift.log
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DIR)/global_place.def --config flow/config.mk
+
+# Cells and registers of each unit, from a run that keeps the module borders
+UNITS_DIR := $(BUILD_DIR)/units
+.PHONY: unit-cells
+unit-cells:
+	mkdir -p $(UNITS_DIR)
+	RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath constraints/func.sdc) SYNTH_DIR=$(UNITS_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LANES=$(LANES) NUM_CORES=$(NUM_CORES) KEEP_UNITS=1 \
+	$(GATESYN) tools/synth.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/unit_cells.py $(UNITS_DIR)/honeyguide_dpd.v --expand u_rls_update_engine | tee $(UNITS_DIR)/units.txt

@@ -29,6 +29,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Units kept apart for the cell count of each unit (make unit-cells). The logic is still optimised
+# across the borders, so the netlist has the cells of the flat run.
+if {[info exists ::env(KEEP_UNITS)]} {
+  set_keep_hierarchy -all -across
+}
+
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
