@@ -13,32 +13,34 @@ it follow.
 Core size
 ---------
 
-The outline is fixed. It was sized once, from the frozen netlist (RTL ``61e1ce3``, 102,704 cells after synthesis), for 54 %
-utilization at a 1.4 to 1 aspect ratio, and ``flow/config.mk`` holds the result as
+The outline is fixed. It was sized from the netlist of the release 2.0 RTL (69,204 cells after
+synthesis) for 54 % utilization at a 1.4 to 1 aspect ratio, and ``flow/config.mk`` holds the result as
 ``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM``. A later netlist change therefore can't move the outline, and
-the floorplan only reports the utilization that it starts from.
+the floorplan only reports the utilization that it starts from. Release 1.1 had a core of
+235.872 x 168.480 um for its 102,704 cells, and the smaller update engine of release 2.0 gave the outline
+below.
 
 ``floorplan.tcl`` measures the netlist before the floorplan is made. It adds up the standard cells,
 counting every plain flop at the size of its scan twin because the scan swap right after the
-floorplan grows it, and the macros. For the frozen netlist:
+floorplan grows it, and the macros. For the release 2.0 netlist:
 
 =========================  =============================================================
 Quantity                   Value
 =========================  =============================================================
-Standard cells, as scan    15,594 um2
+Standard cells, as scan    10,839 um2 (release 1.1: 15,594)
 Macros (7)                 5,852 um2
-Core area at 54 %          (15,594 + 5,852) / 0.54 = 39,714 um2
-Width at 1.4 to 1          sqrt(1.4 x 39,714) = 235.80 um, nearest 546 x 0.432 um
-Height                     39,714 / 235.872 = 168.37 um, nearest 78 x 2.16 um
-Core                       235.872 x 168.480 um, 39,740 um2
-Starting utilization       54.0 %
-Die                        240.192 x 172.800 um, 41,505 um2
+Core area at 54 %          (10,839 + 5,852) / 0.54 = 30,909 um2
+Width at 1.4 to 1          sqrt(1.4 x 30,909) = 208.02 um, nearest 482 x 0.432 um
+Height                     30,909 / 208.224 = 148.44 um, nearest 69 x 2.16 um
+Core                       208.224 x 149.040 um, 31,034 um2
+Starting utilization       53.8 %
+Die                        212.544 x 153.360 um, 32,596 um2 (release 1.1: 41,505)
 =========================  =============================================================
 
 The width is a whole number of 0.432 um steps and the height of 2.16 um steps. A step of 0.432 um is
 8 placement sites and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks, so the core edges and the
 macros that sit flush with them fall on sites, rows and tracks alike. The die is within the
-41,510 um2 of the specification's limits.
+41,510 um2 of the specification's limits, which were set for release 1.1.
 
 This is larger than the 190 x 136 um of the plan, because the netlist holds about twice the
 7,800 um2 of cells that the plan assumed.

@@ -27,8 +27,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # Fixed outline, derived in doc/flow.rst from the frozen netlist at 54 % and 1.4 to 1
 export CORE_UTILIZATION_TARGET = 54
 export CORE_ASPECT_WIDE = 1.4
-export CORE_WIDTH_UM = 235.872
-export CORE_HEIGHT_UM = 168.480
+export CORE_WIDTH_UM = 208.224
+export CORE_HEIGHT_UM = 149.040
 export CORE_MARGIN_UM = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
