@@ -144,3 +144,65 @@ rules, macro halos and the drop at each macro.
      - low
      - None needed: the topmost ``tx_`` pin is at y = 140.556 um, below the memory's halo at 141.528 um.
      - ``doc/integration.rst``, Pins
+
+Fourth review: time-shared update engine of release 2.0
+--------------------------------------------------------
+
+The engine plan for release 2.0 (one MAC, the basis rebuild and envelopes on it, one entry per
+write-pass slot) was reviewed from the requirements, the specification's engine and arithmetic
+sections and the plan alone. The cases worked were a reload iteration, back-to-back iterations,
+``FREEZE``, a core reset and ``PINIT`` in mid-iteration, the swap edge, 20 terms at ``LANES = 2``, bank
+conflicts, saturation and an indefinite matrix. The bubble table (58 slots at 10 terms, 215 at 20),
+the accumulator widths (49 bits at most), the saturation limits and the rebuild's roundings were
+recomputed and held. Four of the eight findings were gaps in the extract of the plan that the full
+specification already closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan said ``w`` is taken in the first 54 cycles after the start edge, but the first sample on the new set is accepted 16 cycles after it and reads the lower band's words up to about 70 cycles after it. Taken as written, back-to-back iterations would start from stale coefficients.
+     - high
+     - None to the RTL: the engine takes only words of the new active set and the sum of ``w u`` waits until every word has been taken, as in release 1.1. The specification now says so instead of naming 54 cycles.
+     - engine unit testbench (five back-to-back iterations per window, 10 and 20 terms), bench ``workload`` and ``coefficients``
+   * - E2
+     - Through a rounding unit that always adds half an LSB, ``t = (g T) >> 23`` would round instead of truncate (g = 8,403,563 gives R = 261,676 against 261,677). The plan also read the error sum from the accumulator, which skips ``RND(., 16, 18)``.
+     - medium
+     - The rounding unit takes the Newton step with its rounding constant off, and the error sum has an adder of its own that rounds and saturates. The specification now states both.
+     - engine unit testbench, which walks the seed table
+   * - E3
+     - ``FREEZE``, ``SWAP`` and ``PINIT`` were not defined against an iteration in flight.
+     - medium
+     - None needed: the specification serves ``SWAP``, ``PINIT``, coefficient writes and matrix reads only while adaptation is stopped, and an engine with a tag in hand is not stopped.
+     - bench ``freeze`` and ``coefficients``
+   * - E4
+     - Register-port accesses during the matrix load after a core reset could meet the load on a single-port bank.
+     - medium
+     - None needed: the core is not ready for 300 cycles after a reset, and every core access completes with ``reg_err`` before then.
+     - bench ``reset_core``
+   * - E5
+     - ``COUNT = 6`` would overlap the next window's first iteration, and ``FIRST < 3`` or ``n + D > 255`` would wrap the capture addresses.
+     - medium
+     - None needed: a commit is refused unless ``COUNT <= 5``, ``n_i >= 3`` and ``n_i + LOOP_DELAY <= 255``.
+     - bench ``reset_cfg`` and the model's tests
+   * - E6
+     - The cell estimate met the target only by assuming that the engine's own logic shrinks from 14,108 to 10,000 cells. Left unchanged, the total was 32,898 against the 31,827 allowed.
+     - medium
+     - Measured by synthesis with the unit borders kept. The first RTL gave 34,065 cells, over the target. The second, with a three-product complex multiply, one read per vector and the first kernel products held in ``pm``, gave 30,328.
+     - ``runs/engine-2.0.rst``
+   * - E7
+     - The envelope used by the segment terms was defined only in the MAC table of the plan.
+     - low
+     - The engine section now refers to the envelope of the carrier front end, which defines it once.
+     - engine unit testbench, bench ``workload``
+   * - E8
+     - Step numbers referred to three different lists.
+     - low
+     - The datapath table keeps its own numbers, and the text names the steps it means.
+     - document review

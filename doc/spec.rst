@@ -35,10 +35,12 @@ The planned size is about 100,000 cells with ``LANES = 1``, which is the
 ``LANES = 1``. The original estimate of the requirements was about 50,000
 cells, and one lane is the nearer to it, so the block is built with one lane and
 ten terms per band at the same sample rate. Both values build and simulate.
-The update engine holds most of the cells (about 61,000 and 8,600 registers at
-one lane). Registered decodes and operand copies added for the 813.8 ps stages
-then brought the frozen RTL (``61e1ce3``) to 102,704 cells (17,229
-registers, 20,071 um2).
+Release 1.1 (RTL ``61e1ce3``) synthesized to 102,704 cells (17,229
+registers, 20,071 um2), 63,655 of them (9,247 registers) in the update engine,
+which had more than three times the throughput it needs. Release 2.0 runs the
+engine on one MAC unit (see `Engine datapath`_): 30,328 cells (5,284
+registers) in the engine and 69,204 cells (13,266 registers, 15,605 um2) in
+all, by the same synthesis (``runs/engine-2.0.rst``).
 
 Rounding
 ~~~~~~~~
@@ -422,28 +424,98 @@ single entries would not. At ``LAMBDA_N = 4`` with every segment term unexcited
 the matrix reloads about every 32 iterations, and the excited terms keep their
 coefficients through it.
 
+Engine datapath
+~~~~~~~~~~~~~~~
+
+Every multiplication of an iteration passes through one complex
+multiply-accumulate (MAC) unit, whatever ``LANES`` is. It forms a complex
+product from three real products, ``ar*br``, ``ai*bi`` and
+``(ar + ai)(br + bi)``, where conjugating an operand negates its imaginary part
+before the sum. The multipliers are 25 x 24, 25 x 24 and 26 x 25 bits, each
+three stages of 16 x 9 partial products. A stage then forms the complex parts
+and an accumulator sums them, so a result leaves 6 cycles after its operands.
+All of it is exact. One rounding unit follows, ``SAT(RNDW(x, s), w)`` part by
+part for ``w`` of 16, 18, 19, 20 or 24 bits in 3 stages, with the rounding
+constant left out for the truncating shift of the Newton step. One matrix
+update unit forms ``RND(z * ILAM, 17 + sh, 18)`` in 4 stages. The vectors
+``u``, ``pm``, ``km`` and ``w`` of ``TERMS`` entries each, the taps and the
+envelopes are held in flip-flops. The five first kernel products are held in
+the first entries of ``pm`` until ``pi = P u`` overwrites them.
+
+The MAC issues at most one operation per cycle, in this order, and an
+operation waits until any result that it reads has been written back:
+
+=====  ======================================================  ===============
+Order  Operations                                              Count
+=====  ======================================================  ===============
+1      capture reads of entries ``n - 3`` to ``n``, then       5 reads
+       ``n + D``
+2      envelopes of taps 0 to 2, ``conj(x0) x0 + conj(x1) x1``  6
+       summed over both carriers, ``RNDW(., 15)``
+3      first kernel products ``RND(A[a] A[b], 15, 16)`` for     5
+       ``(a, b)`` of (0, 0), (1, 1), (2, 2), (3, 3), (0, 1)
+4      kernel terms 0 to 7, ``RND(p conj(B[c]), 15, 16)``      8
+5      segment terms 8 to ``N - 1``,                            ``N - 8``
+       ``RND(u_t * max(0, env_t - theta_k), 15, 16)``
+6      ``pi = P u``, row by row, one entry per cycle            ``N * N``
+7      ``G``, then the sum of ``w u``                           ``2 N``
+8      Newton step, ``t`` then ``R``                            2
+9      gain ``km``                                              ``N``
+10     coefficient update ``conj(km) e``                        ``N``
+11     matrix write pass, or a reload of the band               ``N(N+1)/2``
+=====  ======================================================  ===============
+
+The rebuild (envelopes, first products, kernel and segment terms) forms exactly the terms of `Basis terms`_, with the
+envelope ``e`` of `Carrier front end`_, since the MAC's products and sums are
+exact and each rounding is the one that the basis generator applies. In
+``pi = P u`` the MAC sums one row of the full Hermitian matrix and an entry left of the
+diagonal is read from the triangle and conjugated, so every off-diagonal entry
+is read twice. The sums of ``pi = P u``, ``G`` and ``w u`` are exact in the 50-bit accumulator
+(the largest needs 49 bits at 20 terms), so their order is free. ``G`` is read
+from the accumulator as it is, and the error sum goes to an adder of its own
+that forms ``(d << 16) - sum`` and its rounding ``RND(., 16, 18)``.
+
+The coefficients ``w`` are taken from the lanes' reads of the new active set
+as they pass. The first sample that reads that set is accepted 16 cycles
+after the start edge, so its reads of the lower band come up to 70 cycles
+after the start edge. The sum of ``w u`` waits until every word has been taken, which is
+long before those sums begin. Shadow writes come later still, after the last read
+of the old set.
+
 Bank schedule
 ~~~~~~~~~~~~~
 
-Each P bank has one port, and no bank may see two accesses in one cycle. Step 2
-reads rows ``2p`` and ``2p + 1`` at the same column in one cycle (banks
-``(2p + j) mod 4`` and ``(2p + j + 1) mod 4``), so each of the two
-multiply-accumulate units sums one row and no accumulator array is needed; an
-off-diagonal entry is therefore read twice, once for each of its rows. Step 6
-reads pairs that start at each row's diagonal (bank ``2i mod 4``, so every pair
-is in banks {0,1} or {2,3}), pads rows of odd length with an empty slot, and
-writes each pair back 7 cycles after its read, the depth of the update
-pipeline (``P_WRITE_LAG`` in the generated package). A fixed table inserts a
-bubble wherever a read pair would meet a pending write pair: 15 bubbles and
-125 slots a pass at 20 terms, 34 slots at 10. The table is generated by
-``scripts/gen_p_schedule.py``, checked by the model's tests, and an RTL
-assertion checks in every simulation that no bank is accessed twice in a
-cycle.
+Each P bank has one port, and no bank may see two accesses in one cycle.
+``pi = P u`` reads one entry per cycle. The write pass reads the triangle row by
+row from each diagonal, one entry per slot, and writes every entry back 7 cycles after its
+read, the depth of the update pipeline (``P_WRITE_LAG`` in the generated
+package). A fixed table inserts a bubble wherever a read would meet the write
+of the same cycle in one bank: 3 bubbles and 58 slots a pass at 10 terms, 5
+bubbles and 215 slots at 20. Within a row the banks step by one per slot and a
+lag of 7 never meets them, so bubbles fall only where a row starts. The table is
+generated by ``scripts/gen_p_schedule.py``, checked by the model's tests, and
+an RTL assertion checks in every simulation that no bank is accessed twice in
+a cycle. A reload writes all 128 words of the band's half of the four banks,
+one word of each bank per cycle, in place of the write pass.
 
-An iteration takes 457 cycles at 20 terms and 216 at 10, from its start edge to
-its last memory write, well inside the 1,000 cycles between swaps. An
-iteration that reloads the matrix takes 296 cycles at 10 terms, since the
-reload writes every word of the band's part of the four banks.
+An iteration ends with its last memory write. The counts from the start edge
+are given in `Iteration length`_ below, all inside the 1,000 cycles between
+swaps.
+
+Iteration length
+~~~~~~~~~~~~~~~~
+
+The engine's unit testbench and the workload run measure these lengths:
+
+=========  ==============  ==============  =========================
+Terms      Write pass      Reload          Release 1.1 (write pass)
+=========  ==============  ==============  =========================
+10         315             371             216 (296 with a reload)
+20         822             721             457
+=========  ==============  ==============  =========================
+
+At 20 terms ``pi = P u`` alone takes 400 cycles. A reload is shorter there,
+because it writes 128 words where the write pass has 215 slots.
 
 Reset and initialization
 ------------------------
@@ -498,11 +570,11 @@ Floorplan and clocking
 ----------------------
 
 The block is one rectangle 1.4 times as wide as it is tall. Its outline is
-fixed: it was sized once for 54% utilization from the frozen netlist's cell
-area (plain flops counted at the size of their scan twins) and the 5,852 um2 of
-the seven macros. That gives a core of 235.872 x 168.480 um in a die of
-240.192 x 172.800 um (41,505 um2); ``doc/flow.rst`` derives it and places every
-macro and pin.
+fixed: it was sized for 54% utilization from the cell area of the release 2.0
+netlist (plain flops counted at the size of their scan twins) and the 5,852
+um2 of the seven macros. That gives a core of 208.224 x 149.040 um in a die of
+212.544 x 153.360 um (32,596 um2). ``doc/flow.rst`` derives it and places every
+macro and pin. Release 1.1 had a die of 240.192 x 172.800 um (41,505 um2).
 
 ==========  =====================================================================
 Region      Contents
@@ -541,8 +613,7 @@ The power grid has M1 and M2 rails and M5, M6 and M7 straps. The M7 straps are
 the supply pins, and M8 and M9 stay free for the SoC's grid. We assume the
 SoC's M8 straps horizontal, every 25 um for each rail, VDD at y = 6.25 + 25k um
 and VSS at y = 18.75 + 25k um in block coordinates, and the block is fed where
-they cross its M7 straps, at 154 points on each rail. Signals route on M2 to
-M7.
+they cross its M7 straps. Signals route on M2 to M7.
 
 The 3% static drop allowed on each rail covers the block and the SoC's grid
 together, because the SoC's drop down to the feed points adds to the block's
@@ -555,8 +626,10 @@ sign-off configuration holds the 1.5% as a goal on that figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``61e1ce3``. A later change needs a reason from a
-report, a review or a failing test, and gets its own record in ``runs/``.
+The RTL of release 2.0 is frozen at commit ``ae6e949``, the time-shared update
+engine. Release 1.1 was frozen at ``61e1ce3``. A later change needs a reason
+from a report, a review or a failing test, and gets its own record in
+``runs/``.
 
 Verification figures
 --------------------
