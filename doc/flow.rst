@@ -129,7 +129,7 @@ M2     rails                0.018 um   row         on the cell rows
 M5     straps               0.12 um    5.4 um      vertical, stacked vias down to the M2 rails
 M5     RAM straps           0.12 um    1.08 um     vertical, over each RAM and its halo only
 M5     regfile straps       0.12 um    0.54 um     vertical, over the coefficient memory only
-M6     straps               0.544 um   2.778 um    horizontal, one under every assumed SoC M8 strap
+M6     straps               0.544 um   25/9 um     horizontal, one under every assumed SoC M8 strap
 M7     straps, pins         0.544 um   10.8 um     vertical, the block's supply pins
 =====  ===================  =========  ==========  =============================================
 
@@ -139,12 +139,24 @@ joins them to the core's M6 straps above. The coefficient memory is read in ever
 to eight times the power density of a RAM, so its straps are twice as dense, and every bar has a via
 within 0.27 um of any point.
 
-The M6 straps are the widest that the kit allows and repeat nine times in the SoC's M8 pitch of 25 um
-(2.778 um). The first VSS strap is placed so that a VSS strap lies centred under every VSS M8 strap
-of the SoC (y = 18.75 + 25k um), and since nine is odd, the VDD strap half a pitch later then lies
-under every VDD M8 strap (y = 6.25 + 25k um). Current from the SoC therefore drops from each feed point
-straight into an M6 strap of its rail, and the drop analysis finds a mesh node inside every feed box.
-The floorplan check fails if a feed point has no M6-M7 via of its rail under it.
+The M6 straps are the widest that the kit allows, nine of each rail in the SoC's M8 pitch of 25 um.
+One VSS strap lies under every VSS M8 strap of the SoC (y = 18.75 + 25k um) and one VDD strap under
+every VDD M8 strap (y = 6.25 + 25k um), and the rails alternate every 1.389 um in between. Current from
+the SoC therefore drops from each feed point straight into an M6 strap of its rail. Each of the nine
+straps of a rail is laid as a set of its own that repeats at exactly 25 um, since a single set at
+25/9 um is rounded to 2.778 um by the grid generator and drifts 2 nm per feed pitch.
+
+Every M6 strap sits 0.16 um above the centre of the M8 strap, for the sake of the drop analysis. The
+analysis feeds a rail only at a node of its mesh inside the feed box, the 0.544 um square of the M7
+strap around the feed point. It puts a node every 0.64 um along an M7 strap, starting 0.32 um above
+the strap's lower end, and an M6-M7 via less than 0.32 um above a node is merged into that node. The
+nodes shift by 0.04 um against the feed rows from one row to the next, so a via centred on the feed
+point could land its node up to 0.048 um below the box. That happened on the VSS row at y = 18.75 um
+of release 1.1 (node at 18.471 um, box from 18.478 um). With the lift, the node of each via lies
+within 0.16 um of its feed point on every row, whatever the outline.
+
+The floorplan check fails if a feed box holds no M6-M7 via of its rail, or no mesh node as the
+analysis places them.
 
 The vias between M6 and M7 are full 7 x 7 arrays at a cut pitch of 0.08 um, 48 nm between cuts
 against the kit's 45 nm (the default array puts cuts 34 nm apart). Between a 0.12 um M5 strap and a
@@ -341,5 +353,6 @@ Checks
 (the die must equal the core of ``CORE_WIDTH_UM`` by ``CORE_HEIGHT_UM`` plus the margin), utilization
 (within 3 points of 54 %), the aspect ratio (within 2 %), the halos and pin-side bands of every macro,
 the macro orientations and edges of the table above, the side of every port, the routing layers
-(M1 to M7, for the settings, the pins and the supply wires), and the 12 chains, each from
+(M1 to M7, for the settings, the pins and the supply wires), the feed boxes (an M6-M7 via and a
+mesh node of the drop analysis in each), and the 12 chains, each from
 ``scan_in[k]`` to ``scan_out[k]`` in one domain, balanced within 10 % inside a domain.

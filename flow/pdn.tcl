@@ -6,30 +6,44 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# SoC straps above the block
-# The SoC's M8 straps are assumed horizontal, every 25 um for each rail, VDD at 6.25 um and VSS at
-# 18.75 um above the die origin. They feed the block where they cross its M7 straps.
-set feed_pitch 25.0
-set vss_feed_row 18.75
-set core [[ord::get_db_block] getCoreArea]
-set core_bottom [expr {[$core yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-
-# M6 straps under the SoC straps
-# Nine M6 pairs per feed pitch put a strap of each rail, with its M6-M7 via, under every SoC strap of
-# that rail, since the rails' SoC straps lie an odd number of half pitches apart. The ground strap is
-# laid first in each pair.
-set m6_pitch [expr {$feed_pitch / 9}]
-set m6_width 0.544
-set m6_offset [expr {fmod($vss_feed_row - $core_bottom, $m6_pitch)}]
-set m6_spacing [expr {$m6_pitch / 2 - $m6_width}]
-
 # Core grid
 # The M7 straps are the block's supply pins. M8 and M9 stay free for the SoC's grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# SoC straps above the block
+# The SoC's M8 straps are assumed horizontal, every 25 um for each rail, VDD at 6.25 um and VSS at
+# 18.75 um above the die origin. They feed the block where they cross its M7 straps.
+set feed_pitch 25.0
+set feed_rows {VDD 6.25 VSS 18.75}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+# M6 straps under the SoC straps
+# Nine straps of each rail per feed pitch, one under every SoC strap of that rail, with the rails
+# alternating. Each of the nine is a set of its own at exactly 25 um, because one set at 25/9 um is
+# rounded to 2.778 um and drifts 2 nm per feed pitch.
+# The straps sit 0.16 um above the SoC strap centre. The drop analysis merges an M6-M7 via into the M7
+# mesh node up to 0.32 um below it, which can fall outside a 0.544 um feed box centred on the via. With
+# the lift the node stays within 0.16 um of the feed point on every row.
+set m6_lift 0.16
+set m6_width 0.544
+foreach {net feed_row} $feed_rows {
+  for {set k 0} {$k < 9} {incr k} {
+    set row [expr {$feed_row + $m6_lift + round($k * $feed_pitch / 9 * $dbu) / double($dbu)}]
+    set offset [expr {fmod($row - $core_bottom, $feed_pitch)}]
+    # A set whose first strap would stick out below the core starts one feed pitch higher.
+    if {$offset < $m6_width / 2} {
+      set offset [expr {$offset + $feed_pitch}]
+    }
+    add_pdn_stripe -grid core -layer M6 -nets $net -width $m6_width -pitch $feed_pitch -offset $offset
+  }
+}
+
+# M7 straps and vias
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

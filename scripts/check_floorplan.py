@@ -31,6 +31,27 @@ MACRO_FLUSH = [
 ROUTING_LAYERS = ["M%d" % level for level in range(1, 8)]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 SCAN_CHAINS = {"clk_core": 11, "clk_cfg": 1}
+# Node step of the drop analysis along an M7 strap, as its current reports show
+MESH_STEP_UM = 0.64
+
+
+def mesh_nodes(low, high, vias, step):
+    """Nodes of one M7 strap in the drop analysis, in database units along the strap.
+
+    The analysis puts a node every step from half a step above the strap's low end. An M6-M7 via less
+    than half a step above a node joins that node. Any other via becomes a node of its own and takes the
+    place of the next regular node. These rules were read from the current report of the release 1.1
+    analysis. They place 2,508 of its 2,640 M6-M7 vias exactly, and the other 132 lie in feed boxes, whose
+    centre the analysis takes as the node instead.
+    """
+    first = low + step // 2
+    nodes = set(range(first, high + 1, step))
+    for via in vias:
+        index, rest = divmod(via - first, step)
+        if rest >= step // 2:
+            nodes.discard(first + (index + 1) * step)
+            nodes.add(via)
+    return nodes
 
 
 def read_config(path):
@@ -198,21 +219,40 @@ def main():
                      if word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words)}
     check(supply_layers <= set(ROUTING_LAYERS), "supply wires on %s" % ", ".join(sorted(supply_layers)))
 
-    # Feed points on M6-M7 vias
-    # Every crossing of an assumed SoC M8 strap with an M7 strap of its rail must have an M6 strap of
-    # that rail and their via right under it, so that the current drops straight into M6.
+    # Feed points on M6-M7 vias and mesh nodes
+    # Every crossing of an assumed SoC M8 strap with an M7 strap of its rail needs an M6-M7 via of that
+    # rail inside its feed box, the square of the strap's width around the crossing. The drop analysis
+    # feeds the rail there only through a mesh node inside the same box.
     def_text = open(args.def_file).read()
     vias = collections.defaultdict(list)
+    m7_wires = {}
     for words in sections["SPECIALNETS"]:
         statement = " ".join(words)
         for x, y in re.findall(r"(?:ROUTED|NEW) M6 \d+ \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) via6_7\S*", statement):
-            vias[(words[1], int(x))].append(int(y) / dbu)
+            vias[(words[1], int(x))].append(int(y))
+        for width, x, start, end in re.findall(
+                r"(?:ROUTED|NEW) M7 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( \S+ (-?\d+) \)", statement):
+            low, high = sorted((int(start), int(end)))
+            m7_wires.setdefault((words[1], int(x)), []).append((low, high, int(width)))
     for net, points in sorted(feed_points.feed_points(feed_points.m7_straps(def_text)).items()):
-        missing = [(x, y) for x, y in points
-                   if not any(abs(via - y) <= 0.02 for via in vias.get((net, round(x * dbu)), []))]
-        check(points and not missing, "%s: %d of %d feed points on an M6-M7 via%s" % (
-            net, len(points) - len(missing), len(points),
-            "" if not missing else ", first miss at (%.3f, %.3f)" % missing[0]))
+        no_via, no_node = [], []
+        for x, y in points:
+            x, y = round(x * dbu), round(y * dbu)
+            low, high, width = next(wire for wire in m7_wires[(net, x)] if wire[0] <= y <= wire[1])
+            box_low = min(max(y - width // 2, low), high - width)
+            box_high = box_low + width
+            strap_vias = vias.get((net, x), [])
+            nodes = mesh_nodes(low, high, strap_vias, round(MESH_STEP_UM * dbu))
+            if not any(box_low <= via <= box_high for via in strap_vias):
+                no_via.append((x / dbu, y / dbu))
+            if not any(box_low <= node <= box_high for node in nodes):
+                no_node.append((x / dbu, y / dbu))
+        check(points and not no_via, "%s: %d of %d feed boxes hold an M6-M7 via%s" % (
+            net, len(points) - len(no_via), len(points),
+            "" if not no_via else ", first miss at (%.3f, %.3f)" % no_via[0]))
+        check(points and not no_node, "%s: %d of %d feed boxes hold a mesh node of the drop analysis%s" % (
+            net, len(points) - len(no_node), len(points),
+            "" if not no_node else ", first miss at (%.3f, %.3f)" % no_node[0]))
 
     # Scan chains: scan_in[k] to scan_out[k] through SI and QN, one clock domain each
     directions = {words[1]: words[words.index("DIRECTION") + 1] for words in sections["PINS"] if "DIRECTION" in words}
