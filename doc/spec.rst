@@ -559,7 +559,9 @@ WINDOW       a window boundary passes
 ===========  ===========================================================
 
 The engine measures each iteration from its start edge to its last memory
-write and keeps the largest count since the core reset in ``UPDATE_MAX``.
+write and keeps the largest count since the core reset in ``UPDATE_MAX``. The
+count stops at 65,535, which only an iteration that waits that long for the
+lanes' coefficient reads can reach.
 
 Adaptation is *stopped* while neither the active ``ADAPT`` nor the tag that
 the engine is processing in the current window has ``ADAPT`` set. Coefficient

@@ -1874,8 +1874,10 @@ module rls_update_engine
       end else if (iteration_busy && iteration_cycle != 16'hffff) begin
         iteration_cycle <= iteration_cycle + 16'd1;
       end
+      // The count stops at 65,535, which a long stop of the carrier traffic in
+      // mid-iteration can reach, and must not wrap to 0 at the last write
       if (iteration_busy && (write_slot.valid || phase[PHASE_RELOAD])) begin
-        last_write_cycle <= iteration_cycle + 16'd1;
+        last_write_cycle <= (iteration_cycle == 16'hffff) ? iteration_cycle : iteration_cycle + 16'd1;
       end else if (iteration_busy && eng_coef_write != '0) begin
         last_write_cycle <= iteration_cycle;
       end
