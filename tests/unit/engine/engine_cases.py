@@ -2,8 +2,9 @@
 """Windows of update engine work with the model's expected results.
 
 Writes one text file read by tb_engine.sv. Every window gives the settings of
-its capture bank, the bank itself, an optional matrix preset (loaded into the
-P banks before the window) and, for every iteration, the expected exponent,
+its capture bank, the iteration after whose start the carrier traffic stops
+(-1 for none), the bank itself, an optional matrix preset (loaded into the P
+banks before the window) and, for every iteration, the expected exponent,
 reload flag, new coefficients and new upper triangle.
 """
 
@@ -179,6 +180,9 @@ def windows(terms, rng, exponents):
                                  rng.randint(E_MIN, E_MAX),
                                  rng.choice((20000, 70000, top))),
                          amplitude=rng.choice((2000, 9000, 16000))))
+    # carrier traffic stopped right after the start of iteration 1, long enough
+    # for UPDATE_MAX to reach 65,535
+    plan.append(dict(band=1, lambda_n=7, count=3, stop=1))
     return plan
 
 
@@ -221,7 +225,7 @@ def main():
         preset = window.get("preset")
         lines.append("window {job} {band} {lambda_n} {delay} {first} {stride} {count} "
                      .format(**settings) + " ".join(str(t) for t in thetas)
-                     + f" {1 if preset else 0}")
+                     + f" {1 if preset else 0} {window.get('stop', -1)}")
         if preset:
             kind, exponent, magnitude = preset
             m = random_matrix(rng, terms, kind, magnitude)

@@ -8,6 +8,7 @@ module tb_engine;
   localparam int ROW_WORDS = (TERMS + 3) / 4;
   localparam int TRIANGLE = TERMS * (TERMS + 1) / 2;
   localparam int ACCEPT_TO_OUTPUT = 64;
+  localparam int STOP_CYCLES = 66000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -95,31 +96,50 @@ module tb_engine;
     end
   endtask
 
-  // Sample stream: acceptance every 20 cycles from traffic_start
+  // Sample stream: acceptance every 20 cycles from traffic_start, with at most one stop
   longint cycle = 0;
   longint traffic_start = -1;
+  longint stop_at = -1;
   logic [1:0] accepted_set [8];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
+  // Stream time as it was a given number of cycles ago, negative before the
+  // stream starts and while it is stopped. Samples are accepted at the
+  // multiples of 20.
+  function automatic longint stream_time(input longint back);
+    longint since;
+    since = cycle - traffic_start - back;
+    if (traffic_start < 0) begin
+      return -1;
+    end
+    if (stop_at >= 0 && since >= stop_at) begin
+      if (since < stop_at + STOP_CYCLES) begin
+        return -1;
+      end
+      since -= STOP_CYCLES;
+    end
+    return since;
+  endfunction
+
   always_comb begin
     longint since;
     out_edge = 1'b0;
     out_index = '0;
-    if (traffic_start >= 0) begin
-      since = cycle - traffic_start - ACCEPT_TO_OUTPUT;
-      if (since >= 0 && since % 20 == 0) begin
-        out_edge = 1'b1;
-        out_index = 8'((since / 20) % 256);
-      end
+    since = stream_time(ACCEPT_TO_OUTPUT);
+    if (since >= 0 && since % 20 == 0) begin
+      out_edge = 1'b1;
+      out_index = 8'((since / 20) % 256);
     end
   end
 
   always @(posedge clk) begin
-    if (traffic_start >= 0 && cycle >= traffic_start && (cycle - traffic_start) % 20 == 0) begin
-      accepted_set[((cycle - traffic_start) / 20) % 8] <= active_set;
+    longint since;
+    since = stream_time(0);
+    if (since >= 0 && since % 20 == 0) begin
+      accepted_set[(since / 20) % 8] <= active_set;
     end
   end
 
@@ -136,8 +156,8 @@ module tb_engine;
       snoop_data[lane] = '0;
     end
     if (traffic_start >= 0) begin
-      upper = cycle - traffic_start - 36;
-      lower = cycle - traffic_start - 46;
+      upper = stream_time(36);
+      lower = stream_time(46);
       for (int lane = 0; lane < LANES; lane++) begin
         if (upper >= 0 && upper % 20 < 10) begin
           sample_set = accepted_set[(upper / 20) % 8];
@@ -149,6 +169,21 @@ module tb_engine;
           snoop_addr[lane] = {sample_set[1], 1'b1, 4'(lower % 20)};
         end
         snoop_data[lane] = coef[lane][snoop_addr[lane]];
+      end
+    end
+  end
+
+  // Longest run without a lane read
+  longint snoop_idle = 0;
+  longint snoop_idle_max = 0;
+
+  always @(posedge clk) begin
+    if (snoop_valid != '0) begin
+      snoop_idle <= 0;
+    end else begin
+      snoop_idle <= snoop_idle + 1;
+      if (snoop_idle + 1 > snoop_idle_max) begin
+        snoop_idle_max <= snoop_idle + 1;
       end
     end
   end
@@ -180,6 +215,7 @@ module tb_engine;
   // Expected state of the current window
   int window_band;
   int window_count;
+  int window_stop = -1;
   int iterations_done;
   int expected_exponent [5];
   int expected_reload [5];
@@ -304,7 +340,7 @@ module tb_engine;
     end
     current_exponent[window_band] = expected_exponent[k];
     check_matrix(window_band, where);
-    if (int'(dut.last_write_cycle) > iteration_cycles_max[expected_reload[k]]) begin
+    if (k != window_stop && int'(dut.last_write_cycle) > iteration_cycles_max[expected_reload[k]]) begin
       iteration_cycles_max[expected_reload[k]] = int'(dut.last_write_cycle);
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -352,6 +388,7 @@ module tb_engine;
   int count;
   int theta [4];
   int has_preset;
+  int stop;
   int preset_exponent;
   int value_re;
   int value_im;
@@ -362,6 +399,7 @@ module tb_engine;
   bit err;
   logic [35:0] data;
   logic signed [5:0] exponent;
+  int update_max_before_stop = -1;
 
   // Returns in the middle of the cycle after the output edge of this sample
   task automatic wait_output(input int index);
@@ -422,9 +460,9 @@ module tb_engine;
 
     code = $fscanf(file, "%s %d", keyword, window_total);
     for (int window = 0; window < window_total; window++) begin
-      code = $fscanf(file, "%s %d %d %d %d %d %d %d %d %d %d %d %d", keyword, job, band,
+      code = $fscanf(file, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d", keyword, job, band,
                      lambda_n, delay, first, stride, count, theta[0], theta[1], theta[2],
-                     theta[3], has_preset);
+                     theta[3], has_preset, stop);
 
       // Preset between windows, while the engine is idle
       if (window > 0) begin
@@ -482,7 +520,29 @@ module tb_engine;
       bank = bank_next;
       window_band = band;
       window_count = (job != 0) ? count : 0;
+      window_stop = stop;
       iterations_done = 0;
+
+      // Carrier traffic stopped from the first acceptance after a start edge. The
+      // iteration then waits in its sums for the coefficient words, and its
+      // count must stop at 65,535 rather than wrap.
+      if (stop >= 0) begin
+        if (stop > 0) begin
+          wait_output(50 * stop);
+        end
+        check(int'(update_max) <= 1000, $sformatf("UPDATE_MAX %0d", update_max));
+        update_max_before_stop = int'(update_max);
+        stop_at = ((stream_time(0) + 19) / 20) * 20;
+        wait_output(50 * (stop + 1));
+        check(iterations_done == stop + 1,
+              $sformatf("window %0d ran %0d iterations by the swap after the stop", window,
+                        iterations_done));
+        check(snoop_idle_max >= STOP_CYCLES,
+              $sformatf("lane reads stopped for only %0d cycles", snoop_idle_max));
+        check(update_max == 16'hffff,
+              $sformatf("UPDATE_MAX %0d after lane reads stopped for %0d cycles, expected 65535",
+                        update_max, snoop_idle_max));
+      end
     end
 
     wait_output(252);
@@ -522,10 +582,17 @@ module tb_engine;
     check_matrix(1, "after PINIT");
     check_matrix(0, "after PINIT");
 
-    check(int'(update_max) <= 1000, $sformatf("UPDATE_MAX %0d", update_max));
+    if (stop_at >= 0) begin
+      check(update_max == 16'hffff, $sformatf("UPDATE_MAX %0d at the end, expected 65535",
+                                              update_max));
+    end else begin
+      check(int'(update_max) <= 1000, $sformatf("UPDATE_MAX %0d", update_max));
+      update_max_before_stop = int'(update_max);
+    end
     check(unknown_cycles == 0, $sformatf("unknown outputs in %0d cycles", unknown_cycles));
-    $display("terms %0d: initialization %0d cycles, longest iteration %0d cycles (%0d with a reload), UPDATE_MAX %0d",
-             TERMS, init_cycles, iteration_cycles_max[0], iteration_cycles_max[1], update_max);
+    $display("terms %0d: initialization %0d cycles, longest iteration %0d cycles (%0d with a reload), UPDATE_MAX %0d before the traffic stop, %0d at the end",
+             TERMS, init_cycles, iteration_cycles_max[0], iteration_cycles_max[1],
+             update_max_before_stop, update_max);
     $display("engine unit: %0d passed, %0d failed", passed, failed);
     $fclose(file);
     if (failed != 0) begin
