@@ -1,7 +1,12 @@
 # Sign-off configuration of the flat block
 include = ["signoff/honeyguide_dpd.limits.toml", "signoff/honeyguide_dpd.feeds.toml"]
-design = "design.json"
+design = "$design_file"
 patience = 3
+
+# The stand-in run of bench, coverage and mutants takes another design file
+# (make standin-function, tb/README.rst)
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/honeyguide_dpd/synth/honeyguide_dpd.v"
@@ -135,6 +140,11 @@ reason = "these registers are clocked through a gate that passes an edge only wh
 module = "rls_update_engine"
 text = ["end else if (mat_valid_entry) begin"]
 reason = "core control refuses a matrix read outside the upper triangle or past TERMS, so every read that reaches the engine is valid"
+
+[[coverage.exclude]]
+module = "rls_update_engine"
+text = ["return term_lane(term) ? 4'(term - 5'(LANE_TERMS)) : term[3:0];"]
+reason = "with one lane term_lane is 0 for every term, so lane_address never takes the second lane's arm"
 
 # Clock-domain crossings
 [[crossing]]

@@ -59,9 +59,10 @@ BASIS_TERM = FIRST_RESET + """
 endmodule
 """
 
-# The default slot of p_slot_10 needs slot_count above 63 in the write pass.
-# double_error with its condition stuck at 1 is followed beside the real one
-# and must agree with it wherever it is read.
+# The default slot of p_slot_10 needs slot_count above 57 in the write pass.
+# double_error with its condition stuck at 1 and init_address with bit 4 of its
+# held value flipped in PHASE_WEIGHTS are followed beside the real ones and must
+# agree with them wherever they are read.
 ENGINE = FIRST_RESET + """
   logic double_error_mutant;
 
@@ -73,12 +74,42 @@ ENGINE = FIRST_RESET + """
     end
   end
 
+  logic [7:0] init_address_mutant;
+  logic [7:0] init_address_mutant_next;
+
+  always_comb begin
+    init_address_mutant_next = init_address_mutant;
+    if (init_active) begin
+      init_address_mutant_next = init_address_mutant + 8'd1;
+    end
+    if (phase[PHASE_IDLE] && !start && mat_pending && !mat_req && mat_pending_op) begin
+      init_address_mutant_next = {mat_pending_band, 7'd0};
+    end
+    if (phase[PHASE_WEIGHTS]) begin
+      if (term_count == 5'(TERMS - 1)) begin
+        if (reload) begin
+          init_address_mutant_next = {band, 7'd0};
+        end
+      end else begin
+        init_address_mutant_next[4] = !init_address_mutant_next[4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_address_mutant <= '0;
+    end else begin
+      init_address_mutant <= init_address_mutant_next;
+    end
+  end
+
   logic in_iteration;
   logic after_newton_start;
 
-  assign in_iteration = phase[PHASE_FETCH] || phase[PHASE_PRODUCT] || phase[PHASE_SUMS] || phase[PHASE_NORMALIZE]
-                        || phase[PHASE_NEWTON] || phase[PHASE_GAIN] || phase[PHASE_WEIGHTS] || phase[PHASE_WRITE]
-                        || phase[PHASE_RELOAD] || phase[PHASE_DRAIN];
+  assign in_iteration = phase[PHASE_FETCH] || phase[PHASE_REBUILD] || phase[PHASE_PRODUCT] || phase[PHASE_SUMS]
+                        || phase[PHASE_NORMALIZE] || phase[PHASE_NEWTON] || phase[PHASE_GAIN] || phase[PHASE_WEIGHTS]
+                        || phase[PHASE_WRITE] || phase[PHASE_RELOAD] || phase[PHASE_DRAIN];
   assign after_newton_start = (phase[PHASE_NEWTON] && newton_step != 3'd0) || phase[PHASE_GAIN]
                               || phase[PHASE_WEIGHTS];
 
@@ -90,6 +121,68 @@ ENGINE = FIRST_RESET + """
       double_error_follows: assert (!after_newton_start || double_error == (leading_one == 6'd15));
       mutant_follows: assert (!after_newton_start || double_error_mutant == (leading_one == 6'd15));
       weights_agree: assert (!phase[PHASE_WEIGHTS] || double_error_mutant == double_error);
+      init_address_agrees: assert (!init_active || init_address_mutant == init_address);
+    end
+  end
+
+endmodule
+"""
+
+# Bit 3 of the reset value of high_1 in u_multiplier_rr. The mutant stage and
+# the two after it are followed beside the real ones, and each may differ only
+# in its own cycle after a reset edge.
+MULTIPLIER = FIRST_RESET + """
+  logic proof_reset_done = 1'b0;
+  logic [2:0] proof_since_reset = '0;
+  logic signed [HIGH_WIDTH+9:0] high_1_mutant;
+  logic signed [PRODUCT_WIDTH-17:0] high_sum_mutant;
+  logic signed [PRODUCT_WIDTH-1:0] product_mutant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proof_reset_done <= 1'b1;
+      proof_since_reset <= 3'b001;
+      high_1_mutant <= 8;
+      high_sum_mutant <= '0;
+      product_mutant <= '0;
+    end else begin
+      proof_since_reset <= {proof_since_reset[1:0], 1'b0};
+      high_1_mutant <= a_high * $signed({1'b0, b1});
+      high_sum_mutant <= (PRODUCT_WIDTH-16)'(high_0) + ((PRODUCT_WIDTH-16)'(high_1_mutant) <<< 9)
+                         + ((PRODUCT_WIDTH-16)'(high_2) <<< 18);
+      product_mutant <= PRODUCT_WIDTH'(low_sum) + (PRODUCT_WIDTH'(high_sum_mutant) <<< 16);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (proof_reset_done) begin
+      high_1_after_reset: assert (high_1_mutant == high_1 || proof_since_reset[0]);
+      high_sum_after_reset: assert (high_sum_mutant == high_sum || proof_since_reset[1]);
+      product_after_reset: assert (product_mutant == product || proof_since_reset[2]);
+    end
+  end
+
+endmodule
+"""
+
+# The complex parts made from that product are not accumulated, because the
+# control stage beside them is still the empty one of the reset.
+MAC = FIRST_RESET + """
+  logic proof_reset_done = 1'b0;
+  logic [3:0] proof_since_reset = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proof_reset_done <= 1'b1;
+      proof_since_reset <= 4'b0001;
+    end else begin
+      proof_since_reset <= {proof_since_reset[2:0], 1'b0};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (proof_reset_done) begin
+      parts_after_reset_unused: assert (!(proof_since_reset[3] && at_sum.valid));
     end
   end
 
@@ -103,6 +196,26 @@ ENGINE_FILES = ["dpd_pkg.sv", "p_schedule_pkg.sv", "clock_gate.sv", "sram_256x64
                 "rls_round.sv", "rls_matrix_update.sv"]
 
 PROOFS = {
+    "rls_multiplier": {
+        "module": "rls_multiplier.sv",
+        "cut": "endmodule\n",
+        "properties": MULTIPLIER,
+        "asserts": ["high_1_after_reset", "high_sum_after_reset", "product_after_reset"],
+        "script": ["read_slang rls_multiplier.sv --top rls_multiplier",
+                   "prep -top rls_multiplier"],
+        "files": [],
+        "options": ["depth 6"],
+    },
+    "rls_complex_mac": {
+        "module": "rls_complex_mac.sv",
+        "cut": "endmodule\n",
+        "properties": MAC,
+        "asserts": ["parts_after_reset_unused"],
+        "script": ["read_slang rls_multiplier.sv rls_complex_mac.sv --top rls_complex_mac",
+                   "prep -top rls_complex_mac"],
+        "files": [RTL / "rls_multiplier.sv"],
+        "options": ["depth 6"],
+    },
     "basis_term": {
         "module": "basis_term.sv",
         "cut": "  // The generator runs term 0",
@@ -118,9 +231,11 @@ PROOFS = {
         "cut": "  // Checks\n",
         "properties": ENGINE,
         "asserts": ["phase_one_hot", "write_slot_bound", "busy_in_iteration", "double_error_follows",
-                    "mutant_follows", "weights_agree"],
+                    "mutant_follows", "weights_agree", "init_address_agrees"],
+        # The engine reads round_index above its declaration, which slang refuses unless told
         "script": ["read_slang icg.sv fakeram_256x64.v " + " ".join(ENGINE_FILES) + " rls_update_engine.sv"
-                   + " --top rls_update_engine" + "".join(f" --blackboxed-module {m}" for m in ENGINE_BLACKBOXES),
+                   + " --top rls_update_engine --allow-use-before-declare"
+                   + "".join(f" --blackboxed-module {m}" for m in ENGINE_BLACKBOXES),
                    "read_verilog -formal proof_top.v",
                    "hierarchy -top proof_top",
                    "cutpoint -blackbox",
