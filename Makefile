@@ -45,7 +45,7 @@ $(STANDIN_DESIGN): design.json
 	test $$(grep -c '+test=standin/' $@) -eq $(words $(STANDIN_CASES))
 
 standin-function: $(STANDIN_DESIGN)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D design_file=$(STANDIN_DESIGN) --only bench,coverage,mutants \
+	$(SIGNOFF) run signoff/engine_standin.toml -D design_file=$(STANDIN_DESIGN) --only bench,coverage,mutants \
 	  --out build/signoff/standin -j 4
 
 signoff-early: flow-ci

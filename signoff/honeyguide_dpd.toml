@@ -4,7 +4,7 @@ design = "$design_file"
 patience = 3
 
 # The stand-in run of bench, coverage and mutants takes another design file
-# (make standin-function, tb/README.rst)
+# (signoff/engine_standin.toml, tb/README.rst)
 [vars]
 design_file = "design.json"
 
