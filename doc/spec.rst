@@ -631,7 +631,10 @@ RTL freeze
 The RTL of release 2.0 is frozen at commit ``ae6e949``, the time-shared update
 engine. Release 1.1 was frozen at ``61e1ce3``. A later change needs a reason
 from a report, a review or a failing test, and gets its own record in
-``runs/``.
+``runs/``. One change followed: ``1c7aac6`` stops ``UPDATE_MAX`` at 65,535
+where the last write of a stalled iteration wrapped it to 0, with the engine
+unit testbench's stall case as its failing test (``runs/engine-2.0.rst``,
+section Change after the freeze).
 
 Verification figures
 --------------------

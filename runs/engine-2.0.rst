@@ -105,4 +105,19 @@ Timing
 
 The synthesis estimate meets 813.8 ps with 4 ps to spare. Its latest engine path runs from the MAC's
 accumulator into the error sum, which the placement repair then mends. The first placement on the new
-outline (below) was within 5 % of the period before the clock tree.
+outline, still with the power grid of release 1.1, had a worst slack of -26 ps before the clock tree,
+within the bar of 5 % of the period (-40.7 ps). With the grid of release 2.0 the same netlist placed
+at -56 ps, on a path of the basis generator (``runs/first-pass-2.0.rst``).
+
+Change after the freeze
+-----------------------
+
+``1c7aac6`` is the only RTL change after the freeze at ``ae6e949``. An iteration waits in its sums for
+every coefficient word of the new active set, so with the carrier traffic stopped right after its
+start edge the cycle count reaches 65,535 and stops there. The last memory write then stored the
+count plus one, which wrapped to 0, and ``UPDATE_MAX`` kept its old value. The count of that write
+now stops at 65,535 as well, as the specification (section Update engine) says. The fault was found
+by reading the code and dates from release 1.0. The engine's unit testbench got a case that stops the
+lane reads for 66,000 cycles in mid-iteration and expects 65,535 (``a415d50``); it fails on
+``ae6e949`` and passes on ``1c7aac6``. No locked case reaches a count that long, so the top-level
+runs are unchanged.
