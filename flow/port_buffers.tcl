@@ -15,6 +15,8 @@ foreach port {scan_en test_mode} {
 # obs_ pin and its buffer. The timing model then missed how that wire's delay grows with the input
 # transition (4 ps of setup at the east pins). Each buffer goes to the core edge at its pin, and is
 # kept there, so the pin sees one buffer and the wire beyond it is repaired like any other net.
+# The timing-driven placement can replace a port buffer by a buffer or inverter of its own (rebuffer*),
+# which then sat up to 70 um from an obs_ pin; such a cell is the pin's only load as well and moves too.
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -23,9 +25,9 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} continue
   set inst [[lindex $iterms 0] getInst]
-  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set master [$inst getMaster]
+  if {![regexp {^(BUF|INV)} [$master getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
