@@ -31,9 +31,20 @@ signoff-4                  e8da5eb     full sign-off, PASS    +10     0       +1
 grid-01                    (working)   GDS, sign-off timing   +3      0       +9     1         0    16,720
 grid-02                    9c6e6a8     GDS, sign-off ir       +8      0       +8     8         0    16,732
 signoff-5                  22bb4f9     full sign-off, PASS    +8      0       +8     0         0    16,732
+engine-2.0 synthesis       ae6e949     synthesis              +4      n/a     n/a    n/a       n/a  15,605
+outline-2.0, 1.1 grid      ae6e949     GDS, sign-off timing   +16     0       +10    n/a       0    n/a
+basis-retime (scratch)     (working)   detailed placement     -100    -1.02   n/a    n/a       n/a  n/a
+first-pass-2.0, run 1      d03269d     full sign-off, FAIL    +19     0       +10    0         0    11,533
+first-pass-2.0             2fac366     full sign-off, OPEN    +19     0       +9     0         0    11,529
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
 overflowing edges, which detailed routing cleared. For the GDS rows without sign-off timing, WNS and
 hold are the flow's final report on the extracted layout: the worst over both corners, with the flow's
 own SDC, in which ``scan_en`` is free.
+
+The release 2.0 rows: ``engine-2.0 synthesis`` is the synthesis estimate of the frozen RTL
+(``runs/engine-2.0.rst``); ``outline-2.0, 1.1 grid`` is that netlist in the new outline with the grid of
+release 1.1, judged by the sign-off's slack, electrical, ir and drc checks alone; ``basis-retime`` is a
+trial RTL change that was not adopted, and ``first-pass-2.0`` the first whole sign-off, with run 1 on
+the build before the port buffer change (``runs/first-pass-2.0.rst``).
