@@ -314,29 +314,45 @@ rail.
 Results
 -------
 
-The table gives the flow's own figures for the frozen netlist (102,704 cells after synthesis) in the
-fixed outline with the grid of release 1.1, from the build that ``runs/signoff-5.rst`` signed off. The
-flow's SDC is used at both corners (``scan_en`` free). Slack at placement is by ideal clocks, and the
-final figures are on the extracted parasitics. Times are wall clock on four threads, with two sign-off
-runs of trial builds beside the flow, so they are longer than on an idle machine.
+The table gives the flow's own figures for the release 2.0 netlist (69,419 cells after synthesis, RTL
+``1c7aac6``) in its outline with the grid of ``bf7f659`` and the port buffers of ``2fac366``, from the
+build of the whole sign-off run in ``runs/first-pass-2.0.rst``. The flow's SDC is used at both corners
+(``scan_en`` free). Slack at placement is by ideal clocks before any timing repair, the clock tree row
+is after the repair that follows the tree, and the final figures are on the extracted parasitics.
 
-=================  ========  =========  ========  ========  =====  ======  ========
-Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util    Time
-=================  ========  =========  ========  ========  =====  ======  ========
-Placement          -39       -134       .         .         .      55.3 %  1.5 min
-Clock tree         +14       0          +10.0     .         .      55.8 %  2.3 min
-Global route       +9.7      0          +10.0     8         .      56.8 %  1.4 min
-Detailed route     .         .          .         .         0      56.8 %  0.6 min
-ECO                +3.4      0          +10.3     .         0      56.8 %  0.4 min
-Final, extracted   +3.4      0          +10.3     .         0      56.8 %  0.4 min
-=================  ========  =========  ========  ========  =====  ======  ========
+=================  ========  =========  ========  ========  =====  ======
+Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util
+=================  ========  =========  ========  ========  =====  ======
+Placement          -54.8     -1,055     .         .         .      55.4 %
+Clock tree         +14.5     0          +10.0     .         .      56.2 %
+Global route       +10.4     0          +10.0     26        .      56.5 %
+Detailed route     .         .          .         .         0      56.4 %
+ECO                +13.1     0          +10.1     .         0      56.4 %
+Final, extracted   +13.1     0          +10.1     .         0      56.4 %
+=================  ========  =========  ========  ========  =====  ======
 
-Placement is the same as in release 1.0, since the grid does not change it. Global routing left eight
-overflowing edges over and beside the SRAMs, where M6 is the only free horizontal layer, and detailed
-routing cleared them. The detours cost 6 ps of setup from global to detailed route, against 1 ps
-before the wider M6 straps. The ECO found 10 endpoints under the hold margin, the worst +3.0 ps, and
-added 10 hold buffers. The cell area is 16,732 um2 besides the macros, and 13.2 % of the 114,357 cells
-are SLVT. From the RTL to the views the flow takes about seven minutes.
+Placement misses the bar of 5 % of the period (-40.7 ps) that it should meet before routing. Two
+endpoints lie beyond it, both in the basis generator's first kernel sums
+(``u_lower.first_q_rounded[18]`` and ``[17]``): a sum of four half products and the rounding constant
+behind a scan flop of the smallest drive. That module is unchanged since release 1.0, and the repair
+after the clock tree closes them with 14 ps to spare. The netlist of ``ae6e949`` placed with the grid
+of release 1.1 had a worst placed slack of -26 ps; ``runs/first-pass-2.0.rst`` shows that a placed
+path can move by 100 ps and more from one placement to the next. Global routing left 26 overflowing
+edges, which detailed routing cleared. The ECO found 12 endpoints under the hold margin and mended
+them with 12 cells. The cell area is 11,656 um2 besides the macros (release 1.1: 16,732), and 13.2 %
+of the 82,162 cells are SLVT. From the RTL to the views the flow takes about six minutes on four
+threads.
+
+Release 1.1, for comparison, from the build that ``runs/signoff-5.rst`` signed off:
+
+=================  ========  =========  ========  ========  =====  ======
+Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util
+=================  ========  =========  ========  ========  =====  ======
+Placement          -39       -134       .         .         .      55.3 %
+Clock tree         +14       0          +10.0     .         .      55.8 %
+Global route       +9.7      0          +10.0     8         .      56.8 %
+Final, extracted   +3.4      0          +10.3     .         0      56.8 %
+=================  ========  =========  ========  ========  =====  ======
 
 Checks
 ------
