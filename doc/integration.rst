@@ -1,11 +1,17 @@
 Honeyguide-DPD integration notes
 ================================
 
-Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is
-240.192 x 172.800 um with a core of 235.872 x 168.480 um, and it runs from one supply pair, VDD and
-VSS, at 0.7 V nominal. The SoC places two instances, one for each transmit chain, and they share
-nothing but the SoC's grid. Each has its own clocks, resets, register port and scan ports, takes the
-carriers of its own chain and returns the corrections to it.
+These notes describe release 2.0 as it stands on the main line: its time-shared update engine and
+smaller outline have passed a first whole sign-off run with the failures listed in
+``signoff/pending`` (``runs/first-pass-2.0.rst``), and it is not signed off. Release 1.1 (``2f1ac53``)
+is the signed-off release, and its integration notes are this file at that commit. Where a figure of
+release 1.1 is given here, it is for comparison.
+
+Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
+153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
+one supply pair, VDD and VSS, at 0.7 V nominal. The SoC places two instances, one for each transmit
+chain, and they share nothing but the SoC's grid. Each has its own clocks, resets, register port and
+scan ports, takes the carriers of its own chain and returns the corrections to it.
 
 The function of every port is given in *Honeyguide-DPD interface* (section Ports) and the behaviour
 behind it in *Honeyguide-DPD specification*. Each figure below names the run that made it, by its
@@ -19,8 +25,9 @@ on the outline. The transmit interface is on the west edge, the observation inpu
 and all the rest on the south edge. The north edge has no pins. A bus runs from bit 0, which is the
 northernmost pin on the west and east edges and the westernmost on the south edge.
 
-Positions are in block coordinates, from the final DEF of release 1.1 (``2f1ac53``). Release 1.1 kept
-every pin of release 1.0.
+Positions are in block coordinates, from the final DEF of the first whole sign-off run of release
+2.0 (``runs/first-pass-2.0.rst``). The sides, layers and order are those of release 1.1, laid out
+again for the smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -34,40 +41,40 @@ every pin of release 1.0.
    * - West
      - M4
      - ``tx_in_valid``, ``tx_in_c0_i``, ``tx_in_c0_q``, ``tx_in_c1_i``, ``tx_in_c1_q``
-     - y 140.556 to 86.844
-     - 0.84 um
+     - y 121.116 to 77.004
+     - 0.69 um
    * - West
      - M4
      - ``tx_corr_valid``, ``tx_corr_up_i``, ``tx_corr_up_q``, ``tx_corr_lo_i``, ``tx_corr_lo_q``
-     - y 85.980 to 32.220
-     - 0.84 um
+     - y 76.332 to 32.220
+     - 0.69 um
    * - East
      - M4
      - ``obs_valid``, ``obs_i``, ``obs_q``
-     - y 83.484 to 4.236
-     - 2.48 um
+     - y 64.044 to 4.236
+     - 1.87 um
    * - South
      - M5
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``,
        ``reg_irq``
-     - x 12.588 to 114.108
-     - 1.27 um
+     - x 12.588 to 100.284
+     - 1.10 um
    * - South
      - M5
      - ``rst_cfg_n``, ``clk_cfg``, ``clk_core``, ``rst_core_n``
-     - x 117.084 to 123.084
+     - x 103.260 to 109.260
      - 2.0 um
    * - South
      - M5
      - ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 11
-     - x 126.108 to 235.932
-     - 4.39 um
+     - x 112.284 to 208.284
+     - 3.84 um
 
-``clk_cfg`` is at x = 119.100 um and ``clk_core`` at x = 121.116 um.
+``clk_cfg`` is at x = 105.276 um and ``clk_core`` at x = 107.292 um.
 
-The supply pins are the block's M7 straps, 22 for each rail. They are 0.544 um wide and run from
-y = 2.151 to 170.649 um. VSS straps are centred at x = 4.86 + 10.8 k um and VDD straps at
-x = 10.26 + 10.8 k um, for k = 0 to 21, so the rails alternate every 5.4 um.
+The supply pins are the block's M7 straps, 20 for VSS and 19 for VDD. They are 0.544 um wide and run
+from y = 2.151 to 151.209 um. VSS straps are centred at x = 4.86 + 10.8 k um for k = 0 to 19 and VDD
+straps at x = 10.26 + 10.8 k um for k = 0 to 18, so the rails alternate every 5.4 um.
 
 Supply
 ------
@@ -77,12 +84,12 @@ grid). M8 and M9 belong to the SoC's grid. The SoC feeds each rail from horizont
 cross the block's M7 straps of the same rail, with a V7 via array at every crossing.
 
 The block's drop analysis assumed M8 straps every 25 um on each rail, VDD at y = 6.25 + 25 k um and
-VSS at y = 18.75 + 25 k um (k = 0 to 6) in block coordinates, so that the rails alternate every
-12.5 um. That gives 154 feed points on each rail, which ``scripts/feed_points.py`` writes from the
-final layout into ``signoff/honeyguide_dpd.feeds.toml``. The block's M6 straps repeat nine times in
-that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies right under each of these M8
-straps. The analysis holds every feed point at the ideal supply, and gives each SRAM its Liberty power
-plus the 2.5, 2 or 1 mW that the specification assumes for it.
+VSS at y = 18.75 + 25 k um (k = 0 to 5) in block coordinates, so that the rails alternate every
+12.5 um. That gives 114 feed points on VDD and 120 on VSS, which ``scripts/feed_points.py`` writes
+from the final layout into ``signoff/honeyguide_dpd.feeds.toml``. The block's M6 straps repeat nine
+times in that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies under each of these
+M8 straps, 0.16 um above its centre. The analysis holds every feed point at the ideal supply, and
+gives each SRAM its Liberty power plus the 2.5, 2 or 1 mW that the specification assumes for it.
 
 The specification's limit of 3% static drop covers both levels, because the drop of the SoC's grid
 down to the feed points adds to the block's own. The block takes at most half of it on each rail.
@@ -90,20 +97,20 @@ down to the feed points adds to the block's own. The block takes at most half of
 ====  ===============================  ===========================  =============================
 Rail  Block, at ideal feed points      Left for the SoC's grid      Run
 ====  ===============================  ===========================  =============================
-VDD   1.19% (8.3 mV)                   1.81% (about 12.7 mV)        release 1.1, ``2f1ac53``
-VSS   0.65% (4.55 mV)                  2.35% (about 16.5 mV)        release 1.1, ``2f1ac53``
+VDD   1.35% (9.42 mV)                  1.65% (about 11.6 mV)        first pass of 2.0
+VSS   0.81% (5.64 mV)                  2.19% (about 15.4 mV)        first pass of 2.0
 ====  ===============================  ===========================  =============================
 
-The SoC's grid must bring each rail to all 154 points within that share while the block draws about
-95 mA (see Power). Release 1.0 took 2.71% of VDD and left the SoC only 0.29%.
+Release 1.1 read 1.19% on VDD and 0.65% on VSS. The SoC's grid must bring each rail to all of its feed
+points within that share while the block draws about 93 mA (see Power).
 
 The figures hold for M8 straps at the offsets above. The drop analysis only feeds a rail where a node
 of its mesh lies inside the 0.544 um feed box, and the block puts an M6-M7 via there for each assumed
-strap. With the M8 straps shifted by half an M6 pitch (1.39 um), an exploratory run of the same
-analysis found no node in some feed boxes, lost whole feed rows and read 4.2% on VDD. An SoC grid at
-another offset or pitch therefore needs its own analysis. Even at the assumed offsets the analysis
-misses the 22 VSS points of the row at y = 18.75 um, so the VSS figure is pessimistic
-(``runs/grid-1.1.rst``).
+strap. In release 2.0 every feed box of both rails holds a node, as the floorplan check and the
+sign-off's own note (114 VDD and 120 VSS points) show; release 1.1 lost the 22 VSS points of one row.
+With the M8 straps shifted by half an M6 pitch (1.39 um), an exploratory run of the release 1.1
+analysis found no node in some feed boxes, lost whole feed rows and read 4.2% on VDD, so an SoC grid
+at another offset or pitch needs its own analysis (``runs/grid-1.1.rst``).
 
 Placement rules
 ---------------
@@ -126,8 +133,9 @@ Placement rules
        y = 18.75 + 25 k um, in block coordinates
      - The block's M6 straps and their vias lie under these positions, and its drop figures hold only
        for them (see Supply). In R0 or MY this means a block origin 0 modulo 25 um against the SoC's
-       M8 pattern, and in MX or R180 an origin of 14.7 um modulo 25 um, if the SoC's VDD straps are at
-       6.25 + 25 k um.
+       M8 pattern, and in MX or R180 an origin of 9.14 um modulo 25 um, if the SoC's VDD straps are at
+       6.25 + 25 k um. Mirrored in y, the M6 straps lie 0.16 um below the M8 centres instead of above;
+       the drop analysis was run in R0 only.
    * - Standard cells at least 1.08 um from the outline
      - The block cuts its own rows by the same 1.08 um (four rows) around its macros. The gap lets the
        SoC's rows end in their own end caps and leaves the pin wires room to turn.
@@ -146,20 +154,33 @@ arcs on its clock pin.
 Every port budget counts from the mean clock arrival at the port registers, not from the pin. The
 SoC must therefore balance the block's insertion delay against the registers on the far side of each
 interface. For the transmit interface these are the registers of the upsampler and combiner by the
-DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 310 ps (at SS) before it
+DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 209 ps (at SS) before it
 reaches them. Whatever stays unbalanced comes out of the 529 ps or out of the hold margin of 0 ps
 below. The block's insertion delay is mostly cell delay and falls by almost half from SS to FF, so the
 balance should be made with both Liberty views and not with one number.
 
-==========  ==========  ========  ========  ===============================
-Clock       SS          TT        FF        Run
-==========  ==========  ========  ========  ===============================
-clk_core    309.9 ps    219.4 ps  168.2 ps  release 1.1, ``2f1ac53``
-clk_cfg     253.7 ps    179.2 ps  137.1 ps  release 1.1, ``2f1ac53``
-==========  ==========  ========  ========  ===============================
+The first table gives the mean clock arrival at the port registers of each clock, which the sign-off's
+clock check reports and from which the budgets count. The second gives the clock-tree arcs of the
+Liberty views, the earliest and latest arrival at any register, for a clock pin driven with a 0 ps
+transition. Both are from the first pass of release 2.0 (``runs/first-pass-2.0.rst``). The smaller
+outline shortened the trees: release 1.1 gave 309.9 ps for ``clk_core`` at SS by another measure.
 
-In release 1.1 the skew of ``clk_core`` was 29.0 ps, and every port register sat within 8.4 ps of the
-mean arrival (the limit is 30 ps).
+==========  ==========  ========  ========
+Clock       SS          TT        FF
+==========  ==========  ========  ========
+clk_core    208.9 ps    156.9 ps  128.6 ps
+clk_cfg     149.2 ps    112.0 ps  91.8 ps
+==========  ==========  ========  ========
+
+==========  =====================  =====================
+Clock       SS view                FF view
+==========  =====================  =====================
+clk_core    185.8 to 236.3 ps      115.3 to 142.6 ps
+clk_cfg     135.5 to 149.3 ps      82.5 to 93.2 ps
+==========  =====================  =====================
+
+Every port register sits within 5.8 ps of the mean arrival of its clock at SS (the limit is
+30 ps; release 1.1: 8.4 ps).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
 output delay that the SoC may use from the common edge. The minimum is 0 ps in every case, so an
@@ -240,22 +261,24 @@ have an asynchronous set and are left off the chains.
 ==========================  ==============  =========  ==========
 Chains                      Shift clock     Flops      Inverting
 ==========================  ==============  =========  ==========
-0, 1, 3, 6, 7 and 9         ``clk_core``    1,518      no
-2, 5, 8 and 10              ``clk_core``    1,519      yes
-4                           ``clk_core``    1,521      yes
+0 to 4 and 6 to 9           ``clk_core``    1,158      no
+5                           ``clk_core``    1,161      yes
+10                          ``clk_core``    1,159      yes
 11                          ``clk_cfg``     520        no
 ==========================  ==============  =========  ==========
 
-The lengths are those of release 1.1 (``2f1ac53``), the same as in release 1.0, as the own scan check
-traced and shifted them on its final netlist. The scan flops have only a ``QN`` output, so the data inverts
-at every flop and a chain of odd length inverts from ``scan_in`` to ``scan_out``.
+The lengths are those of the first pass of release 2.0, as the own scan check traced and shifted them
+on its final netlist (release 1.1: 1,518 to 1,521 flops on the ``clk_core`` chains). The scan flops
+have only a ``QN`` output, so the data inverts at every flop and a chain of odd length inverts from
+``scan_in`` to ``scan_out``.
 
 The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
-on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both
-to 0. The longest chain takes 15.2 us to load. In release 1.1 shift mode met setup with +553.4 ps at SS
-and hold with +7.6 ps at FF. A change of ``scan_en`` is not timed in either mode, so the
-tester should leave a full shift period between a change of ``scan_en`` and the next clock edge.
+on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both to
+0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us). In the first pass of release 2.0
+shift mode met setup with +554.0 ps at SS and hold with +9.2 ps at FF. A change of ``scan_en`` is not
+timed in either mode, so the tester should leave a full shift period between a change of ``scan_en``
+and the next clock edge.
 
 Views
 -----
@@ -263,6 +286,8 @@ Views
 ``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
 views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
 is that of release 1.1 (``runs/release-1.1.rst``), whose layout is the one signed off in signoff-5.
+``make views`` on the main line builds the views of release 2.0, which ``make check-views`` passed
+in its first pass (``runs/first-pass-2.0.rst``); they are not yet a hand-off set.
 
 ==========================  ==========================  ===============================================
 File                        Corner                      Contents
@@ -297,35 +322,40 @@ Power
 The power comes from the testbench's sustained workload run, both bands flowing and the engine
 adapting, at TT.
 
-=============================  ==========  =====================
-Figure                         Value       Run
-=============================  ==========  =====================
-Total                          66.8 mW     release 1.1, ``2f1ac53``
-SRAM macros (estimate)         41.4 mW     release 1.1, ``2f1ac53``
-Registers                      11.4 mW     release 1.1, ``2f1ac53``
-Combinational cells            9.1 mW      release 1.1, ``2f1ac53``
-Clock network                  4.9 mW      release 1.1, ``2f1ac53``
-Leakage, within the above      1.1 mW      release 1.1, ``2f1ac53``
-=============================  ==========  =====================
+=============================  ==========  ==========
+Figure                         2.0         1.1
+=============================  ==========  ==========
+Total                          65.3 mW     66.8 mW
+SRAM macros (estimate)         41.4 mW     41.4 mW
+Registers                      10.5 mW     11.4 mW
+Combinational cells            9.2 mW      9.1 mW
+Clock network                  4.2 mW      4.9 mW
+Leakage, within the above      1.0 mW      1.1 mW
+=============================  ==========  ==========
 
-Release 1.1 draws 0.23 mW more than release 1.0 (66.5 mW), 0.19 mW of it in the combinational cells
-and 0.05 mW in the clock network, because the wider M6 straps moved some wires to detours.
+The 2.0 column is from the first pass (``runs/first-pass-2.0.rst``) and the 1.1 column from
+``2f1ac53``. The time-shared engine has a quarter fewer registers, but the register power fell by only
+8%, most likely because the engine's registers switch only while it iterates, and the new engine
+iterates for a third of each 1,000 cycles where the old one did for a fifth. The SRAMs, which did not
+change, draw most of the power.
 
-Two instances draw about 133 mW, about 190 mA at 0.7 V. The SRAM figure is each macro's Liberty power
-from the workload plus the 2.5, 2 or 1 mW that the specification assumes for it (14 mW in all), and
-the static drop analysis uses the same figures.
+Two instances draw about 131 mW, about 187 mA at 0.7 V. The SRAM figure is each macro's
+Liberty power from the workload plus the 2.5, 2 or 1 mW that the specification assumes for it (14 mW
+in all), and the static drop analysis uses the same figures.
 
 Known limits
 ------------
 
-* Hold at FF keeps +7.6 ps and setup at SS +7.9 ps (release 1.1), against +10.0 ps and +10.5 ps in
-  release 1.0. Flat timing at the SoC can read a block's hold a few ps worse than the block alone, so
-  the SoC should not spend that margin.
+* Release 2.0 is not signed off. Its first pass fails only where the locked test cases expect the
+  update engine's iteration length of release 1.1 in ``UPDATE_MAX`` (``signoff/pending``).
+* Setup at SS keeps +18.9 ps and hold at FF +9.2 ps in the first pass of release 2.0, against
+  +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
+  than the block alone, so the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
   Views).
-* The block's drop figures hold for the SoC's M8 straps at the assumed offsets only, and the VSS
-  figure leaves out one row of feed points (see Supply).
+* The block's drop figures hold for the SoC's M8 straps at the assumed offsets only (see Supply).
 * There are no capture-mode constraints and no memory test. The SRAMs are reached only through the
   functional paths.
-* The block holds about twice the 50,000 cells of the first estimate and runs one kernel lane, so it
-  has seven SRAM macros instead of eight (specification, Size).
+* The block runs one kernel lane, so it has seven SRAM macros instead of eight. With the time-shared
+  engine it synthesizes to about 69,000 cells, against the first estimate of 50,000 (specification,
+  Size).
