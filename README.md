@@ -7,113 +7,145 @@ the upper and lower third-order spur bands, filters it with adaptive
 coefficients and returns one 16-bit I/Q correction per band exactly 64 cycles
 later. In the background it captures carriers, corrections and the observed
 residual, and a recursive least squares engine refines the coefficients. The
-block is hardened flat on ASAP7 in a fixed outline of 240.192 x 172.800 um.
+block is hardened flat on ASAP7.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the released layout, made by `make views` at `2f1ac53`.
+The picture is the layout of the first full pass of release 2.0, made by
+`make views` in the build of `runs/first-pass-2.0.rst` (commit `2fac366`).
 
-**Status: signed off.** Release 1.1 (`2f1ac53`) gives SIGNOFF PASS at the
-sign-off's release bars, from a clean clone with an empty build folder
-(`runs/release-1.1.rst`), and `signoff/pending` is empty. It keeps the RTL,
-the netlist's function, the outline, the pins and the macro positions of
-release 1.0 and changes the power grid, so that the block takes at most half
-of the 3% static drop and leaves the other half to the SoC's grid
-(`runs/grid-1.1.rst`).
+## Status
+
+**Release 1.1 (`2f1ac53`) is the signed-off release.** It gives SIGNOFF PASS
+at the sign-off's release bars from a clean clone with an empty build folder
+(`runs/release-1.1.rst`), in a fixed outline of 240.192 x 172.800 um, with an
+empty `signoff/pending`. To rebuild and sign it off again:
+
+    git checkout 2f1ac53
+    make
+    make signoff SIGNOFF_FLAGS=--release
+
+`make` builds the layout, its views and the picture; the sign-off then takes
+about 80 minutes at four jobs. The `lock` check compares the clone with the
+locked files only where a copy of them lies one folder above the clone, as in
+the release run; elsewhere it reports that nothing was compared. Its
+integration notes are `doc/integration.rst` at that commit.
+
+**The main line holds release 2.0, part 1, which is not signed off.** It
+replaces the update engine by one that does an iteration's arithmetic on a
+single complex multiply-accumulate unit (`runs/engine-2.0.rst`), and lays the
+block out again in a smaller outline of 212.544 x 153.360 um with a new
+power grid. The RTL is frozen at `ae6e949`, with one later fix, `1c7aac6`
+(specification, RTL freeze). Its first whole sign-off run gives SIGNOFF OPEN:
+every check passes but the items in `signoff/pending`, which all come from
+one conflict with the locked test cases (see Open).
 
 ## Targets and results
 
-Every figure of release 1.1 comes from its release run
-(`runs/release-1.1.rst`, commit `2f1ac53`), and every figure of release 1.0
-from `runs/release-1.0.rst` (commit `a2a894f`). The last column names the
-sign-off check, or the project's own check that `make signoff` runs first.
+Every figure of release 2.0 comes from its first full pass
+(`runs/first-pass-2.0.rst`, commit `2fac366`), and every figure of release
+1.1 from its release run (`runs/release-1.1.rst`, commit `2f1ac53`), except
+in the rows of the iteration and the update engine: the lengths with a
+reload and at 20 terms come from the engine's unit testbench, and the cells
+and registers of both engines from one synthesis setting with the unit
+borders kept (`runs/engine-2.0.rst`, commit `ae6e949` against `2f1ac53`).
+The last column names the sign-off check, or the project's own check that
+`make signoff` runs first.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 2.0, first pass | Release 1.1 | Source |
 |---|---|---|---|---|
 | Sample interval | at most 20 cycles | 20 | 20 | bench, `workload` |
 | Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | 64 to 64 | bench; own check on the final netlist |
-| RLS iteration | at most 1,000 cycles | 216 | 216 | bench, `workload` |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +7.9 ps (func), +553.4 ps (shift) | +10.5 ps (func), +556.1 ps (shift) | slack |
-| Hold at SS, TT and FF | slack >= 0 | +7.6 ps at FF, +15.7 ps at TT, +20.1 ps at SS | +10.0 ps at FF, +15.9 ps at TT, +22.8 ps at SS | slack |
+| RLS iteration | at most 1,000 cycles | 315 (371 with a reload; 822 at 20 terms, 721 with a reload) | 216 (296 with a reload; 457 at 20 terms) | bench, `workload`; engine unit bench |
+| Update engine | at most half of release 1.1 | 30,328 cells, 5,284 registers (47.6%) | 63,655 cells, 9,247 registers | `make unit-cells` (`runs/engine-2.0.rst`) |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +18.9 ps (func), +554.0 ps (shift) | +7.9 ps (func), +553.4 ps (shift) | slack |
+| Hold at SS, TT and FF | slack >= 0 | +9.2 ps at FF, +15.5 ps at TT, +25.8 ps at SS | +7.6 ps at FF, +15.7 ps at TT, +20.1 ps at SS | slack |
 | West ports, 529 ps in and out | met | met | met | slack, sdc |
 | Observation input, 366 ps | met | met | met | slack, sdc |
 | Register port, 1.6 ns | met | met | met | slack, sdc |
-| Port registers near the mean clock arrival | 30 ps | 8.4 ps | 8.9 ps | clocks |
-| Clock insertion, `clk_core` at SS | | 309.9 ps, skew 29.0 ps | 311.6 ps, skew 24.3 ps | clocks |
-| Sinks per register | at most 24 | at most 24 | at most 24 | own check, final netlist |
-| SLVT share | at most 32% of cells | 13.2% | 10.1% | own check, final netlist |
-| Starting utilization | 54% | 54.0% at the floorplan, 56.8% routed | 54.0% at the floorplan, 56.7% routed | own check; size |
-| Die area | at most 41,510 um2 | 41,505 um2 (240.192 x 172.800 um) | 41,505 um2 | goals |
-| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | VDD 2.71%, VSS 1.49% | ir; goals |
+| Port registers near the mean clock arrival | 30 ps | 5.8 ps | 8.4 ps | clocks |
+| Sinks per register | at most 24 | at most 22 | at most 24 | own check, final netlist |
+| SLVT share | at most 32% of cells | 13.2% | 13.2% | own check, final netlist |
+| Starting utilization | 54% | 53.9% at the floorplan, 56.4% routed | 54.0% at the floorplan, 56.8% routed | own check; size |
+| Die area | at most 41,510 um2 | 32,596 um2 (212.544 x 153.360 um) | 41,505 um2 (240.192 x 172.800 um) | goals |
+| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.35%, VSS 0.81% (9.42 and 5.64 mV) | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | ir; goals |
+| Feed points with a node of the drop analysis | all | 114 of 114 VDD, 120 of 120 VSS | 154 of 154 VDD, 132 of 154 VSS | grid; own floorplan check |
 | Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | 7 of 7 items pass | crossings |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | drc, lvs, routing |
-| View checks | within 3 ps | 0.82 ps SS, 0.27 ps FF | 0.77 ps SS, 0.29 ps FF | own check, `make check-views` |
-| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 3,196 of 53,488 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; synthesized to RTL proved but for 3,205 of 53,582 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
-| Cells | about 100,000 planned (original estimate about 50,000) | 102,697 synthesized, 114,357 placed | 102,697 synthesized, 114,017 placed | size |
+| View checks | within 3 ps | 0.42 ps SS, 0.27 ps FF | 0.82 ps SS, 0.27 ps FF | own check, `make check-views` |
+| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 1,884 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; synthesized to RTL proved but for 3,196 of 53,488 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
+| Cells | about 50,000 (original estimate) | 69,419 synthesized, 82,162 placed | 102,697 synthesized, 114,357 placed | size |
 | SRAM macros | eight | seven (one lane needs one coefficient memory) | seven | layout |
-| Power, typical workload | | 66.8 mW, 41.4 mW of it in the SRAMs (estimate) | 66.5 mW, 41.4 mW of it in the SRAMs (estimate) | power |
-| Testbench | | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | coverage, mutants |
+| Power, typical workload | | 65.3 mW, 41.4 mW of it in the SRAMs (estimate) | 66.8 mW, 41.4 mW of it in the SRAMs (estimate) | power |
+| Testbench | | bench 8 of 11 runs, coverage and mutants open (locked cases); with the stand-in cases (`make standin-function` on the same RTL) 11 of 11, 99.7% of lines, 99.3% of branches, mutants 27 of 30 and 18 of 20 | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | bench, coverage, mutants |
 
 ## Closed and open
 
-Closed: the specification and all three design reviews, the bit-exact
-reference model, the RTL (frozen at `61e1ce3`), the self-checking testbench
-(seven runs), constraints for both modes, synthesis, the fixed floorplan, the
-power grid of release 1.1, scan, clock tree, routing, the timing ECO on the
-routed database, GDS and the hand-off views, the fanout clone record
-(`runs/fanout-clones.rst`, whose "before" placement `make clones` rebuilds from
-its commit) and the integration notes (`doc/integration.rst`). The sign-off
-command passes every check and `signoff/pending` is empty. The project's own
-checks pass on the final netlist: latency of exactly 64 cycles, at most 24
-sinks per register, SLVT share, utilization, the fixed outline, a supply via
-under every feed point, no unknown control output after reset and scan shift
-through all 12 chains. The view checks pass on the released views.
+Closed for release 1.1: everything, as `runs/release-1.1.rst` records.
+
+Closed on the main line for release 2.0: the engine plan and its review (the
+fourth review in `doc/design_review.rst`), the time-shared engine with its unit
+testbench at 10 and 20 terms, the RTL freeze, the per-unit synthesis record,
+the outline derived from the new area (specification, Size; `doc/flow.rst`),
+macro placement, pins, power grid and feed points laid out again, scan, clock
+tree, routing, the ECO stage, GDS and views, and one whole recorded sign-off.
+The own checks pass on the final netlist and on the views.
 
 Open, and known limits:
 
-- Nothing is pending at the sign-off. The items below are limits that a
-  user of the block should know.
-- The block's static drop holds only for the SoC's M8 straps at the assumed
-  offsets, and the analysis leaves out the 22 VSS feed points of one row, so
-  the VSS figure is pessimistic (`doc/integration.rst`, Supply and Placement
-  rules).
+- Release 2.0 is not signed off. The locked cases `coefficients`,
+  `band_delay` and `preload` read `UPDATE_MAX` in their status words and
+  expect release 1.1's 216 cycles, and the new engine takes 315. Those three
+  bench runs and their six gate-level runs fail on that one read alone, and
+  coverage and mutants can't be judged while they fail; all eleven items are
+  in `signoff/pending`. The issue asked for the locked files to pass
+  unchanged and for only the workload's figure line to change; both cannot
+  hold, and the workload case also had to change its status read of the same
+  register (`runs/engine-2.0.rst`). Stand-in copies of the three cases that
+  expect 315 (`tests/cases/standin`, `make standin-function`) pass the bench,
+  coverage and mutants, which is the project's own stand-in, not a sign-off.
+- Placed timing before routing misses the bar of 5% of the period
+  (-54.8 ps against -40.7 ps) on two endpoints of the basis generator, which
+  is unchanged since release 1.0; the repair after the clock tree closes them.
+  A trial RTL change that removed them moved the worst placed path into the
+  engine at -100 ps (`runs/first-pass-2.0.rst`).
+- The stock DRC markers in the rules that want each V5 and V6 cut as wide as
+  its wire remain: the kit's via rules give such cuts only for 0.288 um
+  straps, and the grid's straps are 0.544 um (`runs/first-pass-2.0.rst`).
+- The block's drop figures hold only for the SoC's M8 straps at the assumed
+  offsets (`doc/integration.rst`, Supply and Placement rules).
 - The SRAMs have typical-only timing models, so every path, power figure and
   drop that touches them is an estimate. The power and drop analyses give
   each macro its Liberty power plus the specification's 2.5, 2 or 1 mW
   (41.4 mW for the seven), where the requirements assume the specification's
-  figures alone (14 mW). With those alone, release 1.0 would have read 0.77%
-  on VDD (`doc/design_review.rst`, row G1).
-- Setup at SS and hold at FF keep less margin than in release 1.0 (see the
-  table), because the wider M6 straps moved horizontal wiring to M4 and M2.
+  figures alone (14 mW) (`doc/design_review.rst`, row G1).
 - There are no capture-mode constraints (a change of `scan_en` is not timed)
   and no memory test.
-- The block holds about twice the original estimate of 50,000 cells, most of
-  it in the update engine, and runs one kernel lane (`LANES = 1`, ten terms
-  per band), so it has seven SRAM macros instead of eight
-  (`doc/spec.rst`, Size; `runs/trial-synthesis.rst`).
+- The block runs one kernel lane (`LANES = 1`, ten terms per band), so it has
+  seven SRAM macros instead of eight, and it synthesizes to about 69,000
+  cells against the original estimate of 50,000 (`doc/spec.rst`, Size).
 - Where the specification's limits misstate or omit the requirements:
-  `cells = 100000` is the planned size from the trial synthesis, not the
-  requirements' estimate; the macro power of the limits is added to each
-  macro's Liberty power instead of standing for it; the limits have no port
-  entries for the scan ports in functional mode, the functional ports in
-  shift mode or the drivers of the clock, reset and test ports, which
+  `cells = 100000` is the planned size of release 1.0 from the trial
+  synthesis, not the requirements' estimate, and is now far above the
+  block; the macro power of the limits is added to each macro's Liberty
+  power instead of standing for it; the limits have no port entries for the
+  scan ports in functional mode, the functional ports in shift mode or the
+  drivers of the clock, reset and test ports, which
   `signoff/honeyguide_dpd.toml` adds (40% of the clock for the scan ports in
   func mode, 4 ns in shift, BUFx2 drivers); and the requirements' eight SRAMs
   assume two lanes.
-- Three mutants survive; each is shown equivalent to the design by a short
-  argument whose properties `tb/prove_survivors.py` proves by k-induction
-  (`tb/README.rst`). Flips of the low bits of the reciprocal seed table are
-  seldom seen by the bench.
+- Five mutants survive in the stand-in run; each is shown equivalent to the
+  design by a short argument whose properties `tb/prove_survivors.py` proves
+  by k-induction (`tb/README.rst`).
 - The sign-off's RTL check proves most register next states and leaves the
   rest (mostly in the lane's products) to 64 random runs of 20,000 cycles,
   which found no difference.
 - From a random start state some RTL assertions fire at time 0, before reset
   acts (RTL simulation only; `tb/README.rst`).
-- ASAP7 has no sign-off DRC deck beyond the flow's: the deck ran on 90 of the
-  die's 450 windows, and 76,527 markers in rules that stock blocks break too
-  are not judged, most of them in the rules that want each V5 and V6 cut as
-  wide as its wire. LVS traced metal and vias to the cells' pins without
-  device extraction, and the SRAMs are black boxes.
+- ASAP7 has no sign-off DRC deck beyond the flow's: the deck ran on 71 of the die's 352
+  windows, and 60,295 markers in rules that stock blocks break too are not
+  judged. LVS traced metal and vias to the cells' pins without device
+  extraction, and the SRAMs are black boxes.
 
 ## Build and test
 
@@ -122,19 +154,25 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the proofs of the surviving mutants, the sign-off's
-`lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis and the
-layout flow through global placement with the floorplan, scan and constraint
-checks, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off run on the placed design.
+`lock`, `design`, `bench`, `mutants` and `coverage` checks (open on the main
+line, with the pending items above), the same three checks with the stand-in
+cases (`make standin-function`, which must pass), synthesis and the layout
+flow through global placement with the floorplan, scan and constraint checks,
+the equivalence proof of the placed netlist against the RTL, and the early
+sign-off run on the placed design. On an otherwise idle machine it took
+16 minutes.
 
 `make` builds everything from the committed files up to the routed layout,
-its views and the picture, in about eight minutes. `make signoff` also runs
-the own netlist checks and then the whole sign-off, in about 90 minutes with
-about 21 GB of memory in use on the whole machine at its peak
-(`runs/signoff-5.rst`). `make signoff SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
-`synth`, `floorplan`, `place`, `cts`, `grt`, `route` (with the ECO), `final`,
-`views`, `checks`, `checks-bad`, `check-views`, `check-views-bad`, `clones`.
+its views and the picture, in about six minutes on four threads. `make
+signoff` also runs the own netlist checks and then the whole sign-off, in
+about 41 minutes at four jobs for release 2.0 (`runs/first-pass-2.0.rst`);
+release 1.1 took about 80 minutes with a peak of about 21 GB of memory in use
+on the whole machine (`runs/signoff-5.rst`). `make signoff
+SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars. Other targets: `synth`,
+`unit-cells` (cells and registers per unit), `floorplan`, `place`, `cts`,
+`grt`, `route` (with the ECO), `final`, `views`, `checks`, `checks-bad`,
+`check-views`, `check-views-bad`, `clones`, `mutant-proofs`, `standin-cases`.
 
 The hand-off views are built by `make views` from the final routed database
 into `build/honeyguide_dpd/views`: the abstract `honeyguide_dpd.lef`, the
