@@ -23,17 +23,21 @@ set dbu [$block getDbUnitsPerMicron]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 
 # M6 straps under the SoC straps
-# Nine straps of each rail per feed pitch, one under every SoC strap of that rail, with the rails
-# alternating. Each of the nine is a set of its own at exactly 25 um, because one set at 25/9 um is
-# rounded to 2.778 um and drifts 2 nm per feed pitch.
-# The straps sit 0.16 um above the SoC strap centre. The drop analysis merges an M6-M7 via into the M7
-# mesh node up to 0.32 um below it, which can fall outside a 0.544 um feed box centred on the via. With
-# the lift the node stays within 0.16 um of the feed point on every row.
-set m6_lift 0.16
-set m6_width 0.544
+# Seventeen straps of each rail per feed pitch, one under every SoC strap of that rail, with the rails
+# alternating. Each of the seventeen is a set of its own at exactly 25 um, because one set at 25/17 um
+# is rounded by the grid generator and drifts per feed pitch.
+# The M6 and M7 straps are 0.288 um wide, the width of the kit's wide supply via rules, whose cuts span
+# the strap as the deck wants (V5.M6.AUX.2, V6.M7.AUX.2).
+# The straps sit 0.13 um above the SoC strap centre. The drop analysis merges an M6-M7 via into the M7
+# mesh node up to 0.32 um below it, and feeds a rail only through a node inside the 0.288 um feed box.
+# On this outline the lift keeps a node in every box, 5 nm inside it on the tightest VDD row; the
+# floorplan check fails where one is missing.
+set m6_lift 0.13
+set m6_width 0.288
+set m6_count 17
 foreach {net feed_row} $feed_rows {
-  for {set k 0} {$k < 9} {incr k} {
-    set row [expr {$feed_row + $m6_lift + round($k * $feed_pitch / 9 * $dbu) / double($dbu)}]
+  for {set k 0} {$k < $m6_count} {incr k} {
+    set row [expr {$feed_row + $m6_lift + round($k * $feed_pitch / $m6_count * $dbu) / double($dbu)}]
     set offset [expr {fmod($row - $core_bottom, $feed_pitch)}]
     # A set whose first strap would stick out below the core starts one feed pitch higher.
     if {$offset < $m6_width / 2} {
@@ -44,11 +48,12 @@ foreach {net feed_row} $feed_rows {
 }
 
 # M7 straps and vias
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Full 7 x 7 cut arrays between M6 and M7. The default array puts cuts 34 nm apart, under the kit's 45 nm.
+# Four cuts of 288 x 32 nm at each M6-M7 crossing. The default array puts them 34 nm apart, under the
+# kit's 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Macro grids
