@@ -139,7 +139,9 @@ the wire above it. The kit's via rules give a cut of that kind only for straps o
 (``M6_M5widePWR1p152`` and ``M7_M6widePWR1p152``); for the 0.544 um M6 and M7 straps that the drop
 needs there is no other rule, and the grid keeps the 7 x 7 arrays at a cut pitch of 0.08 um between M6
 and M7 and the default 8 x 2 arrays between M5 and M6. A grid of 0.288 um straps, which would carry
-about half the current per strap, was not built in this pass.
+about half the current per strap, was not built in this pass. It was built after it, at twice the
+strap count, and became the grid of release 2.0 (``runs/grid-2.0.rst``): 27,489 stock markers, and
+1.02% and 0.71% of drop with twice the feed points.
 
 Own checks
 ----------

@@ -36,6 +36,8 @@ outline-2.0, 1.1 grid      ae6e949     GDS, sign-off timing   +16     0       +1
 basis-retime (scratch)     (working)   detailed placement     -100    -1.02   n/a    n/a       n/a  n/a
 first-pass-2.0, run 1      d03269d     full sign-off, FAIL    +19     0       +10    0         0    11,533
 first-pass-2.0             2fac366     full sign-off, OPEN    +19     0       +9     0         0    11,529
+grid-2.0, trial            (working)   sign-off drc, ir       +21     0       +9     4         4,803 n/a
+grid-2.0                   9c437bb     full sign-off, OPEN    +19     0       +10    0         0    11,564
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -47,4 +49,7 @@ The release 2.0 rows: ``engine-2.0 synthesis`` is the synthesis estimate of the 
 (``runs/engine-2.0.rst``); ``outline-2.0, 1.1 grid`` is that netlist in the new outline with the grid of
 release 1.1, judged by the sign-off's slack, electrical, ir and drc checks alone; ``basis-retime`` is a
 trial RTL change that was not adopted, and ``first-pass-2.0`` the first whole sign-off, with run 1 on
-the build before the port buffer change (``runs/first-pass-2.0.rst``).
+the build before the port buffer change (``runs/first-pass-2.0.rst``). The ``grid-2.0`` rows are the
+0.288 um straps of ``runs/grid-2.0.rst``: the trial at the default M6-M7 cut pitch, whose DRC column
+counts its V6 spacing violations and whose overflow is the global router's, and the whole sign-off of
+the committed grid.
