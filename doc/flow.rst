@@ -129,8 +129,8 @@ M2     rails                0.018 um   row         on the cell rows
 M5     straps               0.12 um    5.4 um      vertical, stacked vias down to the M2 rails
 M5     RAM straps           0.12 um    1.08 um     vertical, over each RAM and its halo only
 M5     regfile straps       0.12 um    0.54 um     vertical, over the coefficient memory only
-M6     straps               0.544 um   25/9 um     horizontal, one under every assumed SoC M8 strap
-M7     straps, pins         0.544 um   10.8 um     vertical, the block's supply pins
+M6     straps               0.288 um   25/17 um    horizontal, one under every assumed SoC M8 strap
+M7     straps, pins         0.288 um   5.4 um      vertical, the block's supply pins
 =====  ===================  =========  ==========  =============================================
 
 The SRAMs bring their supplies as M4 bars across their full width. The core grid stops at each macro's
@@ -139,33 +139,38 @@ joins them to the core's M6 straps above. The coefficient memory is read in ever
 to eight times the power density of a RAM, so its straps are twice as dense, and every bar has a via
 within 0.27 um of any point.
 
-The M6 straps are the widest that the kit allows, nine of each rail in the SoC's M8 pitch of 25 um.
-One VSS strap lies under every VSS M8 strap of the SoC (y = 18.75 + 25k um) and one VDD strap under
-every VDD M8 strap (y = 6.25 + 25k um), and the rails alternate every 1.389 um in between. Current from
-the SoC therefore drops from each feed point straight into an M6 strap of its rail. Each of the nine
-straps of a rail is laid as a set of its own that repeats at exactly 25 um, since a single set at
-25/9 um is rounded to 2.778 um by the grid generator and drifts 2 nm per feed pitch.
+The M6 and M7 straps are 0.288 um wide, the one width for which the kit has supply via rules whose
+cuts span the strap (``M6_M5widePWR1p152`` and ``M7_M6widePWR1p152``), as the deck's V5 and V6 rules
+want. There are seventeen M6 straps of each rail in the SoC's M8 pitch of 25 um. One VSS strap lies
+under every VSS M8 strap of the SoC (y = 18.75 + 25k um) and one VDD strap under every VDD M8 strap
+(y = 6.25 + 25k um), and the rails alternate every 0.735 um in between. Current from the SoC therefore
+drops from each feed point straight into an M6 strap of its rail. Each of the seventeen straps of a
+rail is laid as a set of its own that repeats at exactly 25 um, since a single set at 25/17 um would be
+rounded by the grid generator and drift from one feed pitch to the next. The M7 straps of each rail
+repeat every 5.4 um. Release 2.0's first pass, like release 1.1, had 0.544 um straps at half the
+count, with square cuts that the deck marks (``runs/grid-2.0.rst``).
 
-Every M6 strap sits 0.16 um above the centre of the M8 strap, for the sake of the drop analysis. The
-analysis feeds a rail only at a node of its mesh inside the feed box, the 0.544 um square of the M7
+Every M6 strap sits 0.13 um above the centre of the M8 strap, for the sake of the drop analysis. The
+analysis feeds a rail only at a node of its mesh inside the feed box, the 0.288 um square of the M7
 strap around the feed point. It puts a node every 0.64 um along an M7 strap, starting 0.32 um above
-the strap's lower end, and an M6-M7 via less than 0.32 um above a node is merged into that node. The
-nodes shift by 0.04 um against the feed rows from one row to the next, so a via centred on the feed
-point could land its node up to 0.048 um below the box. That happened on the VSS row at y = 18.75 um
-of release 1.1 (node at 18.471 um, box from 18.478 um). With the lift, the node of each via lies
-within 0.16 um of its feed point on every row, whatever the outline.
+the strap's lower end, and an M6-M7 via less than 0.32 um above a node is merged into that node; a via
+farther above becomes a node of its own. The nodes shift by 0.04 um against the feed rows from one row
+to the next. On this outline the lift keeps a node in every box of both rails, 5 nm inside the box on
+the tightest VDD row and 14 nm on the tightest VSS row. The margin depends on where the M7 straps start
+against the feed rows, so a new outline must pass the check below again. In release 1.1 the VSS row at
+y = 18.75 um lost its nodes this way (node at 18.471 um, box from 18.478 um).
 
 The floorplan check fails if a feed box holds no M6-M7 via of its rail, or no mesh node as the
 analysis places them.
 
-The vias between M6 and M7 are full 7 x 7 arrays at a cut pitch of 0.08 um, 48 nm between cuts
-against the kit's 45 nm (the default array puts cuts 34 nm apart). Between a 0.12 um M5 strap and a
-0.544 um M6 strap the kit has no via rule of its own, and the grid generator builds an array of
-8 x 2 cuts of 24 x 32 nm, 34 nm apart, from the default rule.
+Between M6 and M7 each crossing has four cuts of 288 x 32 nm at a pitch of 0.08 um, 48 nm apart against
+the kit's 45 nm (the default puts them 34 nm apart). Between a 0.12 um M5 strap and an M6 strap there
+are two cuts of 24 x 288 nm. The deck's V5.M6.AUX.2 rule still marks those: it compares each V5 cut
+with the vertical edges of the M6 wire, and M6 is a horizontal layer.
 
 The straps take about half of the M6 tracks (17% before release 1.1), about half of the M5 tracks
-over the RAMs and every M5 track over the coefficient memory. Global routing moves horizontal wiring from M6 to M4 and M2 instead, and signals cross the
-SRAMs on M6 and M7. ``runs/grid-1.1.rst`` gives the reasons for each figure and the drop before and
+over the RAMs and every M5 track over the coefficient memory. Global routing moves horizontal wiring
+from M6 to M4 and M2 instead, and signals cross the SRAMs on M6 and M7. ``runs/grid-1.1.rst`` gives the reasons for each figure and the drop before and
 after.
 
 Taps
@@ -308,40 +313,41 @@ alternate every 12.5 um. ``scripts/feed_points.py`` reads the M7 straps of each 
 and writes every crossing as a feed point into ``signoff/honeyguide_dpd.feeds.toml``, which the
 sign-off configuration includes. The sign-off drop analysis then feeds the grid only there. It gives
 each macro its Liberty power from the workload plus the figure of the limits file (41.4 mW for the
-seven macros, against the 14 mW of the limits alone). For the fixed outline that is 154 points on each
-rail.
+seven macros, against the 14 mW of the limits alone). For the outline of release 2.0 that is 228
+points on VDD and 234 on VSS, six rows of each rail over 38 VDD and 39 VSS straps (release 1.1: 154 on
+each rail).
 
 Results
 -------
 
 The table gives the flow's own figures for the release 2.0 netlist (69,419 cells after synthesis, RTL
-``1c7aac6``) in its outline with the grid of ``bf7f659`` and the port buffers of ``2fac366``, from the
-build of the whole sign-off run in ``runs/first-pass-2.0.rst``. The flow's SDC is used at both corners
+``1c7aac6``) in its outline with the grid of ``9c437bb`` and the port buffers of ``2fac366``, from the
+build of the whole sign-off run in ``runs/grid-2.0.rst``. The flow's SDC is used at both corners
 (``scan_en`` free). Slack at placement is by ideal clocks before any timing repair, the clock tree row
 is after the repair that follows the tree, and the final figures are on the extracted parasitics.
 
 =================  ========  =========  ========  ========  =====  ======
 Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util
 =================  ========  =========  ========  ========  =====  ======
-Placement          -54.8     -1,055     .         .         .      55.4 %
-Clock tree         +14.5     0          +10.0     .         .      56.2 %
-Global route       +10.4     0          +10.0     26        .      56.5 %
-Detailed route     .         .          .         .         0      56.4 %
-ECO                +13.1     0          +10.1     .         0      56.4 %
-Final, extracted   +13.1     0          +10.1     .         0      56.4 %
+Placement          -54.7     -1,036     .         .         .      55.4 %
+Clock tree         +14.2     0          +10.0     .         .      56.3 %
+Global route       +10.6     0          +10.0     14        .      56.6 %
+Detailed route     .         .          .         .         0      56.5 %
+ECO                +13.0     0          +10.1     .         0      56.5 %
+Final, extracted   +13.0     0          +10.1     .         0      56.5 %
 =================  ========  =========  ========  ========  =====  ======
 
 Placement misses the bar of 5 % of the period (-40.7 ps) that it should meet before routing. Two
 endpoints lie beyond it, both in the basis generator's first kernel sums
-(``u_lower.first_q_rounded[18]`` and ``[17]``): a sum of four half products and the rounding constant
-behind a scan flop of the smallest drive. That module is unchanged since release 1.0, and the repair
-after the clock tree closes them with 14 ps to spare. The netlist of ``ae6e949`` placed with the grid
-of release 1.1 had a worst placed slack of -26 ps; ``runs/first-pass-2.0.rst`` shows that a placed
-path can move by 100 ps and more from one placement to the next. Global routing left 26 overflowing
-edges, which detailed routing cleared. The ECO found 12 endpoints under the hold margin and mended
-them with 12 cells. The cell area is 11,656 um2 besides the macros (release 1.1: 16,732), and 13.2 %
-of the 82,162 cells are SLVT. From the RTL to the views the flow takes about six minutes on four
-threads.
+(``u_lower.first_q_rounded[18]`` at -54.7 ps and ``[17]`` at -47.9 ps): a sum of four half products
+and the rounding constant behind a scan flop of the smallest drive. That module is unchanged since
+release 1.0, and the repair after the clock tree closes them with 14 ps to spare. The netlist of
+``ae6e949`` placed with the grid of release 1.1 had a worst placed slack of -26 ps;
+``runs/first-pass-2.0.rst`` shows that a placed path can move by 100 ps and more from one placement to
+the next. Global routing left 14 overflowing edges, which detailed routing cleared. The ECO found 3
+endpoints under the hold margin and mended them with 3 cells. The cell area is 11,692 um2 besides the
+macros (release 1.1: 16,732), and 12.1 % of the 82,529 cells are SLVT. From the RTL to the views the
+flow takes about six minutes on four threads.
 
 Release 1.1, for comparison, from the build that ``runs/signoff-5.rst`` signed off:
 
