@@ -2,8 +2,9 @@ Honeyguide-DPD integration notes
 ================================
 
 These notes describe release 2.0 as it stands on the main line: its time-shared update engine and
-smaller outline have passed a first whole sign-off run with the failures listed in
-``signoff/pending`` (``runs/first-pass-2.0.rst``), and it is not signed off. Release 1.1 (``2f1ac53``)
+smaller outline have passed whole sign-off runs with the failures listed in ``signoff/pending``
+(``runs/first-pass-2.0.rst`` and, with the present power grid, ``runs/grid-2.0.rst``), and it is not
+signed off. Release 1.1 (``2f1ac53``)
 is the signed-off release, and its integration notes are this file at that commit. Where a figure of
 release 1.1 is given here, it is for comparison.
 
@@ -25,9 +26,9 @@ on the outline. The transmit interface is on the west edge, the observation inpu
 and all the rest on the south edge. The north edge has no pins. A bus runs from bit 0, which is the
 northernmost pin on the west and east edges and the westernmost on the south edge.
 
-Positions are in block coordinates, from the final DEF of the first whole sign-off run of release
-2.0 (``runs/first-pass-2.0.rst``). The sides, layers and order are those of release 1.1, laid out
-again for the smaller outline.
+Positions are in block coordinates, from the final DEF of the sign-off run of ``runs/grid-2.0.rst``
+(``9c437bb``); the signal pins are those of the first pass. The sides, layers and order are those of
+release 1.1, laid out again for the smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +73,10 @@ again for the smaller outline.
 
 ``clk_cfg`` is at x = 105.276 um and ``clk_core`` at x = 107.292 um.
 
-The supply pins are the block's M7 straps, 20 for VSS and 19 for VDD. They are 0.544 um wide and run
-from y = 2.151 to 151.209 um. VSS straps are centred at x = 4.86 + 10.8 k um for k = 0 to 19 and VDD
-straps at x = 10.26 + 10.8 k um for k = 0 to 18, so the rails alternate every 5.4 um.
+The supply pins are the block's M7 straps, 39 for VSS and 38 for VDD. They are 0.288 um wide and run
+from y = 2.151 to 151.209 um. VSS straps are centred at x = 3.51 + 5.4 k um for k = 0 to 38 and VDD
+straps at x = 6.21 + 5.4 k um for k = 0 to 37, so the rails alternate every 2.7 um (release 1.1:
+0.544 um straps, alternating every 5.4 um).
 
 Supply
 ------
@@ -84,12 +86,12 @@ grid). M8 and M9 belong to the SoC's grid. The SoC feeds each rail from horizont
 cross the block's M7 straps of the same rail, with a V7 via array at every crossing.
 
 The block's drop analysis assumed M8 straps every 25 um on each rail, VDD at y = 6.25 + 25 k um and
-VSS at y = 18.75 + 25 k um (k = 0 to 5) in block coordinates, so that the rails alternate every
-12.5 um. That gives 114 feed points on VDD and 120 on VSS, which ``scripts/feed_points.py`` writes
-from the final layout into ``signoff/honeyguide_dpd.feeds.toml``. The block's M6 straps repeat nine
-times in that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies under each of these
-M8 straps, 0.16 um above its centre. The analysis holds every feed point at the ideal supply, and
-gives each SRAM its Liberty power plus the 2.5, 2 or 1 mW that the specification assumes for it.
+VSS at y = 18.75 + 25 k um (k = 0 to 5) in block coordinates, so that the rails alternate every 12.5
+um. That gives 228 feed points on VDD and 234 on VSS, which ``scripts/feed_points.py`` writes from the
+final layout into ``signoff/honeyguide_dpd.feeds.toml``. The block's M6 straps repeat seventeen times
+in that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies under each of these M8
+straps, 0.13 um above its centre. The analysis holds every feed point at the ideal supply, and gives
+each SRAM its Liberty power plus the 2.5, 2 or 1 mW that the specification assumes for it.
 
 The specification's limit of 3% static drop covers both levels, because the drop of the SoC's grid
 down to the feed points adds to the block's own. The block takes at most half of it on each rail.
@@ -97,17 +99,19 @@ down to the feed points adds to the block's own. The block takes at most half of
 ====  ===============================  ===========================  =============================
 Rail  Block, at ideal feed points      Left for the SoC's grid      Run
 ====  ===============================  ===========================  =============================
-VDD   1.35% (9.42 mV)                  1.65% (about 11.6 mV)        first pass of 2.0
-VSS   0.81% (5.64 mV)                  2.19% (about 15.4 mV)        first pass of 2.0
+VDD   1.02% (7.16 mV)                  1.98% (about 13.8 mV)        ``runs/grid-2.0.rst``
+VSS   0.71% (4.98 mV)                  2.29% (about 16.0 mV)        ``runs/grid-2.0.rst``
 ====  ===============================  ===========================  =============================
 
-Release 1.1 read 1.19% on VDD and 0.65% on VSS. The SoC's grid must bring each rail to all of its feed
-points within that share while the block draws about 93 mA (see Power).
+Release 1.1 read 1.19% on VDD and 0.65% on VSS, and the first pass of release 2.0, with half the
+feed points, 1.35% and 0.81%. The SoC's grid must bring each rail to all of its feed
+points within that share while the block draws about 94 mA (see Power).
 
 The figures hold for M8 straps at the offsets above. The drop analysis only feeds a rail where a node
-of its mesh lies inside the 0.544 um feed box, and the block puts an M6-M7 via there for each assumed
+of its mesh lies inside the 0.288 um feed box, and the block puts an M6-M7 via there for each assumed
 strap. In release 2.0 every feed box of both rails holds a node, as the floorplan check and the
-sign-off's own note (114 VDD and 120 VSS points) show; release 1.1 lost the 22 VSS points of one row.
+sign-off's own note (228 VDD and 234 VSS points) show, but on the tightest VDD row the node lies only
+5 nm inside its box; release 1.1 lost the 22 VSS points of one row.
 With the M8 straps shifted by half an M6 pitch (1.39 um), an exploratory run of the release 1.1
 analysis found no node in some feed boxes, lost whole feed rows and read 4.2% on VDD, so an SoC grid
 at another offset or pitch needs its own analysis (``runs/grid-1.1.rst``).
@@ -134,7 +138,7 @@ Placement rules
      - The block's M6 straps and their vias lie under these positions, and its drop figures hold only
        for them (see Supply). In R0 or MY this means a block origin 0 modulo 25 um against the SoC's
        M8 pattern, and in MX or R180 an origin of 9.14 um modulo 25 um, if the SoC's VDD straps are at
-       6.25 + 25 k um. Mirrored in y, the M6 straps lie 0.16 um below the M8 centres instead of above;
+       6.25 + 25 k um. Mirrored in y, the M6 straps lie 0.13 um below the M8 centres instead of above;
        the drop analysis was run in R0 only.
    * - Standard cells at least 1.08 um from the outline
      - The block cuts its own rows by the same 1.08 um (four rows) around its macros. The gap lets the
@@ -162,24 +166,24 @@ balance should be made with both Liberty views and not with one number.
 The first table gives the mean clock arrival at the port registers of each clock, which the sign-off's
 clock check reports and from which the budgets count. The second gives the clock-tree arcs of the
 Liberty views, the earliest and latest arrival at any register, for a clock pin driven with a 0 ps
-transition. Both are from the first pass of release 2.0 (``runs/first-pass-2.0.rst``). The smaller
+transition. Both are from the run of ``runs/grid-2.0.rst``. The smaller
 outline shortened the trees: release 1.1 gave 309.9 ps for ``clk_core`` at SS by another measure.
 
 ==========  ==========  ========  ========
 Clock       SS          TT        FF
 ==========  ==========  ========  ========
-clk_core    208.9 ps    156.9 ps  128.6 ps
-clk_cfg     149.2 ps    112.0 ps  91.8 ps
+clk_core    205.8 ps    154.9 ps  127.3 ps
+clk_cfg     141.0 ps    105.8 ps  86.3 ps
 ==========  ==========  ========  ========
 
 ==========  =====================  =====================
 Clock       SS view                FF view
 ==========  =====================  =====================
-clk_core    185.8 to 236.3 ps      115.3 to 142.6 ps
-clk_cfg     135.5 to 149.3 ps      82.5 to 93.2 ps
+clk_core    184.3 to 233.5 ps      113.1 to 141.4 ps
+clk_cfg     126.1 to 139.1 ps      76.6 to 87.6 ps
 ==========  =====================  =====================
 
-Every port register sits within 5.8 ps of the mean arrival of its clock at SS (the limit is
+Every port register sits within 6.6 ps of the mean arrival of its clock at SS (the limit is
 30 ps; release 1.1: 8.4 ps).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
@@ -267,16 +271,16 @@ Chains                      Shift clock     Flops      Inverting
 11                          ``clk_cfg``     520        no
 ==========================  ==============  =========  ==========
 
-The lengths are those of the first pass of release 2.0, as the own scan check traced and shifted them
-on its final netlist (release 1.1: 1,518 to 1,521 flops on the ``clk_core`` chains). The scan flops
-have only a ``QN`` output, so the data inverts at every flop and a chain of odd length inverts from
-``scan_in`` to ``scan_out``.
+The lengths are those of the run of ``runs/grid-2.0.rst``, the same as in the first pass, as the own
+scan check traced and shifted them on its final netlist (release 1.1: 1,518 to 1,521 flops on the
+``clk_core`` chains). The scan flops have only a ``QN`` output, so the data inverts at every flop and
+a chain of odd length inverts from ``scan_in`` to ``scan_out``.
 
 The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
 on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both to
-0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us). In the first pass of release 2.0
-shift mode met setup with +554.0 ps at SS and hold with +9.2 ps at FF. A change of ``scan_en`` is not
+0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us). In the run of ``runs/grid-2.0.rst``
+shift mode met setup with +552.5 ps at SS and hold with +9.6 ps at FF. A change of ``scan_en`` is not
 timed in either mode, so the tester should leave a full shift period between a change of ``scan_en``
 and the next clock edge.
 
@@ -287,7 +291,7 @@ Views
 views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
 is that of release 1.1 (``runs/release-1.1.rst``), whose layout is the one signed off in signoff-5.
 ``make views`` on the main line builds the views of release 2.0, which ``make check-views`` passed
-in its first pass (``runs/first-pass-2.0.rst``); they are not yet a hand-off set.
+on the build of ``runs/grid-2.0.rst``; they are not yet a hand-off set.
 
 ==========================  ==========================  ===============================================
 File                        Corner                      Contents
@@ -325,15 +329,15 @@ adapting, at TT.
 =============================  ==========  ==========
 Figure                         2.0         1.1
 =============================  ==========  ==========
-Total                          65.3 mW     66.8 mW
+Total                          65.6 mW     66.8 mW
 SRAM macros (estimate)         41.4 mW     41.4 mW
 Registers                      10.5 mW     11.4 mW
 Combinational cells            9.2 mW      9.1 mW
-Clock network                  4.2 mW      4.9 mW
+Clock network                  4.5 mW      4.9 mW
 Leakage, within the above      1.0 mW      1.1 mW
 =============================  ==========  ==========
 
-The 2.0 column is from the first pass (``runs/first-pass-2.0.rst``) and the 1.1 column from
+The 2.0 column is from the run of ``runs/grid-2.0.rst`` and the 1.1 column from
 ``2f1ac53``. The time-shared engine has a quarter fewer registers, but the register power fell by only
 8%, most likely because the engine's registers switch only while it iterates, and the new engine
 iterates for a third of each 1,000 cycles where the old one did for a fifth. The SRAMs, which did not
@@ -346,9 +350,9 @@ in all), and the static drop analysis uses the same figures.
 Known limits
 ------------
 
-* Release 2.0 is not signed off. Its first pass fails only where the locked test cases expect the
+* Release 2.0 is not signed off. Its sign-off runs fail only where the locked test cases expect the
   update engine's iteration length of release 1.1 in ``UPDATE_MAX`` (``signoff/pending``).
-* Setup at SS keeps +18.9 ps and hold at FF +9.2 ps in the first pass of release 2.0, against
+* Setup at SS keeps +19.5 ps and hold at FF +9.6 ps in release 2.0 (``runs/grid-2.0.rst``), against
   +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
   than the block alone, so the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
