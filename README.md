@@ -11,8 +11,9 @@ block is hardened flat on ASAP7.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the layout of the first full pass of release 2.0, made by
-`make views` in the build of `runs/first-pass-2.0.rst` (commit `2fac366`).
+The picture is the layout of release 2.0 on the main line, made by `make
+views` in the build of the sign-off run of `runs/grid-2.0.rst` (commit
+`9c437bb`).
 
 ## Status
 
@@ -36,15 +37,17 @@ replaces the update engine by one that does an iteration's arithmetic on a
 single complex multiply-accumulate unit (`runs/engine-2.0.rst`), and lays the
 block out again in a smaller outline of 212.544 x 153.360 um with a new
 power grid. The RTL is frozen at `ae6e949`, with one later fix, `1c7aac6`
-(specification, RTL freeze). Its first whole sign-off run gives SIGNOFF OPEN:
-every check passes but the items in `signoff/pending`, which all come from
-one conflict with the locked test cases (see Open).
+(specification, RTL freeze). Its first full pass (`runs/first-pass-2.0.rst`)
+and the whole sign-off after the grid's straps were narrowed for the kit's
+wide supply vias (`runs/grid-2.0.rst`) both give SIGNOFF OPEN: every check
+passes but the items in `signoff/pending`, which all come from one conflict
+with the locked test cases (see Open).
 
 ## Targets and results
 
-Every figure of release 2.0 comes from its first full pass
-(`runs/first-pass-2.0.rst`, commit `2fac366`), and every figure of release
-1.1 from its release run (`runs/release-1.1.rst`, commit `2f1ac53`), except
+Every figure of release 2.0 comes from its latest whole sign-off run
+(`runs/grid-2.0.rst`, commit `9c437bb`), and every figure of release 1.1
+from its release run (`runs/release-1.1.rst`, commit `2f1ac53`), except
 in the rows of the iteration and the update engine: the lengths with a
 reload and at 20 terms come from the engine's unit testbench, and the cells
 and registers of both engines from one synthesis setting with the unit
@@ -52,31 +55,31 @@ borders kept (`runs/engine-2.0.rst`, commit `ae6e949` against `2f1ac53`).
 The last column names the sign-off check, or the project's own check that
 `make signoff` runs first.
 
-| Target | Limit | Release 2.0, first pass | Release 1.1 | Source |
+| Target | Limit | Release 2.0 (`9c437bb`) | Release 1.1 | Source |
 |---|---|---|---|---|
 | Sample interval | at most 20 cycles | 20 | 20 | bench, `workload` |
 | Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | 64 to 64 | bench; own check on the final netlist |
 | RLS iteration | at most 1,000 cycles | 315 (371 with a reload; 822 at 20 terms, 721 with a reload) | 216 (296 with a reload; 457 at 20 terms) | bench, `workload`; engine unit bench |
 | Update engine | at most half of release 1.1 | 30,328 cells, 5,284 registers (47.6%) | 63,655 cells, 9,247 registers | `make unit-cells` (`runs/engine-2.0.rst`) |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +18.9 ps (func), +554.0 ps (shift) | +7.9 ps (func), +553.4 ps (shift) | slack |
-| Hold at SS, TT and FF | slack >= 0 | +9.2 ps at FF, +15.5 ps at TT, +25.8 ps at SS | +7.6 ps at FF, +15.7 ps at TT, +20.1 ps at SS | slack |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +19.5 ps (func), +552.5 ps (shift) | +7.9 ps (func), +553.4 ps (shift) | slack |
+| Hold at SS, TT and FF | slack >= 0 | +9.6 ps at FF, +15.2 ps at TT, +26.4 ps at SS | +7.6 ps at FF, +15.7 ps at TT, +20.1 ps at SS | slack |
 | West ports, 529 ps in and out | met | met | met | slack, sdc |
 | Observation input, 366 ps | met | met | met | slack, sdc |
 | Register port, 1.6 ns | met | met | met | slack, sdc |
-| Port registers near the mean clock arrival | 30 ps | 5.8 ps | 8.4 ps | clocks |
+| Port registers near the mean clock arrival | 30 ps | 6.6 ps | 8.4 ps | clocks |
 | Sinks per register | at most 24 | at most 22 | at most 24 | own check, final netlist |
-| SLVT share | at most 32% of cells | 13.2% | 13.2% | own check, final netlist |
-| Starting utilization | 54% | 53.9% at the floorplan, 56.4% routed | 54.0% at the floorplan, 56.8% routed | own check; size |
+| SLVT share | at most 32% of cells | 12.1% | 13.2% | own check, final netlist |
+| Starting utilization | 54% | 53.9% at the floorplan, 56.5% routed | 54.0% at the floorplan, 56.8% routed | own check; size |
 | Die area | at most 41,510 um2 | 32,596 um2 (212.544 x 153.360 um) | 41,505 um2 (240.192 x 172.800 um) | goals |
-| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.35%, VSS 0.81% (9.42 and 5.64 mV) | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | ir; goals |
-| Feed points with a node of the drop analysis | all | 114 of 114 VDD, 120 of 120 VSS | 154 of 154 VDD, 132 of 154 VSS | grid; own floorplan check |
+| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.02%, VSS 0.71% (7.16 and 4.98 mV) | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | ir; goals |
+| Feed points with a node of the drop analysis | all | 228 of 228 VDD, 234 of 234 VSS | 154 of 154 VDD, 132 of 154 VSS | grid; own floorplan check |
 | Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | 7 of 7 items pass | crossings |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | drc, lvs, routing |
-| View checks | within 3 ps | 0.42 ps SS, 0.27 ps FF | 0.82 ps SS, 0.27 ps FF | own check, `make check-views` |
-| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 1,884 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; synthesized to RTL proved but for 3,196 of 53,488 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
-| Cells | about 50,000 (original estimate) | 69,419 synthesized, 82,162 placed | 102,697 synthesized, 114,357 placed | size |
+| View checks | within 3 ps | 0.42 ps SS, 0.19 ps FF | 0.82 ps SS, 0.27 ps FF | own check, `make check-views` |
+| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 1,898 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; synthesized to RTL proved but for 3,196 of 53,488 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
+| Cells | about 50,000 (original estimate) | 69,419 synthesized, 82,529 placed | 102,697 synthesized, 114,357 placed | size |
 | SRAM macros | eight | seven (one lane needs one coefficient memory) | seven | layout |
-| Power, typical workload | | 65.3 mW, 41.4 mW of it in the SRAMs (estimate) | 66.8 mW, 41.4 mW of it in the SRAMs (estimate) | power |
+| Power, typical workload | | 65.6 mW, 41.4 mW of it in the SRAMs (estimate) | 66.8 mW, 41.4 mW of it in the SRAMs (estimate) | power |
 | Testbench | | bench 8 of 11 runs, coverage and mutants open (locked cases); with the stand-in cases (`make standin-function` on the same RTL) 11 of 11, 99.7% of lines, 99.3% of branches, mutants 27 of 30 and 18 of 20 | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | bench, coverage, mutants |
 
 ## Closed and open
@@ -88,7 +91,7 @@ fourth review in `doc/design_review.rst`), the time-shared engine with its unit
 testbench at 10 and 20 terms, the RTL freeze, the per-unit synthesis record,
 the outline derived from the new area (specification, Size; `doc/flow.rst`),
 macro placement, pins, power grid and feed points laid out again, scan, clock
-tree, routing, the ECO stage, GDS and views, and one whole recorded sign-off.
+tree, routing, the ECO stage, GDS and views, and two whole recorded sign-offs.
 The own checks pass on the final netlist and on the views.
 
 Open, and known limits:
@@ -105,13 +108,16 @@ Open, and known limits:
   expect 315 (`tests/cases/standin`, `make standin-function`) pass the bench,
   coverage and mutants, which is the project's own stand-in, not a sign-off.
 - Placed timing before routing misses the bar of 5% of the period
-  (-54.8 ps against -40.7 ps) on two endpoints of the basis generator, which
+  (-54.7 ps against -40.7 ps) on two endpoints of the basis generator, which
   is unchanged since release 1.0; the repair after the clock tree closes them.
   A trial RTL change that removed them moved the worst placed path into the
   engine at -100 ps (`runs/first-pass-2.0.rst`).
-- The stock DRC markers in the rules that want each V5 and V6 cut as wide as
-  its wire remain: the kit's via rules give such cuts only for 0.288 um
-  straps, and the grid's straps are 0.544 um (`runs/first-pass-2.0.rst`).
+- The power grid's M6 and M7 straps are 0.288 um wide, so that the kit's
+  wide supply vias fit them and the deck's V6.M7.AUX.2 marks no cut; the
+  stock markers fell from 60,295 to 27,489. V5.M6.AUX.2 still marks every
+  V5 cut under a horizontal M6 wire (`runs/grid-2.0.rst`). On the tightest
+  VDD row the drop analysis's node lies only 5 nm inside its feed box, so a
+  new outline or SoC grid needs the floorplan check and its own analysis.
 - The block's drop figures hold only for the SoC's M8 straps at the assumed
   offsets (`doc/integration.rst`, Supply and Placement rules).
 - The SRAMs have typical-only timing models, so every path, power figure and
@@ -142,9 +148,9 @@ Open, and known limits:
   which found no difference.
 - From a random start state some RTL assertions fire at time 0, before reset
   acts (RTL simulation only; `tb/README.rst`).
-- ASAP7 has no sign-off DRC deck beyond the flow's: the deck ran on 71 of the die's 352
-  windows, and 60,295 markers in rules that stock blocks break too are not
-  judged. LVS traced metal and vias to the cells' pins without device
+- ASAP7 has no sign-off DRC deck beyond the flow's: the deck ran on 71 of
+  the die's 352 windows, and 27,489 markers in rules that stock blocks break
+  too are not judged. LVS traced metal and vias to the cells' pins without device
   extraction, and the SRAMs are black boxes.
 
 ## Build and test
@@ -166,7 +172,8 @@ otherwise idle machine.
 `make` builds everything from the committed files up to the routed layout,
 its views and the picture, in about six minutes on four threads. `make
 signoff` also runs the own netlist checks and then the whole sign-off, in
-about 41 minutes at four jobs for release 2.0 (`runs/first-pass-2.0.rst`);
+about 40 minutes at four jobs for release 2.0 (`runs/first-pass-2.0.rst`,
+`runs/grid-2.0.rst`);
 release 1.1 took about 80 minutes with a peak of about 21 GB of memory in use
 on the whole machine (`runs/signoff-5.rst`). `make signoff
 SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
