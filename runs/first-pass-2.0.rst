@@ -96,7 +96,7 @@ of 40,620 compare points, mostly in the lane's products).
 Placement before routing
 ------------------------
 
-The issue of this release asks for placed timing within 5 % of the period before routing, at SS with
+The targets of this release ask for placed timing within 5 % of the period before routing, at SS with
 scan flops, clock gates, OCV and uncertainty: -40.7 ps. The placement of this build reads -54.8 ps
 (TNS -1.05 ns, 108 endpoints below zero) in the flow's report, with ideal clocks and no timing repair
 yet. Only two endpoints lie beyond the bar, ``u_basis_generator.u_lower.first_q_rounded[18]``

@@ -5,7 +5,7 @@ The first full pass of release 2.0 (``runs/first-pass-2.0.rst``) left 60,295 sto
 71 windows that the deck ran, 38,660 of them in two rules: V6.M7.AUX.2 (21,220) and V5.M6.AUX.2
 (17,440). Both want each via cut to be exactly as wide as the wire above it, and the grid's V5 and V6
 cuts under its 0.544 um straps were 24 x 32 and 32 x 32 nm arrays. The sign-off does not judge these
-rules, since stock blocks break them too, but the review of release 1.1 asked for a via array of the
+rules, since stock blocks break them too, but the targets of release 2.0 ask for a via array of the
 kit's own rules that carries the current with fewer markers wherever there is one.
 
 The kit has two such rules for the supply: ``M6_M5widePWR1p152``, whose V5 cuts are 24 x 288 nm, and

@@ -101,9 +101,9 @@ Open, and known limits:
   expect release 1.1's 216 cycles, and the new engine takes 315. Those three
   bench runs and their six gate-level runs fail on that one read alone, and
   coverage and mutants can't be judged while they fail; all eleven items are
-  in `signoff/pending`. The issue asked for the locked files to pass
-  unchanged and for only the workload's figure line to change; both cannot
-  hold, and the workload case also had to change its status read of the same
+  in `signoff/pending`. The targets of release 2.0 ask for the locked files
+  to pass unchanged and for only the workload's figure line to change; both
+  cannot hold, and the workload case also had to change its status read of the same
   register (`runs/engine-2.0.rst`). Stand-in copies of the three cases that
   expect 315 (`tests/cases/standin`, `make standin-function`) pass the bench,
   coverage and mutants, which is the project's own stand-in, not a sign-off.
