@@ -165,8 +165,8 @@ line, with the pending items above), the same three checks with the stand-in
 cases (`make standin-function`, which must pass), synthesis and the layout
 flow through global placement with the floorplan, scan and constraint checks,
 the equivalence proof of the placed netlist against the RTL, and the early
-sign-off run on the placed design. From a fresh clone of `82ffbfd` with an
-empty build folder and an empty HOME, `.ci/run` took 16 minutes on an
+sign-off run on the placed design. From a fresh clone of `0ed8dc0` with an
+empty build folder and an empty HOME, `.ci/run` took 15 minutes on an
 otherwise idle machine.
 
 `make` builds everything from the committed files up to the routed layout,
