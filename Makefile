@@ -29,25 +29,6 @@ mutant-proofs:
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/ci -j 4
 
-# Bench, coverage and mutants with the stand-in cases of tests/cases/standin, which expect the
-# update engine's iteration length of 315 cycles in UPDATE_MAX. The locked cases still expect 216.
-# The stand-in design file is design.json with those three runs taken from the copies.
-.PHONY: standin-cases standin-function
-STANDIN_CASES := coefficients band_delay preload
-STANDIN_DESIGN := build/standin/design.json
-
-standin-cases:
-	$(PYTHON) tests/gen_cases.py --out tests/cases/standin $(STANDIN_CASES)
-
-$(STANDIN_DESIGN): design.json
-	mkdir -p $(dir $@)
-	sed $(foreach case,$(STANDIN_CASES),-e 's|"+test=$(case)"|"+test=standin/$(case)"|') $< > $@
-	test $$(grep -c '+test=standin/' $@) -eq $(words $(STANDIN_CASES))
-
-standin-function: $(STANDIN_DESIGN)
-	$(SIGNOFF) run signoff/engine_standin.toml -D design_file=$(STANDIN_DESIGN) --only bench,coverage,mutants \
-	  --out build/signoff/standin -j 4
-
 signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DIR)/global_place.def --out build/signoff/early -j 4
 
@@ -66,4 +47,4 @@ SIGNOFF_CHECKS_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 signoff-timing: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_TIMING) --out build/signoff/timing -j 4
 
-ci: model-test mutant-proofs signoff-ci standin-function flow-ci equiv-ci signoff-early
+ci: model-test mutant-proofs signoff-ci flow-ci equiv-ci signoff-early

@@ -39,8 +39,8 @@ Die                        212.544 x 153.360 um, 32,596 um2 (release 1.1: 41,505
 
 The width is a whole number of 0.432 um steps and the height of 2.16 um steps. A step of 0.432 um is
 8 placement sites and 9 M5 tracks, and 2.16 um is 8 rows and 45 M4 tracks, so the core edges and the
-macros that sit flush with them fall on sites, rows and tracks alike. The die is within the
-41,510 um2 of the specification's limits, which were set for release 1.1.
+macros that sit flush with them fall on sites, rows and tracks alike. The die meets the
+specification's outline goal of release 2.0, at most 32,600 um2 (release 1.1: 41,510).
 
 This is larger than the 190 x 136 um of the plan, because the netlist holds about twice the
 7,800 um2 of cells that the plan assumed.

@@ -28,19 +28,22 @@ Qm.f           signed two's complement, m integer bits including sign
 Size
 ~~~~
 
-The planned size is about 100,000 cells with ``LANES = 1``, which is the
-``cells`` figure of the specification's limits. The trial synthesis
-(``runs/trial-synthesis.rst``, commit ``0eba94e``) is its source: 111,618 cells
-(19,398 registers) with ``LANES = 2`` and 96,868 cells (15,885 registers) with
-``LANES = 1``. The original estimate of the requirements was about 50,000
-cells, and one lane is the nearer to it, so the block is built with one lane and
-ten terms per band at the same sample rate. Both values build and simulate.
+The requirements estimate the block at about 50,000 cells. The ``cells``
+figure of the specification's limits, 100,000, is a ceiling on the
+synthesized cells at twice that estimate, and the sign-off allows 1.5 times
+the ceiling. The trial synthesis (``runs/trial-synthesis.rst``, commit
+``0eba94e``) gave 111,618 cells (19,398 registers) with ``LANES = 2`` and
+96,868 cells (15,885 registers) with ``LANES = 1``. One lane is the nearer to
+the estimate, so the block is built with one lane and ten terms per band at
+the same sample rate. Both values build and simulate.
 Release 1.1 (RTL ``61e1ce3``) synthesized to 102,704 cells (17,229
 registers, 20,071 um2), 63,655 of them (9,247 registers) in the update engine,
 which had more than three times the throughput it needs. Release 2.0 runs the
 engine on one MAC unit (see `Engine datapath`_): 30,328 cells (5,284
 registers) in the engine and 69,204 cells (13,266 registers, 15,605 um2) in
-all, by the same synthesis (``runs/engine-2.0.rst``).
+all, by the same synthesis with unit borders kept (``runs/engine-2.0.rst``).
+The planned size of release 2.0 is its frozen netlist: the flat synthesis of
+RTL ``1c7aac6`` gives 69,419 cells.
 
 Rounding
 ~~~~~~~~

@@ -1,6 +1,7 @@
 # Honeyguide-DPD sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
+# Ceiling on synthesized cells: twice the specification's estimate of about 50,000
 cells = 100000
 
 [limits]
@@ -92,7 +93,7 @@ max = 64
 figure = "bench_update_max_cycles"
 max = 1000
 
-# Outline at RTL freeze: 54% starting utilization at 1.4 to 1 gives a die of 240.192 x 172.800 um
+# Outline of release 2.0: 54% starting utilization at 1.4 to 1 gives a die of 212.544 x 153.360 um
 [[goal]]
 figure = "die_area_um2"
-max = 41510
+max = 32600

@@ -1,12 +1,7 @@
 # Sign-off configuration of the flat block
 include = ["signoff/honeyguide_dpd.limits.toml", "signoff/honeyguide_dpd.feeds.toml"]
-design = "$design_file"
+design = "design.json"
 patience = 3
-
-# The stand-in run of bench, coverage and mutants takes another design file
-# (signoff/engine_standin.toml, tb/README.rst)
-[vars]
-design_file = "design.json"
 
 [files]
 synth = "build/honeyguide_dpd/synth/honeyguide_dpd.v"

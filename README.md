@@ -70,7 +70,7 @@ The last column names the sign-off check, or the project's own check that
 | Sinks per register | at most 24 | at most 22 | at most 24 | own check, final netlist |
 | SLVT share | at most 32% of cells | 12.1% | 13.2% | own check, final netlist |
 | Starting utilization | 54% | 53.9% at the floorplan, 56.5% routed | 54.0% at the floorplan, 56.8% routed | own check; size |
-| Die area | at most 41,510 um2 | 32,596 um2 (212.544 x 153.360 um) | 41,505 um2 (240.192 x 172.800 um) | goals |
+| Die area | at most 32,600 um2 (1.1: 41,510) | 32,596 um2 (212.544 x 153.360 um) | 41,505 um2 (240.192 x 172.800 um) | goals |
 | Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.02%, VSS 0.71% (7.16 and 4.98 mV) | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | ir; goals |
 | Feed points with a node of the drop analysis | all | 228 of 228 VDD, 234 of 234 VSS | 154 of 154 VDD, 132 of 154 VSS | grid; own floorplan check |
 | Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | 7 of 7 items pass | crossings |
@@ -130,16 +130,16 @@ Open, and known limits:
 - The block runs one kernel lane (`LANES = 1`, ten terms per band), so it has
   seven SRAM macros instead of eight, and it synthesizes to about 69,000
   cells against the original estimate of 50,000 (`doc/spec.rst`, Size).
-- Where the specification's limits misstate or omit the requirements:
-  `cells = 100000` is the planned size of release 1.0 from the trial
-  synthesis, not the requirements' estimate, and is now far above the
-  block; the macro power of the limits is added to each macro's Liberty
-  power instead of standing for it; the limits have no port entries for the
-  scan ports in functional mode, the functional ports in shift mode or the
-  drivers of the clock, reset and test ports, which
-  `signoff/honeyguide_dpd.toml` adds (40% of the clock for the scan ports in
-  func mode, 4 ns in shift, BUFx2 drivers); and the requirements' eight SRAMs
-  assume two lanes.
+- Cells: the requirements estimate about 50,000; the specification's limits
+  set a ceiling of 100,000 synthesized cells (twice the estimate, and the
+  sign-off allows 1.5 times it); release 2.0 synthesizes to 69,419.
+- Where the specification's limits misstate or omit the requirements: the
+  macro power of the limits is added to each macro's Liberty power instead
+  of standing for it; the limits have no port entries for the scan ports in
+  functional mode, the functional ports in shift mode or the drivers of the
+  clock, reset and test ports, which `signoff/honeyguide_dpd.toml` adds (40%
+  of the clock for the scan ports in func mode, 4 ns in shift, BUFx2
+  drivers); and the requirements' eight SRAMs assume two lanes.
 - Five mutants survive in the stand-in run; each is shown equivalent to the
   design by a short argument whose properties `tb/prove_survivors.py` proves
   by k-induction (`tb/README.rst`).
