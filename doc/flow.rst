@@ -150,18 +150,24 @@ rounded by the grid generator and drift from one feed pitch to the next. The M7 
 repeat every 5.4 um. Release 2.0's first pass, like release 1.1, had 0.544 um straps at half the
 count, with square cuts that the deck marks (``runs/grid-2.0.rst``).
 
-Every M6 strap sits 0.13 um above the centre of the M8 strap, for the sake of the drop analysis. The
-analysis feeds a rail only at a node of its mesh inside the feed box, the 0.288 um square of the M7
-strap around the feed point. It puts a node every 0.64 um along an M7 strap, starting 0.32 um above
-the strap's lower end, and an M6-M7 via less than 0.32 um above a node is merged into that node; a via
-farther above becomes a node of its own. The nodes shift by 0.04 um against the feed rows from one row
-to the next. On this outline the lift keeps a node in every box of both rails, 5 nm inside the box on
-the tightest VDD row and 14 nm on the tightest VSS row. The margin depends on where the M7 straps start
-against the feed rows, so a new outline must pass the check below again. In release 1.1 the VSS row at
-y = 18.75 um lost its nodes this way (node at 18.471 um, box from 18.478 um).
+Every M6 strap lies on the centre line of its M8 strap, so the M6-M7 via of each feed box sits in the
+box centre. The drop analysis feeds a rail only at a node of its mesh inside the feed box, the 0.288 um
+square of the M7 strap around the feed point. It puts a node every 0.64 um along an M7 strap, starting
+0.32 um above the strap's lower end. An M6-M7 via less than 0.32 um above a node is merged into that
+node; a via farther above becomes a node of its own. The feed rows of a rail repeat every 25 um,
+0.04 um more than 39 node steps, so from one row to the next the feed via lies 0.04 um higher above
+the node below it, 0.2 um over the six rows. ``pdn_feed.tcl`` therefore moves the lower end of each
+rail's M7 straps into the die margin, to 1.710 um for VDD and 2.050 um for VSS, where the feed via of
+the lowest row lies 0.38 um above its node and that of the highest row 0.58 um. Every feed via is then
+a node of its own in the centre of its box, 144 nm from both edges on every row of both rails, and
+stays so if the straps' ends or the feed rows move by up to 0.06 um. The block pins on the M7 straps
+follow their ends. Release 2.0's first grid lifted the M6 straps 0.13 um instead and left its nodes
+as little as 5 nm inside a VDD box and 14 nm inside a VSS box; release 1.1 lost the VSS row at
+y = 18.75 um this way (node at 18.471 um, box from 18.478 um).
 
-The floorplan check fails if a feed box holds no M6-M7 via of its rail, or no mesh node as the
-analysis places them.
+The floorplan check fails if a feed box holds no M6-M7 via of its rail, no mesh node as the
+analysis places them, or no node at least a quarter of the box (72 nm) inside both edges; it gives
+the smallest such margin of each rail.
 
 Between M6 and M7 each crossing has four cuts of 288 x 32 nm at a pitch of 0.08 um, 48 nm apart against
 the kit's 45 nm (the default puts them 34 nm apart). Between a 0.12 um M5 strap and an M6 strap there

@@ -41,6 +41,7 @@ export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export HOLD_BUFFERS_PER_PIN = 5
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_feed.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

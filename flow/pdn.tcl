@@ -28,16 +28,14 @@ set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 # is rounded by the grid generator and drifts per feed pitch.
 # The M6 and M7 straps are 0.288 um wide, the width of the kit's wide supply via rules, whose cuts span
 # the strap as the deck wants (V5.M6.AUX.2, V6.M7.AUX.2).
-# The straps sit 0.13 um above the SoC strap centre. The drop analysis merges an M6-M7 via into the M7
-# mesh node up to 0.32 um below it, and feeds a rail only through a node inside the 0.288 um feed box.
-# On this outline the lift keeps a node in every box, 5 nm inside it on the tightest VDD row; the
-# floorplan check fails where one is missing.
-set m6_lift 0.13
+# Each strap lies on the centre line of its SoC strap, so the M6-M7 via of every feed box sits in the
+# box centre. pdn_feed.tcl sets the lower ends of the M7 straps so that the drop analysis makes each of
+# those vias a mesh node of its own; the floorplan check holds every node a quarter of the box inside.
 set m6_width 0.288
 set m6_count 17
 foreach {net feed_row} $feed_rows {
   for {set k 0} {$k < $m6_count} {incr k} {
-    set row [expr {$feed_row + $m6_lift + round($k * $feed_pitch / $m6_count * $dbu) / double($dbu)}]
+    set row [expr {$feed_row + round($k * $feed_pitch / $m6_count * $dbu) / double($dbu)}]
     set offset [expr {fmod($row - $core_bottom, $feed_pitch)}]
     # A set whose first strap would stick out below the core starts one feed pitch higher.
     if {$offset < $m6_width / 2} {

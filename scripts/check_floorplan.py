@@ -235,7 +235,7 @@ def main():
             low, high = sorted((int(start), int(end)))
             m7_wires.setdefault((words[1], int(x)), []).append((low, high, int(width)))
     for net, points in sorted(feed_points.feed_points(feed_points.m7_straps(def_text)).items()):
-        no_via, no_node = [], []
+        no_via, no_node, margins = [], [], []
         for x, y in points:
             x, y = round(x * dbu), round(y * dbu)
             low, high, width = next(wire for wire in m7_wires[(net, x)] if wire[0] <= y <= wire[1])
@@ -245,14 +245,25 @@ def main():
             nodes = mesh_nodes(low, high, strap_vias, round(MESH_STEP_UM * dbu))
             if not any(box_low <= via <= box_high for via in strap_vias):
                 no_via.append((x / dbu, y / dbu))
-            if not any(box_low <= node <= box_high for node in nodes):
+            inside = [min(node - box_low, box_high - node) for node in nodes if box_low <= node <= box_high]
+            if not inside:
                 no_node.append((x / dbu, y / dbu))
+            else:
+                margins.append((max(inside), x / dbu, y / dbu, width))
         check(points and not no_via, "%s: %d of %d feed boxes hold an M6-M7 via%s" % (
             net, len(points) - len(no_via), len(points),
             "" if not no_via else ", first miss at (%.3f, %.3f)" % no_via[0]))
         check(points and not no_node, "%s: %d of %d feed boxes hold a mesh node of the drop analysis%s" % (
             net, len(points) - len(no_node), len(points),
             "" if not no_node else ", first miss at (%.3f, %.3f)" % no_node[0]))
+        # Each node at least a quarter of the box inside its edges, so that a few nanometres of change
+        # in the outline or the straps keep it in the box
+        if margins:
+            margin, x, y, width = min(margins)
+            check(margin >= width // 4, "%s: every node at least %d nm inside its feed box, the smallest %d nm at (%.3f, %.3f)"
+                  % (net, width // 4, margin, x, y))
+        else:
+            check(False, "%s: no node inside any feed box" % net)
 
     # Scan chains: scan_in[k] to scan_out[k] through SI and QN, one clock domain each
     directions = {words[1]: words[words.index("DIRECTION") + 1] for words in sections["PINS"] if "DIRECTION" in words}
