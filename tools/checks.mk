@@ -122,16 +122,21 @@ check-util-bad: $(FLOORPLAN_ODB)
 check-floorplan: $(PLACED_DEF_FILE)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF_FILE) --config flow/config.mk
 
-# The same placement against an outline one site step wider, and with its M6-M7 supply vias moved
+# The same placement against an outline one site step wider, with its M6-M7 supply vias moved, and with
+# the lower ends of its M7 straps moved
 check-floorplan-bad: $(PLACED_DEF_FILE)
 	mkdir -p $(CHECK_DIR)/bad
 	sed 's/^export CORE_WIDTH_UM = .*/export CORE_WIDTH_UM = 236.304/' flow/config.mk > $(CHECK_DIR)/bad/config.mk
 	! $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF_FILE) --config $(CHECK_DIR)/bad/config.mk > $(CHECK_DIR)/bad/floorplan.txt
 	grep "^FAIL die" $(CHECK_DIR)/bad/floorplan.txt
-	$(PYTHON) tests/checks/damage_grid.py $(PLACED_DEF_FILE) $(CHECK_DIR)/bad/grid.def
+	$(PYTHON) tests/checks/damage_grid.py --vias $(PLACED_DEF_FILE) $(CHECK_DIR)/bad/grid.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DIR)/bad/grid.def --config flow/config.mk > $(CHECK_DIR)/bad/grid.txt
-	grep "^FAIL VDD: .* feed points" $(CHECK_DIR)/bad/grid.txt
-	grep "^FAIL VSS: .* feed points" $(CHECK_DIR)/bad/grid.txt
+	grep "^FAIL VDD: .* feed boxes hold an M6-M7 via" $(CHECK_DIR)/bad/grid.txt
+	grep "^FAIL VSS: .* feed boxes hold an M6-M7 via" $(CHECK_DIR)/bad/grid.txt
+	$(PYTHON) tests/checks/damage_grid.py --m7-ends $(PLACED_DEF_FILE) $(CHECK_DIR)/bad/ends.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DIR)/bad/ends.def --config flow/config.mk > $(CHECK_DIR)/bad/ends.txt
+	grep "^FAIL VDD: every node at least" $(CHECK_DIR)/bad/ends.txt
+	grep "^FAIL VSS: every node at least" $(CHECK_DIR)/bad/ends.txt
 
 # Four-state run of the synthesized netlist, with a core and a configuration reset in traffic
 check-xprop: $(CHECK_DIR)/cells.v $(SYNTH_NETLIST_FILE)

@@ -54,7 +54,7 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION_TARGET CORE_ASPECT_WIDE CORE_WIDTH_UM COR
 	IO_CONSTRAINTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 MACRO_SETTINGS := MACRO_PLACEMENT_TCL MACRO_HALO_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO HOLD_BUFFERS_PER_PIN
 TAPCELL_SETTINGS := TAPCELL_TCL
-PDN_SETTINGS := PDN_TCL
+PDN_SETTINGS := PDN_TCL POST_PDN_TCL
 GLOBAL_PLACE_SETTINGS := SCAN_CHAINS_CORE POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL
 DETAIL_PLACE_SETTINGS := POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
@@ -75,7 +75,7 @@ MACRO_KEY := $(call step_key,2_2_floorplan_macro,--after $(KEYS)/2_1_floorplan.k
 	--settings $(MACRO_SETTINGS))
 TAPCELL_KEY := $(call step_key,2_3_floorplan_tapcell,--after $(KEYS)/2_2_floorplan_macro.key --files flow/tapcell.tcl \
 	--settings $(TAPCELL_SETTINGS))
-PDN_KEY := $(call step_key,2_4_floorplan_pdn,--after $(KEYS)/2_3_floorplan_tapcell.key --files flow/pdn.tcl \
+PDN_KEY := $(call step_key,2_4_floorplan_pdn,--after $(KEYS)/2_3_floorplan_tapcell.key --files flow/pdn.tcl flow/pdn_feed.tcl \
 	--settings $(PDN_SETTINGS))
 STITCH_KEY := $(call step_key,3_1_place_gp_skip_io,--after $(KEYS)/2_4_floorplan_pdn.key --files flow/scan_stitch.tcl \
 	--settings $(GLOBAL_PLACE_SETTINGS))
