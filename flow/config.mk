@@ -61,8 +61,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_def.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# Hold is repaired to 10 ps (the SDC is in ps), since routing and extraction take a few ps of it back.
-export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 20 ps and hold to 12 ps (the SDC is in ps), so that the sign-off margins do not
+# rest on one placement: routing and extraction take a few ps of each back, and a small change of any
+# input moves placed paths by up to 20 ps or so at the 90th percentile (runs/placement-spread.rst).
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
