@@ -74,7 +74,9 @@ release 1.1, laid out again for the smaller outline.
 ``clk_cfg`` is at x = 105.276 um and ``clk_core`` at x = 107.292 um.
 
 The supply pins are the block's M7 straps, 39 for VSS and 38 for VDD. They are 0.288 um wide and run
-from y = 2.151 to 151.209 um. VSS straps are centred at x = 3.51 + 5.4 k um for k = 0 to 38 and VDD
+up to y = 151.209 um, from y = 1.710 um for VDD and from y = 2.050 um for VSS (release 1.1: both from
+2.151 um); the lower ends lie in the die margin below the core and are set for the drop analysis
+(see Supply). VSS straps are centred at x = 3.51 + 5.4 k um for k = 0 to 38 and VDD
 straps at x = 6.21 + 5.4 k um for k = 0 to 37, so the rails alternate every 2.7 um (release 1.1:
 0.544 um straps, alternating every 5.4 um).
 
@@ -89,8 +91,8 @@ The block's drop analysis assumed M8 straps every 25 um on each rail, VDD at y =
 VSS at y = 18.75 + 25 k um (k = 0 to 5) in block coordinates, so that the rails alternate every 12.5
 um. That gives 228 feed points on VDD and 234 on VSS, which ``scripts/feed_points.py`` writes from the
 final layout into ``signoff/honeyguide_dpd.feeds.toml``. The block's M6 straps repeat seventeen times
-in that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies under each of these M8
-straps, 0.13 um above its centre. The analysis holds every feed point at the ideal supply, and gives
+in that 25 um pitch, and one strap of each rail, with its M6-M7 via, lies on the centre line of each
+of these M8 straps. The analysis holds every feed point at the ideal supply, and gives
 each SRAM its Liberty power plus the 2.5, 2 or 1 mW that the specification assumes for it.
 
 The specification's limit of 3% static drop covers both levels, because the drop of the SoC's grid
@@ -109,9 +111,11 @@ points within that share while the block draws about 94 mA (see Power).
 
 The figures hold for M8 straps at the offsets above. The drop analysis only feeds a rail where a node
 of its mesh lies inside the 0.288 um feed box, and the block puts an M6-M7 via there for each assumed
-strap. In release 2.0 every feed box of both rails holds a node, as the floorplan check and the
-sign-off's own note (228 VDD and 234 VSS points) show, but on the tightest VDD row the node lies only
-5 nm inside its box; release 1.1 lost the 22 VSS points of one row.
+strap. Its mesh puts a node every 0.64 um along an M7 strap from the strap's lower end, so the block
+starts each rail's M7 straps where every feed via becomes a node of its own. In release 2.0 each feed
+box of both rails holds its node at the box centre, 144 nm from both edges, in the analysis's own
+output and in the floorplan check, which wants at least 72 nm (the grid of ``runs/grid-2.0.rst`` had 5
+nm on its tightest VDD row, and release 1.1 lost the 22 VSS points of one row).
 With the M8 straps shifted by half an M6 pitch (1.39 um), an exploratory run of the release 1.1
 analysis found no node in some feed boxes, lost whole feed rows and read 4.2% on VDD, so an SoC grid
 at another offset or pitch needs its own analysis (``runs/grid-1.1.rst``).
@@ -138,8 +142,9 @@ Placement rules
      - The block's M6 straps and their vias lie under these positions, and its drop figures hold only
        for them (see Supply). In R0 or MY this means a block origin 0 modulo 25 um against the SoC's
        M8 pattern, and in MX or R180 an origin of 9.14 um modulo 25 um, if the SoC's VDD straps are at
-       6.25 + 25 k um. Mirrored in y, the M6 straps lie 0.13 um below the M8 centres instead of above;
-       the drop analysis was run in R0 only.
+       6.25 + 25 k um. The M6 straps lie on the M8 centres in every orientation, but the drop
+       analysis was run in R0 only; mirrored in y, the straps' lower ends, which place the analysis's
+       nodes, lie at the top.
    * - Standard cells at least 1.08 um from the outline
      - The block cuts its own rows by the same 1.08 um (four rows) around its macros. The gap lets the
        SoC's rows end in their own end caps and leaves the pin wires room to turn.
