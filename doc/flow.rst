@@ -327,33 +327,45 @@ Results
 -------
 
 The table gives the flow's own figures for the release 2.0 netlist (69,419 cells after synthesis, RTL
-``1c7aac6``) in its outline with the grid of ``9c437bb`` and the port buffers of ``2fac366``, from the
-build of the whole sign-off run in ``runs/grid-2.0.rst``. The flow's SDC is used at both corners
-(``scan_en`` free). Slack at placement is by ideal clocks before any timing repair, the clock tree row
-is after the repair that follows the tree, and the final figures are on the extracted parasitics.
+``1c7aac6``) in its outline with the grid of ``534dbe0`` and the repair margins of ``f4360b2``, from
+the build of the sign-off record at ``9c2de05``, which the release run rebuilt byte for byte
+(``runs/release-2.0.rst``). The flow's SDC is used at both corners (``scan_en`` free). Slack at
+placement is by ideal clocks before any timing repair, the clock tree row is after the repair that
+follows the tree, and the final figures are on the extracted parasitics.
 
 =================  ========  =========  ========  ========  =====  ======
 Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util
 =================  ========  =========  ========  ========  =====  ======
-Placement          -54.7     -1,036     .         .         .      55.4 %
-Clock tree         +14.2     0          +10.0     .         .      56.3 %
-Global route       +10.6     0          +10.0     14        .      56.6 %
-Detailed route     .         .          .         .         0      56.5 %
-ECO                +13.0     0          +10.1     .         0      56.5 %
-Final, extracted   +13.0     0          +10.1     .         0      56.5 %
+Placement          -57.3     -1,043     .         .         .      55.3 %
+Clock tree         +34.0     0          +12.0     .         .      55.7 %
+Global route       +34.4     0          +12.0     36        .      56.7 %
+Detailed route     .         .          .         .         0      56.7 %
+ECO                +36.5     0          +12.1     .         0      56.7 %
+Final, extracted   +36.5     0          +12.1     .         0      56.7 %
 =================  ========  =========  ========  ========  =====  ======
 
 Placement misses the bar of 5 % of the period (-40.7 ps) that it should meet before routing. Two
 endpoints lie beyond it, both in the basis generator's first kernel sums
-(``u_lower.first_q_rounded[18]`` at -54.7 ps and ``[17]`` at -47.9 ps): a sum of four half products
+(``u_lower.first_q_rounded[18]`` at -57.3 ps and ``[17]`` at -50.8 ps): a sum of four half products
 and the rounding constant behind a scan flop of the smallest drive. That module is unchanged since
-release 1.0, and the repair after the clock tree closes them with 14 ps to spare. The netlist of
-``ae6e949`` placed with the grid of release 1.1 had a worst placed slack of -26 ps;
-``runs/first-pass-2.0.rst`` shows that a placed path can move by 100 ps and more from one placement to
-the next. Global routing left 14 overflowing edges, which detailed routing cleared. The ECO found 3
-endpoints under the hold margin and mended them with 3 cells. The cell area is 11,692 um2 besides the
-macros (release 1.1: 16,732), and 12.1 % of the 82,529 cells are SLVT. From the RTL to the views the
-flow takes about six minutes on four threads.
+release 1.0, and the repair after the clock tree closes them. They are the worst two endpoints in every
+timing-driven placement of this netlist that ``runs/placement-spread.rst`` tried: ``[18]`` at -48 to -57 ps and ``[17]`` at -40 to -51 ps.
+
+Placed paths move with any change of the inputs (``runs/placement-spread.rst``). The flow is
+deterministic at a fixed thread count, and the placer's routability mode never starts (its estimate
+puts the top 1% of the bins at 0.78 of the target), so no congestion hot spot drives the spread, and
+turning the timing-driven mode off makes placed timing far worse (-236 ps) without making it steadier.
+A small change of a setting moves most endpoints by a few picoseconds and a few by up to 80 ps; a
+change of the netlist in one unit moves the placement of its neighbours, by up to 170 ps. Closure
+therefore keeps margin of its own: the repair after the tree aims at 20 ps of setup
+(``SETUP_SLACK_MARGIN``) and 12 ps of hold (``HOLD_SLACK_MARGIN``), and the ECO on the routed database
+mends hold below 12 ps. With those margins three placements that differ by the grid or by the density
+target all closed with 22 to 37 ps of setup in the flow's own final timing.
+
+Global routing left 36 overflowing edges, which detailed routing cleared. The ECO found 11 endpoints
+under the hold margin and mended them with 11 cells. The cell area is 11,602 um2 besides the macros
+(release 1.1: 16,732), and 15.2 % of the cells are SLVT (12.1 % before the repair margins were
+raised). From the RTL to the views the flow takes about six minutes on four threads.
 
 Release 1.1, for comparison, from the build that ``runs/signoff-5.rst`` signed off:
 

@@ -59,8 +59,8 @@ Timing-driven off, density 0.11       -232.4   -49,223  388    3.4     19.8    1
   unit relocates its neighbours. It is not a random spread between two runs of the same inputs, which
   give the same placement.
 - **The two basis endpoints past the bar are stable.** ``u_lower.first_q_rounded[18]`` and ``[17]``
-  stay the worst in every variant of the same netlist, at -48 to -57 ps. Their logic, not the
-  placement, sets them (flow notes, Results).
+  stay the worst two in every timing-driven placement of the same netlist, ``[18]`` at -48 to -57 ps
+  and ``[17]`` at -40 to -51 ps. Their logic, not the placement, sets them (flow notes, Results).
 
 Consequence for closure
 -----------------------
