@@ -38,6 +38,11 @@ first-pass-2.0, run 1      d03269d     full sign-off, FAIL    +19     0       +1
 first-pass-2.0             2fac366     full sign-off, OPEN    +19     0       +9     0         0    11,529
 grid-2.0, trial            (working)   sign-off drc, ir       +21     0       +9     4         4,803 n/a
 grid-2.0                   9c437bb     full sign-off, OPEN    +19     0       +10    0         0    11,564
+placement-spread (8)       7d80c99     detailed placement     -48     -0.61   n/a    n/a       n/a  n/a
+                                       to                     -236    -49.2
+grid-feed                  d911bd3     GDS, sign-off timing   +17     0       +9     n/a       0    n/a
+signoff-2.0                9c2de05     full sign-off, PASS    +40     0       +11    0         0    11,602
+release-2.0                9c2de05     full sign-off, PASS    +40     0       +11    0         0    11,602
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -53,3 +58,10 @@ the build before the port buffer change (``runs/first-pass-2.0.rst``). The ``gri
 0.288 um straps of ``runs/grid-2.0.rst``: the trial at the default M6-M7 cut pitch, whose DRC column
 counts its V6 spacing violations and whose overflow is the global router's, and the whole sign-off of
 the committed grid.
+
+``placement-spread`` gives the range of eight placements: the reference build, six with one setting
+changed and one of the retimed basis term (``runs/placement-spread.rst``). ``grid-feed`` is the grid whose M7 straps start where every feed node
+sits at its box centre, judged by the sign-off's grid, ir, slack, electrical and clocks checks before
+the repair margins were raised. ``signoff-2.0`` is the recorded whole sign-off on main with those
+margins (``f4360b2`` and the documents after it), and ``release-2.0`` the release run from a clean
+clone (``runs/release-2.0.rst``).
