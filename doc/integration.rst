@@ -1,12 +1,11 @@
 Honeyguide-DPD integration notes
 ================================
 
-These notes describe release 2.0 as it stands on the main line: its time-shared update engine and
-smaller outline have passed whole sign-off runs with the failures listed in ``signoff/pending``
-(``runs/first-pass-2.0.rst`` and, with the present power grid, ``runs/grid-2.0.rst``), and it is not
-signed off. Release 1.1 (``2f1ac53``)
-is the signed-off release, and its integration notes are this file at that commit. Where a figure of
-release 1.1 is given here, it is for comparison.
+These notes describe release 2.0 (``9c2de05``), the signed-off release: its time-shared update engine
+and smaller outline give SIGNOFF PASS at the release bars from a clean clone
+(``runs/release-2.0.rst``). Release 1.1 (``2f1ac53``) was the signed-off release before it, and its
+integration notes are this file at that commit. Where a figure of release 1.1 is given here, it is
+for comparison.
 
 Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
 153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
@@ -26,8 +25,8 @@ on the outline. The transmit interface is on the west edge, the observation inpu
 and all the rest on the south edge. The north edge has no pins. A bus runs from bit 0, which is the
 northernmost pin on the west and east edges and the westernmost on the south edge.
 
-Positions are in block coordinates, from the final DEF of the sign-off run of ``runs/grid-2.0.rst``
-(``9c437bb``); the signal pins are those of the first pass. The sides, layers and order are those of
+Positions are in block coordinates, from the final DEF of the release run (``runs/release-2.0.rst``);
+the signal pins are the same as in the first pass of release 2.0. The sides, layers and order are those of
 release 1.1, laid out again for the smaller outline.
 
 .. list-table::
@@ -101,12 +100,13 @@ down to the feed points adds to the block's own. The block takes at most half of
 ====  ===============================  ===========================  =============================
 Rail  Block, at ideal feed points      Left for the SoC's grid      Run
 ====  ===============================  ===========================  =============================
-VDD   1.02% (7.16 mV)                  1.98% (about 13.8 mV)        ``runs/grid-2.0.rst``
-VSS   0.71% (4.98 mV)                  2.29% (about 16.0 mV)        ``runs/grid-2.0.rst``
+VDD   1.05% (7.37 mV)                  1.95% (about 13.6 mV)        ``runs/release-2.0.rst``
+VSS   0.70% (4.90 mV)                  2.30% (about 16.1 mV)        ``runs/release-2.0.rst``
 ====  ===============================  ===========================  =============================
 
-Release 1.1 read 1.19% on VDD and 0.65% on VSS, and the first pass of release 2.0, with half the
-feed points, 1.35% and 0.81%. The SoC's grid must bring each rail to all of its feed
+Release 1.1 read 1.19% on VDD and 0.65% on VSS, the first pass of release 2.0, with half the
+feed points, 1.35% and 0.81%, and the grid of ``runs/grid-2.0.rst``, with its straps 0.13 um off the
+feed rows, 1.02% and 0.71%. The SoC's grid must bring each rail to all of its feed
 points within that share while the block draws about 94 mA (see Power).
 
 The figures hold for M8 straps at the offsets above. The drop analysis only feeds a rail where a node
@@ -163,7 +163,7 @@ arcs on its clock pin.
 Every port budget counts from the mean clock arrival at the port registers, not from the pin. The
 SoC must therefore balance the block's insertion delay against the registers on the far side of each
 interface. For the transmit interface these are the registers of the upsampler and combiner by the
-DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 209 ps (at SS) before it
+DAC, and the SoC's tree has to reach the block's ``clk_core`` pin about 200 ps (at SS) before it
 reaches them. Whatever stays unbalanced comes out of the 529 ps or out of the hold margin of 0 ps
 below. The block's insertion delay is mostly cell delay and falls by almost half from SS to FF, so the
 balance should be made with both Liberty views and not with one number.
@@ -171,25 +171,25 @@ balance should be made with both Liberty views and not with one number.
 The first table gives the mean clock arrival at the port registers of each clock, which the sign-off's
 clock check reports and from which the budgets count. The second gives the clock-tree arcs of the
 Liberty views, the earliest and latest arrival at any register, for a clock pin driven with a 0 ps
-transition. Both are from the run of ``runs/grid-2.0.rst``. The smaller
+transition. Both are from the release run (``runs/release-2.0.rst``). The smaller
 outline shortened the trees: release 1.1 gave 309.9 ps for ``clk_core`` at SS by another measure.
 
 ==========  ==========  ========  ========
 Clock       SS          TT        FF
 ==========  ==========  ========  ========
-clk_core    205.8 ps    154.9 ps  127.3 ps
-clk_cfg     141.0 ps    105.8 ps  86.3 ps
+clk_core    199.5 ps    150.8 ps  124.4 ps
+clk_cfg     148.3 ps    111.9 ps  92.2 ps
 ==========  ==========  ========  ========
 
 ==========  =====================  =====================
 Clock       SS view                FF view
 ==========  =====================  =====================
-clk_core    184.3 to 233.5 ps      113.1 to 141.4 ps
-clk_cfg     126.1 to 139.1 ps      76.6 to 87.6 ps
+clk_core    175.3 to 220.0 ps      107.1 to 140.5 ps
+clk_cfg     136.1 to 147.9 ps      84.7 to 92.9 ps
 ==========  =====================  =====================
 
-Every port register sits within 6.6 ps of the mean arrival of its clock at SS (the limit is
-30 ps; release 1.1: 8.4 ps).
+Every port register sits within 9.5 ps of the mean arrival of its clock at SS (the limit is 5% of
+the period, 40.7 ps; release 1.1: 8.4 ps).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
 output delay that the SoC may use from the common edge. The minimum is 0 ps in every case, so an
@@ -276,7 +276,7 @@ Chains                      Shift clock     Flops      Inverting
 11                          ``clk_cfg``     520        no
 ==========================  ==============  =========  ==========
 
-The lengths are those of the run of ``runs/grid-2.0.rst``, the same as in the first pass, as the own
+The lengths are those of the release run, the same as in the first pass, as the own
 scan check traced and shifted them on its final netlist (release 1.1: 1,518 to 1,521 flops on the
 ``clk_core`` chains). The scan flops have only a ``QN`` output, so the data inverts at every flop and
 a chain of odd length inverts from ``scan_in`` to ``scan_out``.
@@ -284,8 +284,8 @@ a chain of odd length inverts from ``scan_in`` to ``scan_out``.
 The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
 on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both to
-0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us). In the run of ``runs/grid-2.0.rst``
-shift mode met setup with +552.5 ps at SS and hold with +9.6 ps at FF. A change of ``scan_en`` is not
+0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us). In the release run shift mode met
+setup with +554.6 ps at SS and hold with +11.3 ps at FF. A change of ``scan_en`` is not
 timed in either mode, so the tester should leave a full shift period between a change of ``scan_en``
 and the next clock edge.
 
@@ -294,9 +294,8 @@ Views
 
 ``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
 views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
-is that of release 1.1 (``runs/release-1.1.rst``), whose layout is the one signed off in signoff-5.
-``make views`` on the main line builds the views of release 2.0, which ``make check-views`` passed
-on the build of ``runs/grid-2.0.rst``; they are not yet a hand-off set.
+is that of release 2.0, built by ``make`` in the release run's clone, on which ``make check-views``
+passed (``runs/release-2.0.rst``).
 
 ==========================  ==========================  ===============================================
 File                        Corner                      Contents
@@ -337,12 +336,12 @@ Figure                         2.0         1.1
 Total                          65.6 mW     66.8 mW
 SRAM macros (estimate)         41.4 mW     41.4 mW
 Registers                      10.5 mW     11.4 mW
-Combinational cells            9.2 mW      9.1 mW
-Clock network                  4.5 mW      4.9 mW
-Leakage, within the above      1.0 mW      1.1 mW
+Combinational cells            9.3 mW      9.1 mW
+Clock network                  4.4 mW      4.9 mW
+Leakage, within the above      1.1 mW      1.1 mW
 =============================  ==========  ==========
 
-The 2.0 column is from the run of ``runs/grid-2.0.rst`` and the 1.1 column from
+The 2.0 column is from the release run (``runs/release-2.0.rst``) and the 1.1 column from
 ``2f1ac53``. The time-shared engine has a quarter fewer registers, but the register power fell by only
 8%, most likely because the engine's registers switch only while it iterates, and the new engine
 iterates for a third of each 1,000 cycles where the old one did for a fifth. The SRAMs, which did not
@@ -355,10 +354,8 @@ in all), and the static drop analysis uses the same figures.
 Known limits
 ------------
 
-* Release 2.0 is not signed off. Its sign-off runs fail only where the locked test cases expect the
-  update engine's iteration length of release 1.1 in ``UPDATE_MAX`` (``signoff/pending``).
-* Setup at SS keeps +19.5 ps and hold at FF +9.6 ps in release 2.0 (``runs/grid-2.0.rst``), against
-  +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
+* Setup at SS keeps +40.4 ps and hold at FF +11.3 ps in release 2.0 (``runs/release-2.0.rst``),
+  against +7.9 ps and +7.6 ps in release 1.1 and +10.5 ps and +10.0 ps in release 1.0. Flat timing at the SoC can read a block's hold a few ps worse
   than the block alone, so the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
   Views).
