@@ -11,115 +11,126 @@ block is hardened flat on ASAP7.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the layout of release 2.0 on the main line, made by `make
-views` in the build of the sign-off run of `runs/grid-2.0.rst` (commit
-`9c437bb`).
+The picture is the layout of release 2.0, made by `make views` in the build
+of the sign-off record on main (commit `9c2de05`), whose final DEF the
+release run rebuilt byte for byte (`runs/release-2.0.rst`).
 
 ## Status
 
-**Release 1.1 (`2f1ac53`) is the signed-off release.** It gives SIGNOFF PASS
-at the sign-off's release bars from a clean clone with an empty build folder
-(`runs/release-1.1.rst`), in a fixed outline of 240.192 x 172.800 um, with an
-empty `signoff/pending`. To rebuild and sign it off again:
+**Release 2.0 (`9c2de05`) is the signed-off release.** It gives SIGNOFF PASS
+at the sign-off's release bars from a clean clone with the locked files
+beside it, an empty build folder and an empty `signoff/pending`
+(`runs/release-2.0.rst`). It replaces the update engine of release 1.1 by one
+that does an iteration's arithmetic on a single complex multiply-accumulate
+unit (`runs/engine-2.0.rst`), and lays the block out again in a smaller
+outline of 212.544 x 153.360 um with a new power grid. The RTL is frozen at
+`ae6e949`, with one later fix, `1c7aac6` (specification, RTL freeze). To
+rebuild it and sign it off again:
 
-    git checkout 2f1ac53
+    git clone <this repository> main && cd main
+    git checkout 9c2de05
     make
     make signoff SIGNOFF_FLAGS=--release
 
-`make` builds the layout, its views and the picture; the sign-off then takes
-about 80 minutes at four jobs. The `lock` check compares the clone with the
-locked files only where a copy of them lies one folder above the clone, as in
-the release run; elsewhere it reports that nothing was compared. Its
-integration notes are `doc/integration.rst` at that commit.
+`make` builds the layout, its views and the picture in about four
+minutes; the sign-off, with the own netlist checks first, then takes about
+47 minutes at four jobs. The `lock` check compares the clone with
+the locked files only where a copy of them lies one folder above the clone,
+as in the release run; elsewhere it reports that nothing
+was compared. Its integration notes are `doc/integration.rst`.
 
-**The main line holds release 2.0, part 1, which is not signed off.** It
-replaces the update engine by one that does an iteration's arithmetic on a
-single complex multiply-accumulate unit (`runs/engine-2.0.rst`), and lays the
-block out again in a smaller outline of 212.544 x 153.360 um with a new
-power grid. The RTL is frozen at `ae6e949`, with one later fix, `1c7aac6`
-(specification, RTL freeze). Its first full pass (`runs/first-pass-2.0.rst`)
-and the whole sign-off after the grid's straps were narrowed for the kit's
-wide supply vias (`runs/grid-2.0.rst`) both give SIGNOFF OPEN: every check
-passes but the items in `signoff/pending`, which all come from one conflict
-with the locked test cases (see Open).
+**Release 1.1 (`2f1ac53`)** was the signed-off release before it
+(`runs/release-1.1.rst`), in an outline of 240.192 x 172.800 um. It was
+signed off against the locked files of its time, which are the project's own
+copies at that commit: for example the outline goal of at most 41,510 um2 in
+`signoff/honeyguide_dpd.limits.toml` and the cases `coefficients`,
+`band_delay` and `preload`, which expect an iteration of 216 cycles in
+`UPDATE_MAX`. The lock of release 2.0 differs in those files, so the `lock`
+check of a 1.1 clone passes only without the present lock beside it or with
+the lock of that time. To rebuild it: `git checkout 2f1ac53`, `make`, and
+`make signoff SIGNOFF_FLAGS=--release` (about 80 minutes).
 
 ## Targets and results
 
-Every figure of release 2.0 comes from its latest whole sign-off run
-(`runs/grid-2.0.rst`, commit `9c437bb`), and every figure of release 1.1
-from its release run (`runs/release-1.1.rst`, commit `2f1ac53`), except
-in the rows of the iteration and the update engine: the lengths with a
-reload and at 20 terms come from the engine's unit testbench, and the cells
-and registers of both engines from one synthesis setting with the unit
-borders kept (`runs/engine-2.0.rst`, commit `ae6e949` against `2f1ac53`).
-The last column names the sign-off check, or the project's own check that
-`make signoff` runs first.
+Every figure of release 2.0 comes from its release run
+(`runs/release-2.0.rst`, commit `9c2de05`), and every figure of release 1.1
+from its release run (`runs/release-1.1.rst`, commit `2f1ac53`), except in
+the rows of the iteration and the update engine: the lengths with a reload
+and at 20 terms come from the engine's unit testbench, and the cells and
+registers of both engines from one synthesis setting with the unit borders
+kept (`runs/engine-2.0.rst`, commit `ae6e949` against `2f1ac53`). The last
+column names the sign-off check, or the project's own check that `make
+signoff` runs first.
 
-| Target | Limit | Release 2.0 (`9c437bb`) | Release 1.1 | Source |
+| Target | Limit | Release 2.0 (`9c2de05`) | Release 1.1 (`2f1ac53`) | Source |
 |---|---|---|---|---|
 | Sample interval | at most 20 cycles | 20 | 20 | bench, `workload` |
 | Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | 64 to 64 | bench; own check on the final netlist |
 | RLS iteration | at most 1,000 cycles | 315 (371 with a reload; 822 at 20 terms, 721 with a reload) | 216 (296 with a reload; 457 at 20 terms) | bench, `workload`; engine unit bench |
 | Update engine | at most half of release 1.1 | 30,328 cells, 5,284 registers (47.6%) | 63,655 cells, 9,247 registers | `make unit-cells` (`runs/engine-2.0.rst`) |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +19.5 ps (func), +552.5 ps (shift) | +7.9 ps (func), +553.4 ps (shift) | slack |
-| Hold at SS, TT and FF | slack >= 0 | +9.6 ps at FF, +15.2 ps at TT, +26.4 ps at SS | +7.6 ps at FF, +15.7 ps at TT, +20.1 ps at SS | slack |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +40.4 ps (func), +554.6 ps (shift) | +7.9 ps (func), +553.4 ps (shift) | slack |
+| Hold at SS, TT and FF | slack >= 0 | +11.3 ps at FF, +18.3 ps at TT, +30.7 ps at SS | +7.6 ps at FF, +15.7 ps at TT, +20.1 ps at SS | slack |
 | West ports, 529 ps in and out | met | met | met | slack, sdc |
 | Observation input, 366 ps | met | met | met | slack, sdc |
 | Register port, 1.6 ns | met | met | met | slack, sdc |
-| Port registers near the mean clock arrival | 30 ps | 6.6 ps | 8.4 ps | clocks |
+| Port registers near the mean clock arrival | 5% of the period (40.7 ps) | 9.5 ps | 8.4 ps | clocks |
+| Placed timing before routing | 5% of the period (-40.7 ps) | -57.3 ps (missed, see Open) | -39 ps | flow's placement report |
 | Sinks per register | at most 24 | at most 22 | at most 24 | own check, final netlist |
-| SLVT share | at most 32% of cells | 12.1% | 13.2% | own check, final netlist |
-| Starting utilization | 54% | 53.9% at the floorplan, 56.5% routed | 54.0% at the floorplan, 56.8% routed | own check; size |
+| SLVT share | at most 32% of cells | 15.2% | 13.2% | own check, final netlist |
+| Starting utilization | 54% | 53.9% at the floorplan, 56.7% routed | 54.0% at the floorplan, 56.8% routed | own check; placement |
 | Die area | at most 32,600 um2 (1.1: 41,510) | 32,596 um2 (212.544 x 153.360 um) | 41,505 um2 (240.192 x 172.800 um) | goals |
-| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.02%, VSS 0.71% (7.16 and 4.98 mV) | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | ir; goals |
-| Feed points with a node of the drop analysis | all | 228 of 228 VDD, 234 of 234 VSS | 154 of 154 VDD, 132 of 154 VSS | grid; own floorplan check |
+| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.05%, VSS 0.70% (7.37 and 4.90 mV) | VDD 1.19%, VSS 0.65% (8.3 and 4.55 mV) | ir; goals |
+| Feed points with a node of the drop analysis | all, each node at least a quarter of its box inside | 228 of 228 VDD, 234 of 234 VSS, each node 144 nm inside its 0.288 um box | 154 of 154 VDD, 132 of 154 VSS | grid, ir; own floorplan check |
 | Clock-domain crossings | each listed with its scheme | 7 of 7 items pass | 7 of 7 items pass | crossings |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | drc, lvs, routing |
-| View checks | within 3 ps | 0.42 ps SS, 0.19 ps FF | 0.82 ps SS, 0.27 ps FF | own check, `make check-views` |
-| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 1,898 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; synthesized to RTL proved but for 3,196 of 53,488 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
-| Cells | about 50,000 (original estimate) | 69,419 synthesized, 82,529 placed | 102,697 synthesized, 114,357 placed | size |
+| View checks | within 3 ps | 0.42 ps SS, 0.28 ps FF | 0.82 ps SS, 0.27 ps FF | own check, `make check-views` |
+| Equivalence of the netlists | equal | final to synthesized proved; synthesized to RTL proved but for 1,888 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; synthesized to RTL proved but for 3,196 of 53,488 points, which 64 random runs of 20,000 cycles cover | equiv, rtl |
+| Cells | about 50,000 (estimate of the requirements); a ceiling of 100,000 synthesized in the limits | 69,412 synthesized (69,419 with the macros), 78,509 placed | 102,697 synthesized, 114,357 placed | size, placement |
 | SRAM macros | eight | seven (one lane needs one coefficient memory) | seven | layout |
 | Power, typical workload | | 65.6 mW, 41.4 mW of it in the SRAMs (estimate) | 66.8 mW, 41.4 mW of it in the SRAMs (estimate) | power |
-| Testbench | | bench 8 of 11 runs, coverage and mutants open (locked cases); with the stand-in cases (`make standin-function` on the same RTL) 11 of 11, 99.7% of lines, 99.3% of branches, mutants 27 of 30 and 18 of 20 | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | bench, coverage, mutants |
+| Testbench | | bench 11 of 11 runs; 99.7% of lines, 99.3% of branches; mutants 27 of 30 and 18 of 20 | 99.7% of lines, 99.2% of branches; mutants 28 of 30 and 19 of 20 | bench, coverage, mutants |
 
 ## Closed and open
 
-Closed for release 1.1: everything, as `runs/release-1.1.rst` records.
-
-Closed on the main line for release 2.0: the engine plan and its review (the
-fourth review in `doc/design_review.rst`), the time-shared engine with its unit
-testbench at 10 and 20 terms, the RTL freeze, the per-unit synthesis record,
-the outline derived from the new area (specification, Size; `doc/flow.rst`),
-macro placement, pins, power grid and feed points laid out again, scan, clock
-tree, routing, the ECO stage, GDS and views, and two whole recorded sign-offs.
-The own checks pass on the final netlist and on the views.
+Closed for release 2.0: everything that `runs/release-2.0.rst` records. That
+is the engine plan and its review (the fourth review in
+`doc/design_review.rst`), the time-shared engine with its unit testbench at
+10 and 20 terms, the RTL freeze, the per-unit synthesis record, the outline
+derived from the new area (specification, Size; `doc/flow.rst`), macro
+placement, pins, power grid and feed points, scan, clock tree, routing, the
+ECO stage, GDS and views, the locked cases at the new iteration length, and
+the whole sign-off at the release bars. The own checks pass on the final
+netlist and on the views.
 
 Open, and known limits:
 
-- Release 2.0 is not signed off. The locked cases `coefficients`,
-  `band_delay` and `preload` read `UPDATE_MAX` in their status words and
-  expect release 1.1's 216 cycles, and the new engine takes 315. Those three
-  bench runs and their six gate-level runs fail on that one read alone, and
-  coverage and mutants can't be judged while they fail; all eleven items are
-  in `signoff/pending`. The targets of release 2.0 ask for the locked files
-  to pass unchanged and for only the workload's figure line to change; both
-  cannot hold, and the workload case also had to change its status read of the same
-  register (`runs/engine-2.0.rst`). Stand-in copies of the three cases that
-  expect 315 (`tests/cases/standin`, `make standin-function`) pass the bench,
-  coverage and mutants, which is the project's own stand-in, not a sign-off.
 - Placed timing before routing misses the bar of 5% of the period
-  (-54.7 ps against -40.7 ps) on two endpoints of the basis generator, which
-  is unchanged since release 1.0; the repair after the clock tree closes them.
-  A trial RTL change that removed them moved the worst placed path into the
-  engine at -100 ps (`runs/first-pass-2.0.rst`).
+  (-57.3 ps against -40.7 ps in the release build) on two endpoints of the
+  basis generator, `u_lower.first_q_rounded[18]` and `[17]`, which is
+  unchanged since release 1.0; the repair after the clock tree closes them.
+  They are the worst two endpoints in every placement of this netlist that
+  was tried, at -48 to -57 ps and -40 to -51 ps
+  (`runs/placement-spread.rst`). A trial RTL change that removed them
+  moved the worst placed path into the engine at -100 ps
+  (`runs/first-pass-2.0.rst`), and no report at routing or sign-off gives a
+  reason for an RTL change.
+- Placed paths move with any change of the inputs: a few picoseconds for
+  most endpoints and up to 80 ps for a few after a small change of a
+  setting, and up to 170 ps in neighbouring units after a netlist change
+  (`runs/placement-spread.rst`). The flow therefore repairs setup to 20 ps
+  and hold to 12 ps after the tree, and the released layout is the one that
+  `make` rebuilds bit for bit at four threads.
 - The power grid's M6 and M7 straps are 0.288 um wide, so that the kit's
-  wide supply vias fit them and the deck's V6.M7.AUX.2 marks no cut; the
-  stock markers fell from 60,295 to 27,489. V5.M6.AUX.2 still marks every
-  V5 cut under a horizontal M6 wire (`runs/grid-2.0.rst`). On the tightest
-  VDD row the drop analysis's node lies only 5 nm inside its feed box, so a
-  new outline or SoC grid needs the floorplan check and its own analysis.
-- The block's drop figures hold only for the SoC's M8 straps at the assumed
-  offsets (`doc/integration.rst`, Supply and Placement rules).
+  wide supply vias fit them and the deck's V6.M7.AUX.2 marks no cut.
+  V5.M6.AUX.2 still marks every V5 cut under a horizontal M6 wire; 27,918
+  stock markers remain, which the sign-off does not judge
+  (`runs/grid-2.0.rst`).
+- The feed nodes of the drop analysis sit 144 nm inside their boxes because
+  the M7 straps start at set points below the core (`doc/flow.rst`, Power
+  grid). A new outline, another SoC strap pitch or a mirrored placement
+  needs the floorplan check and its own analysis, and the block's drop
+  figures hold only for the SoC's M8 straps at the assumed offsets
+  (`doc/integration.rst`, Supply and Placement rules).
 - The SRAMs have typical-only timing models, so every path, power figure and
   drop that touches them is an estimate. The power and drop analyses give
   each macro its Liberty power plus the specification's 2.5, 2 or 1 mW
@@ -128,11 +139,11 @@ Open, and known limits:
 - There are no capture-mode constraints (a change of `scan_en` is not timed)
   and no memory test.
 - The block runs one kernel lane (`LANES = 1`, ten terms per band), so it has
-  seven SRAM macros instead of eight, and it synthesizes to about 69,000
-  cells against the original estimate of 50,000 (`doc/spec.rst`, Size).
-- Cells: the requirements estimate about 50,000; the specification's limits
-  set a ceiling of 100,000 synthesized cells (twice the estimate, and the
-  sign-off allows 1.5 times it); release 2.0 synthesizes to 69,419.
+  seven SRAM macros instead of eight. The requirements estimate about 50,000
+  cells; the specification's limits set a ceiling of 100,000 synthesized
+  cells (twice the estimate, which the sign-off allows to reach 1.5 times
+  the ceiling); release 2.0 synthesizes to 69,412 standard cells, its planned
+  size (`doc/spec.rst`, Size).
 - Where the specification's limits misstate or omit the requirements: the
   macro power of the limits is added to each macro's Liberty power instead
   of standing for it; the limits have no port entries for the scan ports in
@@ -140,18 +151,18 @@ Open, and known limits:
   clock, reset and test ports, which `signoff/honeyguide_dpd.toml` adds (40%
   of the clock for the scan ports in func mode, 4 ns in shift, BUFx2
   drivers); and the requirements' eight SRAMs assume two lanes.
-- Five mutants survive in the stand-in run; each is shown equivalent to the
-  design by a short argument whose properties `tb/prove_survivors.py` proves
-  by k-induction (`tb/README.rst`).
+- Five mutants survive; each is shown equivalent to the design by a short
+  argument whose properties `tb/prove_survivors.py` proves by k-induction
+  (`tb/README.rst`).
 - The sign-off's RTL check proves most register next states and leaves the
   rest (mostly in the lane's products) to 64 random runs of 20,000 cycles,
   which found no difference.
 - From a random start state some RTL assertions fire at time 0, before reset
   acts (RTL simulation only; `tb/README.rst`).
 - ASAP7 has no sign-off DRC deck beyond the flow's: the deck ran on 71 of
-  the die's 352 windows, and 27,489 markers in rules that stock blocks break
-  too are not judged. LVS traced metal and vias to the cells' pins without device
-  extraction, and the SRAMs are black boxes.
+  the die's 352 windows, and the markers in rules that stock blocks break
+  too are not judged. LVS traced metal and vias to the cells' pins without
+  device extraction, and the SRAMs are black boxes.
 
 ## Build and test
 
@@ -160,27 +171,24 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the proofs of the surviving mutants, the sign-off's
-`lock`, `design`, `bench`, `mutants` and `coverage` checks (open on the main
-line, with the pending items above), the same three checks with the stand-in
-cases (`make standin-function`, which must pass), synthesis and the layout
-flow through global placement with the floorplan, scan and constraint checks,
-the equivalence proof of the placed netlist against the RTL, and the early
-sign-off run on the placed design. From a fresh clone of `0ed8dc0` with an
-empty build folder and an empty HOME, `.ci/run` took 15 minutes on an
-otherwise idle machine.
+`lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis and the
+layout flow through global placement with the floorplan, scan and constraint
+checks, the equivalence proof of the placed netlist against the RTL, and the
+early sign-off run on the placed design. From a fresh clone of CI_COMMIT with
+an empty build folder and an empty HOME, `.ci/run` took CI_MINUTES minutes on
+an otherwise idle machine.
 
 `make` builds everything from the committed files up to the routed layout,
-its views and the picture, in about six minutes on four threads. `make
-signoff` also runs the own netlist checks and then the whole sign-off, in
-about 40 minutes at four jobs for release 2.0 (`runs/first-pass-2.0.rst`,
-`runs/grid-2.0.rst`);
-release 1.1 took about 80 minutes with a peak of about 21 GB of memory in use
-on the whole machine (`runs/signoff-5.rst`). `make signoff
-SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars. Other targets: `synth`,
-`unit-cells` (cells and registers per unit), `floorplan`, `place`, `cts`,
-`grt`, `route` (with the ECO), `final`, `views`, `checks`, `checks-bad`,
-`check-views`, `check-views-bad`, `clones`, `mutant-proofs`, `standin-cases`.
+its views and the picture, in about four minutes on four threads.
+`make signoff` also runs the own netlist checks and then the whole sign-off,
+in about 47 minutes at four jobs for release 2.0, with a peak of
+16 GB of memory in use on the whole machine
+(`runs/release-2.0.rst`). `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+Other targets: `synth`, `unit-cells` (cells and registers per unit),
+`floorplan`, `place`, `cts`, `grt`, `route` (with the ECO), `final`, `views`,
+`checks`, `checks-bad`, `check-views`, `check-views-bad`, `clones`,
+`mutant-proofs`.
 
 The hand-off views are built by `make views` from the final routed database
 into `build/honeyguide_dpd/views`: the abstract `honeyguide_dpd.lef`, the
