@@ -365,7 +365,7 @@ target all closed with 22 to 37 ps of setup in the flow's own final timing.
 Global routing left 36 overflowing edges, which detailed routing cleared. The ECO found 11 endpoints
 under the hold margin and mended them with 11 cells. The cell area is 11,602 um2 besides the macros
 (release 1.1: 16,732), and 15.2 % of the cells are SLVT (12.1 % before the repair margins were
-raised). From the RTL to the views the flow takes about six minutes on four threads.
+raised). From the RTL to the views the flow takes about four minutes on four threads (3.5 in the release run).
 
 Release 1.1, for comparison, from the build that ``runs/signoff-5.rst`` signed off:
 

@@ -174,8 +174,8 @@ It runs the model's tests, the proofs of the surviving mutants, the sign-off's
 `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis and the
 layout flow through global placement with the floorplan, scan and constraint
 checks, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off run on the placed design. From a fresh clone of CI_COMMIT with
-an empty build folder and an empty HOME, `.ci/run` took CI_MINUTES minutes on
+early sign-off run on the placed design. From a fresh clone of `405033e` with
+an empty build folder and an empty HOME, `.ci/run` took 15 minutes on
 an otherwise idle machine.
 
 `make` builds everything from the committed files up to the routed layout,
