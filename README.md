@@ -45,9 +45,10 @@ signed off against the locked files of its time, which are the project's own
 copies at that commit: for example the outline goal of at most 41,510 um2 in
 `signoff/honeyguide_dpd.limits.toml` and the cases `coefficients`,
 `band_delay` and `preload`, which expect an iteration of 216 cycles in
-`UPDATE_MAX`. The lock of release 2.0 differs in those files, so the `lock`
-check of a 1.1 clone passes only without the present lock beside it or with
-the lock of that time. To rebuild it: `git checkout 2f1ac53`, `make`, and
+`UPDATE_MAX`. The lock of release 2.0 differs in those files, so a 1.1
+clone fails the `lock` check with the present lock beside it; it passes with
+the lock of that time, and without a lock beside it the check compares
+nothing. To rebuild it: `git checkout 2f1ac53`, `make`, and
 `make signoff SIGNOFF_FLAGS=--release` (about 80 minutes).
 
 ## Targets and results
