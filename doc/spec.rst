@@ -606,7 +606,8 @@ Budget                        Outside      Inside the block   Clock
 ``tx_`` in and out            529 ps       285 ps             ``clk_core``
 ``obs_`` in                   366 ps       448 ps             ``clk_core``
 ``reg_`` in and out           1,600 ps     2,400 ps           ``clk_cfg``
-``scan_in``, ``scan_out``     4,000 ps     6,000 ps           shift, 10 ns
+``scan_in``, ``scan_out``     4,000 ps     6,000 ps           shift, capture
+``scan_en``                   4,000 ps     6,000 ps           capture
 ============================  ===========  =================  =============
 
 A register-to-register stage of ``clk_core`` has 813.8 ps less 25 ps of setup
@@ -627,6 +628,54 @@ and the SoC's grid has the other 1.5%. The block's figure is the sign-off's
 static analysis at TT with the workload's power, in which each macro draws its
 Liberty power plus 2.5, 2 or 1 mW for a 256x128, 256x64 or 64x64 macro. The
 sign-off configuration holds the 1.5% as a goal on that figure.
+
+Test modes
+----------
+
+Every flop but the four stages of the two reset synchronizers is a mux-D scan
+flop, and every clock gate has a test enable. The flops form 12 chains: 11 on
+``clk_core`` and one on ``clk_cfg``, so no chain crosses a domain. A tester
+drives both clock pins at 100 MHz (10 ns) in both test modes.
+
+==========  =============  ===========  ==========================================
+Mode        ``test_mode``  ``scan_en``  Operation
+==========  =============  ===========  ==========================================
+func        0              0            normal operation at 813.8 ps and 4 ns
+shift       1              1            every scan flop loads its scan input and
+                                        every clock gate is open
+capture     1              switches     flops load their functional data and
+                                        clock gates follow their own enables
+==========  =============  ===========  ==========================================
+
+In functional operation the SoC ties both test pins to 0. In shift ``scan_en``
+is held at 1, so the chains shift whatever the functional logic does, and the
+tester holds both reset pins high so that nothing resets between shifts. A
+capture cycle starts when the tester lowers ``scan_en`` after the last shift
+edge, applies the functional inputs and gives one capture edge. It then raises
+``scan_en`` again before the next shift edge. ``scan_en`` is therefore the only
+pin that changes between shift and capture, and capture times its paths to
+every scan flop's enable and every clock gate's test enable. The tester changes
+it at most 4 ns after a tester clock edge, the same budget as the scan ports.
+
+``test_mode`` stays at 1 through both test modes. It opens the bypass of each
+reset synchronizer (``rst = stage2 | (test_mode & !rst_n)``), so in capture
+each reset pin asserts its domain's reset directly and the release still passes
+the two stages. The tester drives the reset pins as ordinary timed inputs in
+capture, with the same 4 ns budget, so a pattern can assert a reset at a
+capture edge. Their paths to the synchronizer stages are checked for recovery
+and removal, and their paths through the bypass for setup and hold.
+
+The tester captures one domain at a time. The paths between ``clk_core`` and
+``clk_cfg`` keep the functional bound of one core period with no hold check, as
+in shift, because the two clocks come from separate tree roots and the
+crossings rely on their handshakes.
+
+At-speed capture is not constrained in this release. A transition test at
+1228.8 MHz needs launch and capture pulses from an on-chip clock controller
+that the SoC provides and the block does not have. The capture mode here is
+the slow stuck-at capture at the tester's 100 MHz. The functional mode
+already times every functional path at 813.8 ps, so an at-speed mode would add
+only the controller's clocks and the scan enable held across the two pulses.
 
 RTL freeze
 ----------

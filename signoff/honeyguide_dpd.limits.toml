@@ -16,10 +16,10 @@ macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.0
 
-# Scan shift, both clock ports at 100 MHz
+# Scan shift and scan capture, both clock ports at 100 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.120]
 
@@ -66,15 +66,22 @@ load_ff = 5
 # Scan chains, south
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 4.0]
 load_ff = 5
+
+# Scan enable, south, timed where it switches between shift and capture
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
 
 # Throughput, latency and update time, from the workload run
 [[goal]]

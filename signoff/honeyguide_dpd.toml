@@ -16,6 +16,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Memories, with our own simulation models
 [[macro]]
 name = "fakeram_256x128"
@@ -64,10 +68,10 @@ modes = ["func"]
 output_ns = [0.0, 0.3255]
 load_ff = 5
 
-# Functional ports in shift mode get the scan ports' 4 ns of the 10 ns shift clock.
+# Functional ports in shift and capture get the scan ports' 4 ns of the 10 ns tester clock.
 [[timing.port]]
 name = "tx_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -75,13 +79,13 @@ load_ff = 5
 
 [[timing.port]]
 name = "obs_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "reg_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -155,6 +159,14 @@ from = ["rst_cfg_n"]
 to = ["u_cfg_reset.stage1", "u_cfg_reset.stage2"]
 modes = ["func"]
 reason = "the configuration reset asserts asynchronously and releases through its two-stage synchronizer"
+
+# In capture, test_mode passes each reset pin straight to its domain's reset, and the tester drives the
+# pin as a timed data input.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["capture"]
+reason = "in capture the reset pins are tester inputs with input delays, and test_mode passes each straight to its own domain's reset"
 
 [[crossing]]
 scheme = "synchroniser"
