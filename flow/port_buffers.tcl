@@ -1,10 +1,13 @@
 # Port buffers for the scan controls
 # buffer_ports leaves out inputs that the constraints hold constant, and the global placement step removes
-# every buffer before it starts, so scan_en and test_mode get theirs here, after that step.
+# every buffer before it starts, so scan_en and test_mode get theirs here, after that step, unless
+# buffer_ports has already given them one.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_en test_mode} {
+  set iterms [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
   lassign [[$block findBTerm $port] getFirstPinLocation] found x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
@@ -35,3 +38,7 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 902 "$moved port buffers moved to their pins"
+
+# Scan enable tree
+# It is built here because the global placement step removes every buffer before it starts.
+source $::env(SCAN_ENABLE_TCL)

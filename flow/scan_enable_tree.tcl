@@ -1,0 +1,112 @@
+# Scan enable buffer tree, built on the global placement
+
+set block [ord::get_db_block]
+set fanout $::env(SCAN_ENABLE_FANOUT)
+set masters $::env(SCAN_ENABLE_BUFFERS)
+
+# Root: the port buffer's output
+set root [[$block findBTerm scan_en] getNet]
+set port_loads [$root getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+# Sinks, through what buffers and inverters the timing-driven placement put in, which are removed.
+# Every sink must see an even number of inverters.
+set items {}
+set removed {}
+set nets [list [list $root 0]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach entry $nets {
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend removed $inst
+        set flip [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
+        lappend next [list [[$inst findITerm Y] getNet] $flip]
+        continue
+      }
+      if {$inverted} { error "scan_enable_tree: [$iterm getName] sees scan_en inverted" }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [$inst getLocation] x y }
+      lappend items [list $x $y $iterm]
+    }
+  }
+  set nets $next
+}
+foreach item $items {
+  set iterm [lindex $item 2]
+  $iterm disconnect
+  $iterm connect $root
+}
+foreach inst $removed {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan_enable_tree: [llength $removed] buffers and inverters of the placement removed"
+puts "scan_enable_tree: [llength $items] sinks"
+
+# Groups of at most limit items, as few as that allows, by cutting along the longer side of their box
+proc split_groups {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} { return [list $items] }
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {$count * ($groups / 2) / $groups}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]
+}
+
+# Levels from the sinks up. Each group gets a buffer at its centroid that drives the group, and the
+# buffers are grouped again until the port can drive what is left. The buffers keep their size and
+# threshold, because the later repair finds no timing pressure on them and would shrink the leaves
+# to BUFx2 in RVT and slow the edges at the scan enable pins.
+set core [$block getCoreArea]
+set level 0
+while {[llength $items] > $fanout} {
+  set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+  set next {}
+  set index 0
+  foreach group [split_groups $items $fanout] {
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "scan_enable_tree: level $level, $index [$master getName]"
+  set items $next
+  incr level
+}
+foreach item $items {
+  [lindex $item 2] connect $root
+}
+puts "scan_enable_tree: the port drives [llength $items] buffers"
+global_connect
