@@ -55,7 +55,7 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION_TARGET CORE_ASPECT_WIDE CORE_WIDTH_UM COR
 MACRO_SETTINGS := MACRO_PLACEMENT_TCL MACRO_HALO_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO HOLD_BUFFERS_PER_PIN
 TAPCELL_SETTINGS := TAPCELL_TCL
 PDN_SETTINGS := PDN_TCL POST_PDN_TCL
-GLOBAL_PLACE_SETTINGS := SCAN_CHAINS_CORE POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL
+GLOBAL_PLACE_SETTINGS := SCAN_CHAINS_CORE SCAN_ENABLE_TCL SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL
 DETAIL_PLACE_SETTINGS := POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 GLOBAL_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT \
@@ -80,7 +80,7 @@ PDN_KEY := $(call step_key,2_4_floorplan_pdn,--after $(KEYS)/2_3_floorplan_tapce
 STITCH_KEY := $(call step_key,3_1_place_gp_skip_io,--after $(KEYS)/2_4_floorplan_pdn.key --files flow/scan_stitch.tcl \
 	--settings $(GLOBAL_PLACE_SETTINGS))
 PINS_KEY := $(call step_key,3_2_place_iop,--after $(KEYS)/3_1_place_gp_skip_io.key)
-GLOBAL_PLACE_KEY := $(call step_key,3_3_place_gp,--after $(KEYS)/3_2_place_iop.key --files flow/port_buffers.tcl)
+GLOBAL_PLACE_KEY := $(call step_key,3_3_place_gp,--after $(KEYS)/3_2_place_iop.key --files flow/port_buffers.tcl flow/scan_enable_tree.tcl)
 RESIZE_KEY := $(call step_key,3_4_place_resized,--after $(KEYS)/3_3_place_gp.key)
 DETAIL_PLACE_KEY := $(call step_key,3_5_place_dp,--after $(KEYS)/3_4_place_resized.key --files flow/placed_def.tcl \
 	--settings $(DETAIL_PLACE_SETTINGS))
