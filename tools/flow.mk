@@ -53,7 +53,7 @@ step_key = $(shell $(PYTHON) scripts/step_key.py $(KEYS)/$(1).key $(2))
 FLOORPLAN_SETTINGS := CORE_UTILIZATION_TARGET CORE_ASPECT_WIDE CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
 	IO_CONSTRAINTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 MACRO_SETTINGS := MACRO_PLACEMENT_TCL MACRO_HALO_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO HOLD_BUFFERS_PER_PIN
-TAPCELL_SETTINGS := TAPCELL_TCL
+TAPCELL_SETTINGS := TAPCELL_TCL POST_TAPCELL_TCL SPARE_PITCH_UM SPARE_REACH_UM
 PDN_SETTINGS := PDN_TCL POST_PDN_TCL
 GLOBAL_PLACE_SETTINGS := SCAN_CHAINS_CORE POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL
 DETAIL_PLACE_SETTINGS := POST_DETAIL_PLACE_TCL
@@ -73,7 +73,7 @@ FLOORPLAN_KEY := $(call step_key,2_1_floorplan,--after $(KEYS)/1_synth.key \
 	--files flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl --settings $(FLOORPLAN_SETTINGS))
 MACRO_KEY := $(call step_key,2_2_floorplan_macro,--after $(KEYS)/2_1_floorplan.key --files flow/macro_place.tcl \
 	--settings $(MACRO_SETTINGS))
-TAPCELL_KEY := $(call step_key,2_3_floorplan_tapcell,--after $(KEYS)/2_2_floorplan_macro.key --files flow/tapcell.tcl \
+TAPCELL_KEY := $(call step_key,2_3_floorplan_tapcell,--after $(KEYS)/2_2_floorplan_macro.key --files flow/tapcell.tcl flow/spares.tcl \
 	--settings $(TAPCELL_SETTINGS))
 PDN_KEY := $(call step_key,2_4_floorplan_pdn,--after $(KEYS)/2_3_floorplan_tapcell.key --files flow/pdn.tcl flow/pdn_feed.tcl \
 	--settings $(PDN_SETTINGS))
