@@ -40,6 +40,10 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO_UM)
 export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export HOLD_BUFFERS_PER_PIN = 5
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+# Spare cells after the taps, on a grid whose pitch and reach are derived in doc/flow.rst
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH_UM = 18.929 14.904
+export SPARE_REACH_UM = 20
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_feed.tcl
 
