@@ -54,6 +54,40 @@ def mesh_nodes(low, high, vias, step):
     return nodes
 
 
+def farthest_point(low, high, y, centres):
+    """Point of a row from low to high at height y that lies farthest from its nearest centre.
+
+    Distances are Manhattan. Over x, each centre gives a V of slope one, raised by its height
+    difference, and the nearest-centre distance is the lowest of them. Between two neighbouring
+    centres that is the lower of a rising and a falling line, so its peak is where they cross.
+    """
+    items = sorted((cx, abs(y - cy)) for cx, cy in centres)
+    count = len(items)
+    rising, falling = [0.0] * count, [0.0] * count
+    for k, (cx, height) in enumerate(items):
+        rising[k] = min(height - cx, rising[k - 1] if k else height - cx)
+    for k in range(count - 1, -1, -1):
+        cx, height = items[k]
+        falling[k] = min(height + cx, falling[k + 1] if k + 1 < count else height + cx)
+    bounds = [float("-inf")] + [cx for cx, height in items] + [float("inf")]
+    best = (-1.0, low)
+    for k in range(count + 1):
+        start, end = max(bounds[k], low), min(bounds[k + 1], high)
+        if start > end:
+            continue
+        left = rising[k - 1] if k > 0 else None
+        right = falling[k] if k < count else None
+        if left is None:
+            x = start
+        elif right is None:
+            x = end
+        else:
+            x = min(max((right - left) / 2, start), end)
+        distance = min(x + left if left is not None else float("inf"), right - x if right is not None else float("inf"))
+        best = max(best, (distance, x))
+    return best
+
+
 def read_config(path):
     """Plain KEY = VALUE settings of a make file, with $(NAME) references resolved."""
     values = {}
@@ -92,7 +126,7 @@ def def_sections(path):
         if section is None:
             if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
                 section = head
-            elif head in ("DIEAREA", "UNITS"):
+            elif head in ("DIEAREA", "UNITS", "ROW"):
                 sections[head].append(stripped.split())
             continue
         if head == "END" and stripped.split()[1:2] == [section]:
@@ -264,6 +298,51 @@ def main():
                   % (net, width // 4, margin, x, y))
         else:
             check(False, "%s: no node inside any feed box" % net)
+
+    # Spare cells: one cluster on every other point of the grid, and every row site within reach
+    clusters = collections.defaultdict(list)
+    for name, master in masters.items():
+        match = re.match(r"spare_(c\d+_r\d+)_", name)
+        if match and name in places:
+            x, y, orient = places[name]
+            clusters[match.group(1)].append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    pitch_x, pitch_y = (float(word) for word in config["SPARE_PITCH_UM"].split())
+    reach = float(config["SPARE_REACH_UM"])
+    columns, grid_rows = max(1, round(core_width / pitch_x)), max(1, round(core_height / pitch_y))
+    planned = ((columns + 1) * (grid_rows + 1) + 1) // 2
+    spare_count = sum(len(boxes) for boxes in clusters.values())
+    spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for boxes in clusters.values() for box in boxes)
+    logic_area = sum(sizes[master][0] * sizes[master][1] for name, master in masters.items()
+                     if not master.startswith(("FILLER", "DECAP", "TAPCELL", "fake")) and not name.startswith("spare_"))
+    check(len(clusters) == planned, "spares: %d clusters (grid of %d x %d steps: %d), %d cells, %.1f um2, "
+          "%.2f %% of the other standard cells" % (len(clusters), columns, grid_rows, planned, spare_count,
+                                                   spare_area, 100 * spare_area / logic_area if logic_area else 0))
+    centres = [((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2) for boxes in clusters.values()]
+    keep_out = [(places[name][0] - halos.get(name, [0] * 4)[0], places[name][1] - halos.get(name, [0] * 4)[1],
+                 places[name][0] + sizes[master][0] + halos.get(name, [0] * 4)[2],
+                 places[name][1] + sizes[master][1] + halos.get(name, [0] * 4)[3])
+                for name, master in macros.items()]
+    row_ys = sorted({int(words[4]) for words in sections["ROW"]})
+    row_height = min((high - low for low, high in zip(row_ys, row_ys[1:])), default=0) / dbu
+    farthest = (0.0, None)
+    for words in sections["ROW"]:
+        x, y, sites, step = int(words[3]) / dbu, int(words[4]) / dbu, int(words[7]), int(words[11]) / dbu
+        spans = [(x + step / 2, x + (sites - 0.5) * step)]
+        middle = y + row_height / 2
+        for box in keep_out:
+            if box[1] < middle < box[3]:
+                spans = [part for low, high in spans for part in ((low, min(high, box[0])), (max(low, box[2]), high))
+                         if part[0] <= part[1]]
+        for low, high in spans:
+            if centres:
+                distance, at = farthest_point(low, high, middle, centres)
+                farthest = max(farthest, (distance, (at, middle)))
+    if not centres or not sections["ROW"]:
+        check(False, "spares: no %s in the layout" % ("rows" if centres else "spare cells"))
+    else:
+        check(farthest[0] <= reach, "spares: every row site within %.1f um of a cluster (Manhattan), the farthest "
+              "%.2f um at (%.3f, %.3f)" % (reach, farthest[0], farthest[1][0], farthest[1][1]))
 
     # Scan chains: scan_in[k] to scan_out[k] through SI and QN, one clock domain each
     directions = {words[1]: words[words.index("DIRECTION") + 1] for words in sections["PINS"] if "DIRECTION" in words}
