@@ -122,8 +122,8 @@ check-util-bad: $(FLOORPLAN_ODB)
 check-floorplan: $(PLACED_DEF_FILE)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF_FILE) --config flow/config.mk
 
-# The same placement against an outline one site step wider, with its M6-M7 supply vias moved, and with
-# the lower ends of its M7 straps moved
+# The same placement against an outline one site step wider, with its M6-M7 supply vias moved, with the
+# lower ends of its M7 straps moved, and without the spare clusters of a region two grid steps across
 check-floorplan-bad: $(PLACED_DEF_FILE)
 	mkdir -p $(CHECK_DIR)/bad
 	sed 's/^export CORE_WIDTH_UM = .*/export CORE_WIDTH_UM = 236.304/' flow/config.mk > $(CHECK_DIR)/bad/config.mk
@@ -137,6 +137,9 @@ check-floorplan-bad: $(PLACED_DEF_FILE)
 	! $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DIR)/bad/ends.def --config flow/config.mk > $(CHECK_DIR)/bad/ends.txt
 	grep "^FAIL VDD: every node at least" $(CHECK_DIR)/bad/ends.txt
 	grep "^FAIL VSS: every node at least" $(CHECK_DIR)/bad/ends.txt
+	$(PYTHON) tests/checks/damage_spares.py $(PLACED_DEF_FILE) $(CHECK_DIR)/bad/spares.def --region 35 10 85 55
+	! $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DIR)/bad/spares.def --config flow/config.mk > $(CHECK_DIR)/bad/spares.txt
+	grep "^FAIL spares: every row site within" $(CHECK_DIR)/bad/spares.txt
 
 # Four-state run of the synthesized netlist, with a core and a configuration reset in traffic
 check-xprop: $(CHECK_DIR)/cells.v $(SYNTH_NETLIST_FILE)
