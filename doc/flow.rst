@@ -185,6 +185,147 @@ Taps
 ``tapcell.tcl`` cuts the rows one halo from every macro and places taps every 25 um, with tap cells as
 end caps, so every cell is well within the kit's 30 um of a tap, also in short rows beside a macro.
 
+Spare cells
+-----------
+
+``spares.tcl`` runs right after the taps and places spare cells, so that a later logic fix can be made
+as a metal-only change: the fix rewires cells that already stand in the rows, and the base layers stay
+as they are. The spares are grouped in clusters with the same mix of LVT cells, close enough that every
+row site has one within 20 um. We sized the mix for the changes that this block can foresee:
+
+* a register bit added or its reset value changed, such as a configuration field of the register
+  interface or a sticky status bit of the core control (a plain flop with a NAND2 or NOR2 as its
+  synchronous reset, or the flop with asynchronous set and reset where the value must hold from the
+  reset itself),
+* a control inverted or gated, such as an interrupt mask or the enable of a clock gate (inverters,
+  NAND2, NOR2, AOI21, OAI21),
+* a term added to a compare, such as the threshold order test at commit or an address decode of the
+  register port (XOR2 for the bit, and a NOR2, NAND2, AOI21 or OAI21 to merge it),
+* a status bit added to a register read (the 2:1 multiplexer below, and a buffer for a longer wire).
+
+The kit has no MUX2 cell. The 2:1 multiplexer is an ``AO22x1`` (Y = A1 A2 + B1 B2) with one of the two
+inverters of its cluster on the select: the select goes to ``A1`` with the data for 1 on ``A2``, and the
+inverted select to ``B1`` with the data for 0 on ``B2``.
+
+============================  ===========  =====  ==========  ========================================
+Cell                          Per cluster  Total  Area (um2)  Use
+============================  ===========  =====  ==========  ========================================
+``DFFASRHQNx1_ASAP7_75t_L``   1            66     25.0        register with asynchronous set and reset
+``DFFHQNx1_ASAP7_75t_L``      1            66     19.2        register without reset
+``XOR2x1_ASAP7_75t_L``        1            66     11.5        compare bit, parity
+``AO22x1_ASAP7_75t_L``        1            66     8.7         2:1 multiplexer with an inverter
+``AOI21x1_ASAP7_75t_L``       1            66     7.7         gating with a second term
+``OAI21x1_ASAP7_75t_L``       1            66     7.7         gating with a second term
+``NAND2x1_ASAP7_75t_L``       1            66     5.8         gating, synchronous reset
+``NOR2x1_ASAP7_75t_L``        1            66     5.8         gating, synchronous reset
+``BUFx2_ASAP7_75t_L``         1            66     4.8         drive
+``INVx1_ASAP7_75t_L``         2            132    5.8         inversion, multiplexer select
+``TIEHIx1_ASAP7_75t_L``       1            66     2.9         ties
+``TIELOx1_ASAP7_75t_L``       1            66     2.9         ties
+Total                         13           858    107.8       0.99 % of the standard cells
+============================  ===========  =====  ==========  ========================================
+
+The area share is against the 10,873 um2 of standard cells at the floorplan (scan flops, without taps).
+At the end of the flow, with the tree and the repair buffers, it is 0.91 % of 11,816 um2.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+We measure the reach as the Manhattan distance from a row site to the centre of a cluster, since the
+wires of a metal-only change run in x and y. The clusters stand on every other point of a grid, and
+each row of the grid is offset by one step from the rows above and below it. With steps px and py, every
+point of the core lies in a px by py cell that has clusters on two opposite corners. The distance to
+the nearer of the two is at most (px + py) / 2, and that worst case is met along the cell's other
+diagonal, for example midway between two clusters of one grid row, one step above or below a cluster
+of the next. A plain grid with a cluster on every point gives the same reach only with twice the
+clusters.
+
+``flow/config.mk`` holds the steps as ``SPARE_PITCH_UM`` and the reach as ``SPARE_REACH_UM`` (20 um).
+The script rounds the core to a whole number of steps, so that the outer grid points lie on the core
+edges:
+
+=======================  ==============================================================
+Quantity                 Value
+=======================  ==============================================================
+Steps                    208.224 / 11 = 18.929 um in x, 149.040 / 10 = 14.904 um in y
+Clusters                 every other point of 12 x 11: 66, six in each grid row
+Reach in the open core   (18.929 + 14.904) / 2 = 16.92 um
+Reach beside the macros  19.20 um, measured on the placed layout
+=======================  ==============================================================
+
+The open-core reach leaves 3 um for the grid points that fall on a macro, its halo or the hold buffer
+band beside its pins. Such a cluster starts in the free row nearest to its grid point instead, and a
+row along a macro edge can be farther from the grid than the open core. On the placed layout 14
+clusters moved by more than 1 um, the farthest 19.9 um (grid points on the east P banks), and the
+farthest row site is 19.20 um from a cluster, just below P bank 2. Coarser grids left sites beyond
+20 um beside the macros. Estimated with each cluster as a point, 11 by 8 steps gave
+20.6 um at the west edge of the P block, and 10 by 8 steps (50 clusters) gave 23.5 um there.
+
+Placement
+~~~~~~~~~
+
+The script reads the rows, the placed cells (taps and end caps at this step), the macros with their
+halos and the placement blockages from the database, and treats all of them as taken. That includes
+the soft blockages beside the macro pins, since their room is kept for hold buffers. Each cluster
+starts with its widest cell in the free span nearest to its grid point, and the other twelve cells
+follow in the free spans nearest to that first cell, on the sites of their row and in its orientation.
+Every spare is fixed. A cluster ties every input to its own ``TIELOx1`` or ``TIEHIx1`` cell: the
+inputs of the NAND2, AOI21 and AO22 and the asynchronous flop's set and reset to high, all others,
+flop clocks included, to low. The outputs stay open.
+
+Names let an ECO script find the spares by query. Every spare is called
+``spare_c<column>_r<row>_<kind>_<index>``, for example ``spare_c3_r1_nand2_0``, where column and row
+count grid steps from the south-west corner of the core. The kinds are ``dffasr``, ``dff``, ``xor2``,
+``ao22``, ``aoi21``, ``oai21``, ``nand2``, ``nor2``, ``buf``, ``inv``, ``tiehi`` and ``tielo``, and the
+tie nets are ``spare_c<column>_r<row>_low`` and ``_high``. ``scripts/list_spares.tcl`` lists the spares
+of a database with their places, cells and status.
+
+The spares stay out of the rest of the flow. The scan swap runs at the floorplan, before them, and
+the stitching takes only scan flops, so the spare flops join no chain. A spare flop taken into an
+ECO is therefore not scanned, and its clock must be joined to a leaf net of the tree nearby. Every
+spare cell and tie net is ``dont_touch``, so no repair resizes, buffers or removes them. The repair
+steps name the tie cells in a warning that they leave constant outputs with many loads alone
+(132 of them), which is expected. The tree builder stops on a ``dont_touch`` flop that it must connect,
+but a spare flop's clock is on a tie net and not on a clock, so the builder never reaches it. The
+tree step ran cleanly with the flops marked. An ECO clears ``dont_touch`` on the cells and nets that
+it rewires before it connects them.
+
+Utilization
+~~~~~~~~~~~
+
+The spares count as cells in the utilization of the floorplan (``make -f tools/checks.mk check-util``),
+like any other logic, and the taps do not. They add 107.8 um2 to the 31,034 um2 core, and the figure
+goes from 53.89 % to 54.24 %, well within the point that the check allows.
+
+Build with the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+Before the flow ran with them, the spares went into the routed database of release 2.0, and the
+sign-off's structure, equiv and rtl checks passed on it (``runs/spares-trial.rst``). The flow was then
+run from the tap step on, which the new step key restarts, with the same netlist and settings as release
+2.0 otherwise. The table gives its figures as in the results below, with release 2.0 for comparison.
+
+=================  ==================  ==================  ==================  ========  =====  ======
+Stage              WNS (ps)            TNS (ps)            Hold WS (ps)        Overflow  DRC    Util
+=================  ==================  ==================  ==================  ========  =====  ======
+Placement          -16.8 (2.0: -57.3)  -133 (-1,043)       .                   .         .      55.6 %
+Clock tree         +34.1 (+34.0)       0                   +12.0 (+12.0)       .         .      56.2 %
+Global route       +30.8 (+34.4)       0                   +12.0 (+12.0)       14 (36)   .      57.7 %
+Detailed route     .                   .                   .                   .         0      57.7 %
+ECO                +30.5 (+36.5)       0                   +12.1 (+12.1)       .         0      57.7 %
+Final, extracted   +30.5 (+36.5)       0                   +12.1 (+12.1)       .         0      57.7 %
+=================  ==================  ==================  ==================  ========  =====  ======
+
+No spare moved, changed its cell or lost its fixed status or ``dont_touch`` between the tap step and the
+final database (``scripts/list_spares.tcl`` on ``2_3_floorplan_tapcell.odb`` and ``6_final.odb``), and
+every spare pin is still on its own cluster's tie net. The only new flow message is the repair warning
+on the tie cells above, once in the placement step and twice each in the tree and global route steps.
+The ECO found 69 endpoints under the hold margin (release 2.0: 11), 67 of them scan inputs, and mended
+them with 72 cells. The other standard cells grew to 11,816 um2 (release 2.0: 11,602). The placement
+moves with any change of its inputs, as ``runs/placement-spread.rst`` found, and the spares are such a
+change. The project's own netlist checks (``make -f tools/checks.mk checks``) all passed on this build,
+and the scan check lists the 132 spare flops among the flops outside the chains.
+
 Scan
 ----
 
@@ -394,5 +535,10 @@ Checks
 (within 3 points of 54 %), the aspect ratio (within 2 %), the halos and pin-side bands of every macro,
 the macro orientations and edges of the table above, the side of every port, the routing layers
 (M1 to M7, for the settings, the pins and the supply wires), the feed boxes (an M6-M7 via and a
-mesh node of the drop analysis in each), and the 12 chains, each from
-``scan_in[k]`` to ``scan_out[k]`` in one domain, balanced within 10 % inside a domain.
+mesh node of the drop analysis in each), the spares (one cluster on every other point of the grid of
+``SPARE_PITCH_UM``, and every row site outside the macros and their halos within ``SPARE_REACH_UM`` of a
+cluster centre, by Manhattan distance), and the 12 chains, each from ``scan_in[k]`` to ``scan_out[k]``
+in one domain, balanced within 10 % inside a domain. It prints the spare count and area and the
+farthest row site with its distance. Its bad inputs (``make -f tools/checks.mk check-floorplan-bad``)
+include the placed layout without the four clusters in the box from (35, 10) to (85, 55) um, whose
+middle then lies about 47 um from the nearest cluster.

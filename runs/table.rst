@@ -43,6 +43,8 @@ placement-spread (8)       7d80c99     detailed placement     -48     -0.61   n/
 grid-feed                  d911bd3     GDS, sign-off timing   +17     0       +9     n/a       0    n/a
 signoff-2.0                9c2de05     full sign-off, PASS    +40     0       +11    0         0    11,602
 release-2.0                9c2de05     full sign-off, PASS    +40     0       +11    0         0    11,602
+spares-trial               462be7a     sign-off logic checks  n/a     n/a     n/a    n/a       n/a  11,710
+spares                     462be7a     GDS, own checks        +31     0       +12    14        0    11,924
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -65,3 +67,8 @@ sits at its box centre, judged by the sign-off's grid, ir, slack, electrical and
 the repair margins were raised. ``signoff-2.0`` is the recorded whole sign-off on main with those
 margins (``f4360b2`` and the documents after it), and ``release-2.0`` the release run from a clean
 clone (``runs/release-2.0.rst``).
+
+The spare rows (``runs/spares-trial.rst``): ``spares-trial`` is the routed layout of release 2.0 with the
+spares put in, judged by the structure, equiv and rtl checks alone. ``spares`` is the flow run again
+from the tap step with the spares (flow notes, section Spare cells), whose area counts them (107.8 um2)
+and whose overflow is the global router's, which detailed routing cleared.
