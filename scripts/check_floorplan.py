@@ -88,6 +88,55 @@ def farthest_point(low, high, y, centres):
     return best
 
 
+def check_spares(sections, masters, places, halos, macros, sizes, config, core_size, dbu, check):
+    """Spare clusters against the grid of the settings, and the farthest row site from any of them."""
+    clusters = collections.defaultdict(list)
+    for name, master in masters.items():
+        match = re.match(r"spare_(c\d+_r\d+)_", name)
+        if match and name in places:
+            x, y, orient = places[name]
+            clusters[match.group(1)].append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    pitch_x, pitch_y = (float(word) for word in config["SPARE_PITCH_UM"].split())
+    reach = float(config["SPARE_REACH_UM"])
+    core_width, core_height = core_size
+    columns, grid_rows = max(1, round(core_width / pitch_x)), max(1, round(core_height / pitch_y))
+    planned = ((columns + 1) * (grid_rows + 1) + 1) // 2
+    spare_count = sum(len(boxes) for boxes in clusters.values())
+    spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for boxes in clusters.values() for box in boxes)
+    logic_area = sum(sizes[master][0] * sizes[master][1] for name, master in masters.items()
+                     if not master.startswith(("FILLER", "DECAP", "TAPCELL", "fake")) and not name.startswith("spare_"))
+    check(len(clusters) == planned, "spares: %d clusters (grid of %d x %d steps: %d), %d cells, %.1f um2, "
+          "%.2f %% of the other standard cells" % (len(clusters), columns, grid_rows, planned, spare_count,
+                                                   spare_area, 100 * spare_area / logic_area if logic_area else 0))
+    centres = [((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2) for boxes in clusters.values()]
+    keep_out = []
+    for name, master in macros.items():
+        x, y, orient = places[name]
+        west, south, east, north = halos.get(name, [0, 0, 0, 0])
+        keep_out.append((x - west, y - south, x + sizes[master][0] + east, y + sizes[master][1] + north))
+    row_ys = sorted({int(words[4]) for words in sections["ROW"]})
+    row_height = min((high - low for low, high in zip(row_ys, row_ys[1:])), default=0) / dbu
+    farthest = (0.0, None)
+    for words in sections["ROW"]:
+        x, y, sites, step = int(words[3]) / dbu, int(words[4]) / dbu, int(words[7]), int(words[11]) / dbu
+        spans = [(x + step / 2, x + (sites - 0.5) * step)]
+        middle = y + row_height / 2
+        for box in keep_out:
+            if box[1] < middle < box[3]:
+                spans = [part for low, high in spans for part in ((low, min(high, box[0])), (max(low, box[2]), high))
+                         if part[0] <= part[1]]
+        for low, high in spans:
+            if centres:
+                distance, at = farthest_point(low, high, middle, centres)
+                farthest = max(farthest, (distance, (at, middle)))
+    if farthest[1] is None:
+        check(False, "spares: no %s in the layout" % ("rows" if centres else "spare cells"))
+    else:
+        check(farthest[0] <= reach, "spares: every row site within %.1f um of a cluster (Manhattan), the farthest "
+              "%.2f um at (%.3f, %.3f)" % (reach, farthest[0], farthest[1][0], farthest[1][1]))
+
+
 def read_config(path):
     """Plain KEY = VALUE settings of a make file, with $(NAME) references resolved."""
     values = {}
@@ -300,49 +349,10 @@ def main():
             check(False, "%s: no node inside any feed box" % net)
 
     # Spare cells: one cluster on every other point of the grid, and every row site within reach
-    clusters = collections.defaultdict(list)
-    for name, master in masters.items():
-        match = re.match(r"spare_(c\d+_r\d+)_", name)
-        if match and name in places:
-            x, y, orient = places[name]
-            clusters[match.group(1)].append((x, y, x + sizes[master][0], y + sizes[master][1]))
-    pitch_x, pitch_y = (float(word) for word in config["SPARE_PITCH_UM"].split())
-    reach = float(config["SPARE_REACH_UM"])
-    columns, grid_rows = max(1, round(core_width / pitch_x)), max(1, round(core_height / pitch_y))
-    planned = ((columns + 1) * (grid_rows + 1) + 1) // 2
-    spare_count = sum(len(boxes) for boxes in clusters.values())
-    spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for boxes in clusters.values() for box in boxes)
-    logic_area = sum(sizes[master][0] * sizes[master][1] for name, master in masters.items()
-                     if not master.startswith(("FILLER", "DECAP", "TAPCELL", "fake")) and not name.startswith("spare_"))
-    check(len(clusters) == planned, "spares: %d clusters (grid of %d x %d steps: %d), %d cells, %.1f um2, "
-          "%.2f %% of the other standard cells" % (len(clusters), columns, grid_rows, planned, spare_count,
-                                                   spare_area, 100 * spare_area / logic_area if logic_area else 0))
-    centres = [((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2) for boxes in clusters.values()]
-    keep_out = [(places[name][0] - halos.get(name, [0] * 4)[0], places[name][1] - halos.get(name, [0] * 4)[1],
-                 places[name][0] + sizes[master][0] + halos.get(name, [0] * 4)[2],
-                 places[name][1] + sizes[master][1] + halos.get(name, [0] * 4)[3])
-                for name, master in macros.items()]
-    row_ys = sorted({int(words[4]) for words in sections["ROW"]})
-    row_height = min((high - low for low, high in zip(row_ys, row_ys[1:])), default=0) / dbu
-    farthest = (0.0, None)
-    for words in sections["ROW"]:
-        x, y, sites, step = int(words[3]) / dbu, int(words[4]) / dbu, int(words[7]), int(words[11]) / dbu
-        spans = [(x + step / 2, x + (sites - 0.5) * step)]
-        middle = y + row_height / 2
-        for box in keep_out:
-            if box[1] < middle < box[3]:
-                spans = [part for low, high in spans for part in ((low, min(high, box[0])), (max(low, box[2]), high))
-                         if part[0] <= part[1]]
-        for low, high in spans:
-            if centres:
-                distance, at = farthest_point(low, high, middle, centres)
-                farthest = max(farthest, (distance, (at, middle)))
-    if not centres or not sections["ROW"]:
-        check(False, "spares: no %s in the layout" % ("rows" if centres else "spare cells"))
+    if "SPARE_PITCH_UM" in config and "SPARE_REACH_UM" in config:
+        check_spares(sections, masters, places, halos, macros, sizes, config, (core_width, core_height), dbu, check)
     else:
-        check(farthest[0] <= reach, "spares: every row site within %.1f um of a cluster (Manhattan), the farthest "
-              "%.2f um at (%.3f, %.3f)" % (reach, farthest[0], farthest[1][0], farthest[1][1]))
+        check(False, "spares: SPARE_PITCH_UM and SPARE_REACH_UM must be set in %s" % args.config)
 
     # Scan chains: scan_in[k] to scan_out[k] through SI and QN, one clock domain each
     directions = {words[1]: words[words.index("DIRECTION") + 1] for words in sections["PINS"] if "DIRECTION" in words}
