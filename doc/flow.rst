@@ -346,9 +346,41 @@ inverts at every flop of a chain.
 
 For the frozen netlist the core chains hold 1,518 to 1,521 flops each and the configuration chain 520.
 
-The constraints hold ``scan_en`` and ``test_mode`` constant in each mode, so the placement step's port
-buffering leaves them out, and ``port_buffers.tcl`` gives each of them its own buffer after global
-placement. Repair then builds the ``scan_en`` tree.
+``port_buffers.tcl`` gives ``scan_en`` and ``test_mode`` a port buffer after global placement, where
+the placement step's own port buffering has not already done so.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every clock gate, 13,317 pins
+in all. The functional mode holds it at 0, but in capture it switches between the last shift edge and
+the capture edge, and the capture mode times it against the tester's 10 ns clock from a 4 ns input
+delay. The timing-driven global placement builds a tree of its own on the net (966 buffers and
+inverters in up to 12 levels), and in release 2.0 the later repair left 817 cells in 16 levels with
+an insertion delay of 154 to 1,139 ps at SS. ``scan_enable_tree.tcl``, sourced at the end of
+``port_buffers.tcl``, removes that tree and builds one by place instead:
+
+* the sinks are cut into groups of at most 16 along the longer side of their box, and each group gets
+  a ``BUFx4`` at its centroid,
+* the buffers of one level are grouped in the same way into the level above, with a fanout of 16 and
+  then 4 and 4, because the upper nets span a quarter of the die or more,
+* the port buffer drives the four top buffers.
+
+==========  ===============  =======  ======
+Level       Cell (LVT)       Fanout   Count
+==========  ===============  =======  ======
+0, leaves   ``BUFx4``        16       833
+1           ``BUFx8``        16       53
+2           ``BUFx12f``      4        14
+3           ``BUFx12f``      4        4
+==========  ===============  =======  ======
+
+``SCAN_ENABLE_FANOUT`` and ``SCAN_ENABLE_BUFFERS`` in ``flow/config.mk`` hold the fanout and the cell of
+each level. The tree's buffers are ``dont_touch``. Without it the repair of the clock tree step, which
+sees no timing pressure on them, shrank 562 of the leaves to RVT ``BUFx2``, and the worst edge at an SE
+pin was 148 ps at SS. Slew is held by the kit's limit of 320 ps through the design
+repair, and we aim for under 150 ps at SS. The tree and its timing are reported by
+``scripts/scan_enable_tree.tcl`` at one corner on the routed database.
 
 Global placement pulls every port buffer toward its loads, which left the buffers of the ``obs_`` pins
 up to 85 um inside the block. The timing model then missed how the delay of that wire grows with the
@@ -381,11 +413,16 @@ The script then sets ``::clock_tree_built``, reads the flow's SDC again so that 
 from the mean arrival of the built tree, and repairs setup and hold at both corners with a hold margin
 of 10 ps. A detailed placement legalizes the new cells.
 
-The flow's SDC is ``constraints/func.sdc`` with ``constraints/layout.sdc`` appended. The addition leaves
-``scan_en`` free, so the shift paths from ``QN`` to ``SI`` are timed at the core clock and get hold
-repair in every step. The sign-off modes hold ``scan_en`` at 0 or 1 by case analysis. The ``scan_en``
-net itself gets its buffer tree from the design repair of the placement step, below the port buffer of
-``port_buffers.tcl``: about 150 buffers in ten levels.
+The flow's SDC is ``constraints/func.sdc`` with ``constraints/layout.sdc`` appended, so the flow times
+the test paths that capture adds to the functional ones. The addition leaves ``scan_en`` free with an
+input delay of 0 against each clock, so the shift paths from ``QN`` to ``SI`` and the enable's own paths
+are timed at the core clock and get hold repair in every step. The enable's setup then asks only for
+its tree to reach every pin within one core period, which it does with over 300 ps to spare. The
+addition also leaves ``test_mode`` free and gives the reset pins an input delay of 0 in place of their
+functional bound, so the paths through each synchronizer's test bypass and the removal checks at its
+two stages are timed as in capture. Hold is independent of the period, so the flow's hold repair
+covers capture exactly. The sign-off modes hold ``scan_en`` and ``test_mode`` by case analysis in func
+and shift, and capture times them at 10 ns.
 
 For the frozen netlist the trees came out as follows (SS corner, before routing, build of ``e8da5eb``):
 

@@ -53,11 +53,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export SCAN_CHAINS_CORE = 11
-# The scan enable gets a tree of its own after global placement: groups of 16 sinks by place, and a
-# buffer at each group's centre, level by level up to the port buffer.
+# The scan enable gets a tree of its own after global placement: groups of sinks by place, and a buffer
+# at each group's centre, level by level up to the port buffer. A level's fanout and cell are the
+# entries at its index, leaves first; the upper levels drive few loads because their wires are long.
 export SCAN_ENABLE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
-export SCAN_ENABLE_FANOUT = 16
-export SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 16 16 4 4
+export SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10

@@ -1,7 +1,7 @@
 # Scan enable buffer tree, built on the global placement
 
 set block [ord::get_db_block]
-set fanout $::env(SCAN_ENABLE_FANOUT)
+set fanouts $::env(SCAN_ENABLE_FANOUT)
 set masters $::env(SCAN_ENABLE_BUFFERS)
 
 # Root: the port buffer's output
@@ -72,15 +72,16 @@ proc split_groups {items limit} {
 # threshold, because the later repair finds no timing pressure on them and would shrink the leaves
 # to BUFx2 in RVT and slow the edges at the scan enable pins.
 set core [$block getCoreArea]
+set tree_buffers {}
 set level 0
-while {[llength $items] > $fanout} {
+while {[llength $items] > [lindex $fanouts end]} {
+  set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
   set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
   set next {}
   set index 0
   foreach group [split_groups $items $fanout] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
@@ -97,7 +98,7 @@ while {[llength $items] > $fanout} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend tree_buffers $buffer
     lappend next [list $x $y [$buffer findITerm A]]
     incr index
   }
@@ -109,4 +110,7 @@ foreach item $items {
   [lindex $item 2] connect $root
 }
 puts "scan_enable_tree: the port drives [llength $items] buffers"
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
 global_connect
