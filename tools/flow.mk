@@ -208,7 +208,10 @@ flow-ci: $(RESULTS)/3_3_place_gp.odb
 	CI_ODB=$< CI_SDC=$(abspath constraints/shift.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/ci_checks.tcl > $(CI_DIR)/shift.log 2>&1; \
 	status=$$?; grep -E "^(CHECK|FAIL)" $(CI_DIR)/shift.log; test $$status -eq 0
-	! grep -H "not found" $(CI_DIR)/func.log $(CI_DIR)/shift.log
+	CI_ODB=$< CI_SDC=$(abspath constraints/capture.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(NUM_CORES) -exit flow/ci_checks.tcl > $(CI_DIR)/capture.log 2>&1; \
+	status=$$?; grep -E "^(CHECK|FAIL)" $(CI_DIR)/capture.log; test $$status -eq 0
+	! grep -H "not found" $(CI_DIR)/func.log $(CI_DIR)/shift.log $(CI_DIR)/capture.log
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_DIR)/global_place.def --config flow/config.mk
 
 # Cells and registers of each unit, from a run that keeps the module borders
