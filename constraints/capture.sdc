@@ -79,15 +79,20 @@ set_input_delay {*}$cfg_arrival -max 4000 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_arrival -min 0 [get_ports rst_cfg_n]
 
 # Crossings between clk_core and clk_cfg
-# No chain crosses a domain, so the functional crossings keep the same bound as in functional mode.
+# The tester pulses one clock in a capture cycle and holds the other low from the last shift edge to
+# the next, so a crossing is always captured from a stopped domain. One core period bounds it, as in
+# functional mode.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# The two capture clocks come from separate tree roots, so a cfg-to-core path has no hold check.
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# The functional core-to-cfg words keep their functional bound.
+# The cfg flops hold their shifted values while clk_core captures, so their paths to clk_core have no
+# hold check.
+set_false_path -hold -from [all_registers -clock clk_cfg] -to [get_clocks clk_core]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# The two capture clocks come from separate tree roots, so a core-to-cfg path has no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# scan_en is timed against the clock of the flops that it reaches, so its arrival against the other
-# domain's clock is no path.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# The core flops hold their shifted values while clk_cfg captures, so their paths to clk_cfg have no
+# hold check.
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
+# scan_en is timed against each domain's clock above, and it may change as early as either mean
+# arrival, so its hold is also checked against the other domain's clock. Its setup there is bounded
+# by one tester period.
+set scan_en_pins [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_en_pins -to [get_clocks clk_cfg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through $scan_en_pins -to [get_clocks clk_core]

@@ -86,10 +86,11 @@ set_false_path -hold -from [get_ports rst_cfg_n]
 # Committed settings are held by the toggle handshake and read two core cycles after the toggle passes
 # its synchronizer. One core period bounds their skew against the toggle.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# The settings are held until the core answers, so a cfg-to-core path has no hold check.
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# The settings are held until the core answers, so a path from a cfg flop to the core has no hold check.
+set_false_path -hold -from [all_registers -clock clk_cfg] -to [get_clocks clk_core]
 # Status and acknowledge words are held by the handshake and read two cfg cycles after their toggle.
 # One core period bounds their skew against the toggle.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# The words are held until the cfg side answers, so a core-to-cfg path has no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+# The words are held until the cfg side answers, so a path from a core flop to the cfg side has no
+# hold check.
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]

@@ -206,3 +206,41 @@ specification already closes.
      - low
      - The datapath table keeps its own numbers, and the text names the steps it means.
      - document review
+
+Fifth review: test modes of release 2.1
+---------------------------------------
+
+The capture mode of release 2.1 (the test modes of the specification, ``constraints/capture.sdc``,
+the layout additions of ``constraints/layout.sdc`` and the sign-off configuration) was reviewed by
+reading and by timing sessions on two layouts of the first builds with the new scan enable tree, with
+exceptions taken out of copies of the constraints to see what they hid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``scan_en`` may change 0 ns after the mean arrival of ``clk_cfg``, which is 50 ps (FF) to 75 ps (SS) ahead of that of ``clk_core``. Its hold at the core flops' SE pins against the ``clk_cfg`` reference was taken away by the false hold paths from ``clk_cfg`` to ``clk_core``, in capture and in the flow's SDC. Checked without them it was +5.8 ps at FF on one layout and -12.3 ps at FF (-18.1 ps at SS, 5 pins) on the other.
+     - high
+     - The hold false paths between the domains start at the flops (``all_registers -clock``) in ``capture.sdc`` and ``func.sdc``, so the enable's hold is checked against both clocks at every flop, and the flow repairs it. The specification gives the enable's window against either clock.
+     - sign-off capture hold at FF and SS (``runs/release-2.1.rst``)
+   * - T2
+     - With both clocks pulsing at a capture edge, 94 paths from ``clk_cfg`` flops to ``clk_core`` flops miss hold at FF (worst -29.8 ps, ``u_reg_interface.core_rst_echo`` to ``u_core_bridge.u_sync_echo.stage1``). The constraints gave separate tree roots as the reason for no hold check, which is the cause of the miss, and the specification relied on the handshakes, which do not complete in one capture edge.
+     - medium
+     - The specification makes the tester pulse one clock in a capture cycle and hold the other low from the last shift edge to the next, so a crossing is captured only from a stopped domain. The constraint comments give that reason, and the integration notes state the rule.
+     - specification, Test modes; integration notes, Scan
+   * - T3
+     - The integration notes still said that a change of ``scan_en`` is not timed, that the resets are asynchronous only, and that there are no capture constraints, and gave no capture budgets.
+     - medium
+     - The notes give the capture budgets of ``scan_en``, the resets and the functional ports, the enable's window, the one-domain rule and the release of a reset asserted in capture.
+     - document review
+   * - T4
+     - The specification called ``scan_en`` the only pin that changes between shift and capture, while the functional inputs and the resets change as well.
+     - low
+     - Reworded.
+     - document review

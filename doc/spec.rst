@@ -448,25 +448,25 @@ the first entries of ``pm`` until ``pi = P u`` overwrites them.
 The MAC issues at most one operation per cycle, in this order, and an
 operation waits until any result that it reads has been written back:
 
-=====  ======================================================  ===============
-Order  Operations                                              Count
-=====  ======================================================  ===============
-1      capture reads of entries ``n - 3`` to ``n``, then       5 reads
+=====  ========================================================  ===============
+Order  Operations                                                Count
+=====  ========================================================  ===============
+1      capture reads of entries ``n - 3`` to ``n``, then         5 reads
        ``n + D``
-2      envelopes of taps 0 to 2, ``conj(x0) x0 + conj(x1) x1``  6
+2      envelopes of taps 0 to 2, ``conj(x0) x0 + conj(x1) x1``   6
        summed over both carriers, ``RNDW(., 15)``
-3      first kernel products ``RND(A[a] A[b], 15, 16)`` for     5
+3      first kernel products ``RND(A[a] A[b], 15, 16)`` for      5
        ``(a, b)`` of (0, 0), (1, 1), (2, 2), (3, 3), (0, 1)
-4      kernel terms 0 to 7, ``RND(p conj(B[c]), 15, 16)``      8
-5      segment terms 8 to ``N - 1``,                            ``N - 8``
+4      kernel terms 0 to 7, ``RND(p conj(B[c]), 15, 16)``        8
+5      segment terms 8 to ``N - 1``,                             ``N - 8``
        ``RND(u_t * max(0, env_t - theta_k), 15, 16)``
-6      ``pi = P u``, row by row, one entry per cycle            ``N * N``
-7      ``G``, then the sum of ``w u``                           ``2 N``
-8      Newton step, ``t`` then ``R``                            2
-9      gain ``km``                                              ``N``
-10     coefficient update ``conj(km) e``                        ``N``
-11     matrix write pass, or a reload of the band               ``N(N+1)/2``
-=====  ======================================================  ===============
+6      ``pi = P u``, row by row, one entry per cycle             ``N * N``
+7      ``G``, then the sum of ``w u``                            ``2 N``
+8      Newton step, ``t`` then ``R``                             2
+9      gain ``km``                                               ``N``
+10     coefficient update ``conj(km) e``                         ``N``
+11     matrix write pass, or a reload of the band                ``N(N+1)/2``
+=====  ========================================================  ===============
 
 The rebuild (envelopes, first products, kernel and segment terms) forms exactly the terms of `Basis terms`_, with the
 envelope ``e`` of `Carrier front end`_, since the MAC's products and sums are
@@ -651,11 +651,12 @@ In functional operation the SoC ties both test pins to 0. In shift ``scan_en``
 is held at 1, so the chains shift whatever the functional logic does, and the
 tester holds both reset pins high so that nothing resets between shifts. A
 capture cycle starts when the tester lowers ``scan_en`` after the last shift
-edge, applies the functional inputs and gives one capture edge. It then raises
-``scan_en`` again before the next shift edge. ``scan_en`` is therefore the only
-pin that changes between shift and capture, and capture times its paths to
-every scan flop's enable and every clock gate's test enable. The tester changes
-it at most 4 ns after a tester clock edge, the same budget as the scan ports.
+edge, applies the functional inputs and the resets and gives one capture edge
+on one clock pin. It then raises ``scan_en`` again before the next shift edge.
+Capture times the paths of ``scan_en`` to every scan flop's enable and every
+clock gate's test enable. ``scan_en`` may change from the mean clock arrival of
+either domain up to 4 ns after it, the same budget as the scan ports, and its
+hold is checked against both clocks at every flop.
 
 ``test_mode`` stays at 1 through both test modes. It opens the bypass of each
 reset synchronizer (``rst = stage2 | (test_mode & !rst_n)``), so in capture
@@ -665,10 +666,12 @@ capture, with the same 4 ns budget, so a pattern can assert a reset at a
 capture edge. Their paths to the synchronizer stages are checked for recovery
 and removal, and their paths through the bypass for setup and hold.
 
-The tester captures one domain at a time. The paths between ``clk_core`` and
-``clk_cfg`` keep the functional bound of one core period with no hold check, as
-in shift, because the two clocks come from separate tree roots and the
-crossings rely on their handshakes.
+The tester captures one domain at a time. In a capture cycle it pulses one
+clock pin and holds the other low from the last shift edge to the next, so the
+stopped domain keeps its shifted values. Both clocks pulse together only in
+shift, where every flop loads its scan input. A path from a flop of one domain
+to the other is therefore captured only from a stopped domain, and it keeps the
+functional bound of one core period with no hold check.
 
 At-speed capture is not constrained in this release. A transition test at
 1228.8 MHz needs launch and capture pulses from an on-chip clock controller

@@ -91,6 +91,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# Reset pins in capture are tester inputs like the scan ports.
+[[timing.port]]
+name = "rst_*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
 # Clock, reset and test-control ports are driven like the data ports.
 [[timing.port]]
 name = "clk_*"
