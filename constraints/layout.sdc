@@ -4,16 +4,19 @@
 # scan_en is left free in layout, so the shift paths from QN to SI are timed at the core clock and
 # get hold repair, and so are the enable's own paths of capture mode. The sign-off modes hold it by
 # case analysis in func (0) and shift (1), and time it against the 10 ns tester clock in capture.
-# Here it gets an input delay of 0 against each functional clock. Hold is then checked exactly as
-# capture checks it, and setup asks only that the tree reach every sink within a functional period,
-# which a tree of a few levels does without repair (capture allows it about 5.9 ns).
+# Here it gets an input delay of 0 against each functional clock once the clock tree is built. Hold
+# is then checked exactly as capture checks it, and setup asks only that the tree reach every sink
+# within a functional period, which it does without repair (capture allows it about 5.9 ns). Until
+# then it has no input delay, because the timing-driven placement would otherwise work on the
+# unbuffered net to 13,317 pins, which the scan enable tree replaces after placement anyway.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_arrival 0 [get_ports scan_en]
-set_input_delay {*}$cfg_arrival 0 -add_delay [get_ports scan_en]
-# scan_en is timed against the clock of the flops that it reaches, so its arrival against the other
-# domain's clock is no path.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_input_delay {*}$core_arrival 0 [get_ports scan_en]
+  set_input_delay {*}$cfg_arrival 0 -add_delay [get_ports scan_en]
+}
+# Its arrival against the other domain's clock falls under the crossing bound of func.sdc, which the
+# tree meets with room to spare, and its hold is checked there too, since func.sdc waives hold only
+# from flops.
 
 # Test mode
 # test_mode is left free too, so the paths of each reset pin through its synchronizer's test bypass

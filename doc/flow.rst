@@ -414,15 +414,25 @@ from the mean arrival of the built tree, and repairs setup and hold at both corn
 of 10 ps. A detailed placement legalizes the new cells.
 
 The flow's SDC is ``constraints/func.sdc`` with ``constraints/layout.sdc`` appended, so the flow times
-the test paths that capture adds to the functional ones. The addition leaves ``scan_en`` free with an
-input delay of 0 against each clock, so the shift paths from ``QN`` to ``SI`` and the enable's own paths
-are timed at the core clock and get hold repair in every step. The enable's setup then asks only for
+the test paths that capture adds to the functional ones. The addition leaves ``scan_en`` free, so the
+shift paths from ``QN`` to ``SI`` are timed at the core clock. From the clock tree step on, it gives
+the enable an input delay of 0 against each clock, so that its own paths get hold repair too. Before
+that step the enable has no input delay, because the timing-driven placement would otherwise work on
+the unbuffered net to 13,317 pins that the scan enable tree replaces anyway. With the delay set from
+the start, the placed design came out at -98.9 ps of setup (TNS -2.19 ns), and without it at -40.7 ps
+(TNS -0.49 ns), on the same netlist. The enable's setup then asks only for
 its tree to reach every pin within one core period, which it does with over 300 ps to spare. The
 addition also leaves ``test_mode`` free and gives the reset pins an input delay of 0 in place of their
 functional bound, so the paths through each synchronizer's test bypass and the removal checks at its
 two stages are timed as in capture. Hold is independent of the period, so the flow's hold repair
 covers capture exactly. The sign-off modes hold ``scan_en`` and ``test_mode`` by case analysis in func
 and shift, and capture times them at 10 ns.
+
+The tree builder picks its cells from the timing that it sees. Once the flow's SDC timed the test
+paths, it built the trees from RVT buffers instead of the SLVT ones of release 2.0, and the core
+tree's latency grew from 206-226 ps to 315-329 ps. The transmit input registers then sat 51 ps ahead
+of the mean arrival, against the 40.7 ps that the sign-off allows, and their hold repair took setup
+from the port paths. ``CTS_BUF_LIST`` now names the SLVT buffers, and the tree came back to 212-224 ps.
 
 For the frozen netlist the trees came out as follows (SS corner, before routing, build of ``e8da5eb``):
 

@@ -70,6 +70,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_def.tcl
 # and hold.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder picks its cells from the timing that it sees. Once the flow's SDC timed the test
+# paths, it took RVT buffers, and the core tree's latency went from 206-226 ps to 315-329 ps, which
+# left the transmit input registers 51 ps ahead of the mean arrival. The list keeps it on the SLVT
+# buffers that it chose for release 2.0.
+export CTS_BUF_LIST = BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+	BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # Setup is repaired to 20 ps and hold to 12 ps (the SDC is in ps), so that the sign-off margins do not
 # rest on one placement: routing and extraction take a few ps of each back, and a small change of any
