@@ -88,6 +88,10 @@ foreach delay {min max} {
     if {$insertion > $high} { set high $insertion; set high_pin $pin }
   }
 }
+if {$low_pin eq ""} {
+  puts "FAIL tree: no timed path from scan_en"
+  exit 1
+}
 puts [format "tree: insertion delay %.1f to %.1f ps (%s to %s)" $low $high $low_pin $high_pin]
 
 set worst_slew 0
