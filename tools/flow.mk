@@ -182,6 +182,18 @@ doc/layout.png: $(KEYS)/picture.key $(FINAL_DEF)
 	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(BUILD_DIR)/logs/layout_picture.log 2>&1 \
 	|| { tail -20 $(BUILD_DIR)/logs/layout_picture.log; exit 1; }
 
+# Scan enable tree of the final layout at SS and FF, timed with the capture constraints on the flow's
+# parasitics
+.PHONY: scan-enable-report
+scan-enable-report: $(RESULTS)/6_final.odb
+	for corner in SS FF; do \
+	  TREE_CORNER=$$corner TREE_ODB=$(RESULTS)/6_final.odb TREE_SPEF=$(RESULTS)/6_final.spef \
+	  TREE_SDC=$(abspath constraints/capture.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/scan_enable_tree.tcl > $(BUILD_DIR)/reports/scan_enable_$$corner.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/reports/scan_enable_$$corner.log; exit 1; }; \
+	  grep "^tree:" $(BUILD_DIR)/reports/scan_enable_$$corner.log; \
+	done
+
 # Supply feed points for the sign-off drop analysis, from the M7 straps of the final layout
 FEED_POINTS := signoff/honeyguide_dpd.feeds.toml
 $(FEED_POINTS): $(FINAL_DEF) scripts/feed_points.py
