@@ -45,6 +45,12 @@ signoff-2.0                9c2de05     full sign-off, PASS    +40     0       +1
 release-2.0                9c2de05     full sign-off, PASS    +40     0       +11    0         0    11,602
 spares-trial               462be7a     sign-off logic checks  n/a     n/a     n/a    n/a       n/a  11,710
 spares                     462be7a     GDS, own checks        +31     0       +12    14        0    11,924
+capture-2.1, A             (working)   GDS                    +34     0       +12    n/a       n/a  n/a
+capture-2.1, B             (working)   GDS                    +34     0       +12    n/a       n/a  n/a
+capture-2.1, C             6b63fff     GDS, sign-off timing   +27     0       +12    n/a       n/a  n/a
+capture-2.1, D             (working)   GDS, sign-off timing   +34     0       +12    n/a       n/a  n/a
+capture-2.1, E             (working)   GDS                    +23     0       +12    n/a       n/a  n/a
+capture-2.1, F             4b1ee7c     GDS                    +33     0       +12    n/a       n/a  n/a
 =========================  ==========  =====================  ======  ======  =====  ========  ===  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -72,3 +78,8 @@ The spare rows (``runs/spares-trial.rst``): ``spares-trial`` is the routed layou
 spares put in, judged by the structure, equiv and rtl checks alone. ``spares`` is the flow run again
 from the tap step with the spares (flow notes, section Spare cells), whose area counts them (107.8 um2)
 and whose overflow is the global router's, which detailed routing cleared.
+
+The ``capture-2.1`` rows are the builds of ``runs/capture-2.1.rst``, in which the capture mode, the
+scan enable tree and the spares came together, with the flow's own final report as WNS and hold. C and
+D went through the sign-off's timing checks, whose capture mode passed. Their overflow, DRC and area
+were not kept.
