@@ -92,7 +92,7 @@ set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
 # scan_en is timed against each domain's clock above, and it may change as early as either mean
 # arrival, so its hold is also checked against the other domain's clock. Its setup there is bounded
-# by one tester period.
-set scan_en_pins [get_pins -of_objects [get_nets scan_en] -filter "direction==input"]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_en_pins -to [get_clocks clk_cfg]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through $scan_en_pins -to [get_clocks clk_core]
+# by one tester period. The exceptions name the port buffer, since the enable's net crashed the timer
+# as a -through point and a query of the net's pins is not read back by the sign-off's exception audit.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_pins scan_en_port_buffer/A] -to [get_clocks clk_cfg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through [get_pins scan_en_port_buffer/A] -to [get_clocks clk_core]

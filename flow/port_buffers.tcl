@@ -7,7 +7,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_en test_mode} {
   set iterms [[[$block findBTerm $port] getNet] getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    # The capture constraints name the enable's port buffer
+    [[lindex $iterms 0] getInst] rename ${port}_port_buffer
+    continue
+  }
   lassign [[$block findBTerm $port] getFirstPinLocation] found x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
