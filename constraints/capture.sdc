@@ -34,12 +34,11 @@ set core_arrival [at_mean_arrival clk_core]
 set cfg_arrival [at_mean_arrival clk_cfg]
 
 # Scan enable, south
-# The tester changes scan_en at most 4 ns after a tester clock edge, like the scan inputs. It reaches
-# both domains, so it is timed against each clock.
+# The tester changes scan_en at most 4 ns after a tester clock edge, like the scan inputs, and no
+# earlier than the edge reaches the core flops. It is timed against clk_core at the flops of both
+# domains.
 set_input_delay {*}$core_arrival -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
-set_input_delay {*}$cfg_arrival -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg_arrival -min 0 -add_delay [get_ports scan_en]
 
 # Scan chains, south
 # Chains 0 to 10 shift on clk_core and chain 11 on clk_cfg.
@@ -90,9 +89,6 @@ set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 # The core flops hold their shifted values while clk_cfg captures, so their paths to clk_cfg have no
 # hold check.
 set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
-# scan_en is timed against each domain's clock above, and it may change as early as either mean
-# arrival, so its hold is also checked against the other domain's clock. Its setup there is bounded
-# by one tester period. The exceptions name the port buffer, since the enable's net crashed the timer
-# as a -through point and a query of the net's pins is not read back by the sign-off's exception audit.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_pins scan_en_port_buffer/A] -to [get_clocks clk_cfg]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through [get_pins scan_en_port_buffer/A] -to [get_clocks clk_core]
+# scan_en reaches the cfg flops as a crossing from clk_core. The tester holds it for a whole tester
+# period around a cfg capture edge, so its bound there is one tester period, and its hold is checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]

@@ -227,7 +227,7 @@ exceptions taken out of copies of the constraints to see what they hid.
    * - T1
      - ``scan_en`` may change 0 ns after the mean arrival of ``clk_cfg``, which is 50 ps (FF) to 75 ps (SS) ahead of that of ``clk_core``. Its hold at the core flops' SE pins against the ``clk_cfg`` reference was taken away by the false hold paths from ``clk_cfg`` to ``clk_core``, in capture and in the flow's SDC. Checked without them it was +5.8 ps at FF on one layout and -12.3 ps at FF (-18.1 ps at SS, 5 pins) on the other.
      - high
-     - The hold false paths between the domains start at the flops (``all_registers -clock``) in ``capture.sdc`` and ``func.sdc``, so the enable's hold is checked against both clocks at every flop, and the flow repairs it. The specification gives the enable's window against either clock.
+     - The hold false paths between the domains start at the flops (``all_registers -clock``) in ``capture.sdc`` and ``func.sdc``, so no waiver reaches the enable. The enable is timed against ``clk_core`` alone, with its window from the mean arrival of ``clk_core``, so it can no longer change at the earlier arrival of ``clk_cfg``, and its hold at the ``clk_cfg`` flops is checked as a crossing. The flow's SDC checks its hold against both clocks at every flop and repairs it.
      - sign-off capture hold at FF and SS (``runs/release-2.1.rst``)
    * - T2
      - With both clocks pulsing at a capture edge, 94 paths from ``clk_cfg`` flops to ``clk_core`` flops miss hold at FF (worst -29.8 ps, ``u_reg_interface.core_rst_echo`` to ``u_core_bridge.u_sync_echo.stage1``). The constraints gave separate tree roots as the reason for no hold check, which is the cause of the miss, and the specification relied on the handshakes, which do not complete in one capture edge.

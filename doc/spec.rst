@@ -655,8 +655,10 @@ edge, applies the functional inputs and the resets and gives one capture edge
 on one clock pin. It then raises ``scan_en`` again before the next shift edge.
 Capture times the paths of ``scan_en`` to every scan flop's enable and every
 clock gate's test enable. ``scan_en`` may change from the mean clock arrival of
-either domain up to 4 ns after it, the same budget as the scan ports, and its
-hold is checked against both clocks at every flop.
+``clk_core`` up to 4 ns after it, the same budget as the scan ports, and it is
+timed against ``clk_core`` at the flops of both domains. Its setup at the
+``clk_cfg`` flops is bounded by one tester period, and its hold is checked
+there too.
 
 ``test_mode`` stays at 1 through both test modes. It opens the bypass of each
 reset synchronizer (``rst = stage2 | (test_mode & !rst_n)``), so in capture

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_en test_mode} {
   set iterms [[[$block findBTerm $port] getNet] getITerms]
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    # The capture constraints name the enable's port buffer
+    # One name for the port buffer, whichever step made it
     [[lindex $iterms 0] getInst] rename ${port}_port_buffer
     continue
   }

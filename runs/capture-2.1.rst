@@ -71,13 +71,16 @@ Sign-off trials
 
 Three runs of the sign-off's timing checks on these builds shaped the capture constraints.
 
-* The first capture constraints named the enable's net in ``-through``. The sign-off's timer stopped
-  on them with signal 11 in its exception matching, in every capture session. The pins of the net
-  serve instead.
-* With the enable's arrival against the other domain's clock taken away by false paths, the
-  ``constrained`` check found 13,317 pins of crossings without a bound, and ``exceptions`` found that
-  the two false paths, written through the port, matched no path. The enable's setup against the other
-  clock is now bounded by one tester period.
+* The first capture constraints timed the enable against both clocks and named its net in
+  ``-through`` to take away its arrival against the other domain's clock. The sign-off's timer stopped
+  on them with signal 11 in its exception matching, in every capture session.
+* With false paths through the port instead, the ``constrained`` check found 13,317 pins of crossings
+  without a bound, and ``exceptions`` found that the two false paths matched no path.
+* Bounds of one tester period through the pins of the net, and then through the port buffer by name,
+  satisfied ``constrained``, but the exception audit found both bounds matching no path in two whole
+  runs, while the timer's own path search found 1,048 paths through the same pin.
+* The enable is now timed against ``clk_core`` alone, and one bound from the port to ``clk_cfg``
+  covers its crossing into the configuration domain.
 * The capture mode had no ``[[timing.port]]`` entry for the reset pins, which it times as inputs.
 
 On the builds that went through those checks the capture mode met setup and hold at every corner.
