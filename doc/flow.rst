@@ -355,8 +355,8 @@ Scan enable tree
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every clock gate, 13,317 pins
 in all. The functional mode holds it at 0, but in capture it switches between the last shift edge and
 the capture edge, and the capture mode times it against the tester's 10 ns clock from a 4 ns input
-delay. The timing-driven global placement builds a tree of its own on the net (966 buffers and
-inverters in up to 12 levels), and in release 2.0 the later repair left 817 cells in 16 levels with
+delay. The timing-driven global placement builds a tree of its own on the net (993 buffers and
+inverters in the release build), and in release 2.0 the later repair left 817 cells in 16 levels with
 an insertion delay of 154 to 1,139 ps at SS. ``scan_enable_tree.tcl``, sourced at the end of
 ``port_buffers.tcl``, removes that tree and builds one by place instead:
 
@@ -379,8 +379,11 @@ Level       Cell (LVT)       Fanout   Count
 each level. The tree's buffers are ``dont_touch``. Without it the repair of the clock tree step, which
 sees no timing pressure on them, shrank 562 of the leaves to RVT ``BUFx2``, and the worst edge at an SE
 pin was 148 ps at SS. Slew is held by the kit's limit of 320 ps through the design
-repair, and we aim for under 150 ps at SS. The tree and its timing are reported by
-``scripts/scan_enable_tree.tcl`` at one corner on the routed database.
+repair, and we aim for under 150 ps at SS. ``make scan-enable-report`` times the tree on the routed
+database with the capture constraints. In the release build the design repair added two buffers on
+the long upper nets, so 907 cells drive the 13,317 pins, the deepest six cells from the pin, with an
+insertion delay of 232 to 348 ps at SS and 128 to 211 ps at FF and a worst edge of 123 ps at SS
+(66 ps at FF), at the test enable of a clock gate that sits apart from its group.
 
 Global placement pulls every port buffer toward its loads, which left the buffers of the ``obs_`` pins
 up to 85 um inside the block. The timing model then missed how the delay of that wire grows with the
