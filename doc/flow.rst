@@ -518,29 +518,30 @@ Results
 -------
 
 The table gives the flow's own figures for the release 2.0 netlist (69,419 cells after synthesis, RTL
-``1c7aac6``) in its outline with the grid of ``534dbe0`` and the repair margins of ``f4360b2``, from
-the build of the sign-off record at ``9c2de05``, which the release run rebuilt byte for byte
-(``runs/release-2.0.rst``). The flow's SDC is used at both corners (``scan_en`` free). Slack at
-placement is by ideal clocks before any timing repair, the clock tree row is after the repair that
-follows the tree, and the final figures are on the extracted parasitics.
+``1c7aac6``) with the spares, the scan enable tree and the test paths of release 2.1, from the build
+of the sign-off record at ``2d66035``, which the release run rebuilt byte for byte
+(``runs/release-2.1.rst``). The flow's SDC is used at both corners. Slack at placement is by ideal
+clocks before any timing repair, the clock tree row is after the repair that follows the tree, and the
+final figures are on the extracted parasitics. Release 2.0's figures are in brackets.
 
-=================  ========  =========  ========  ========  =====  ======
-Stage              WNS (ps)  TNS (ps)   Hold WS   Overflow  DRC    Util
-=================  ========  =========  ========  ========  =====  ======
-Placement          -57.3     -1,043     .         .         .      55.3 %
-Clock tree         +34.0     0          +12.0     .         .      55.7 %
-Global route       +34.4     0          +12.0     36        .      56.7 %
-Detailed route     .         .          .         .         0      56.7 %
-ECO                +36.5     0          +12.1     .         0      56.7 %
-Final, extracted   +36.5     0          +12.1     .         0      56.7 %
-=================  ========  =========  ========  ========  =====  ======
+=================  ===============  ===============  ===============  ========  =====  ======
+Stage              WNS (ps)         TNS (ps)         Hold WS          Overflow  DRC    Util
+=================  ===============  ===============  ===============  ========  =====  ======
+Placement          -40.7 (-57.3)    -492 (-1,043)    .                .         .      55.6 %
+Clock tree         +34.1 (+34.0)    0                +12.0 (+12.0)    .         .      56.0 %
+Global route       +30.0 (+34.4)    0                .                13 (36)   .      57.1 %
+Detailed route     .                .                .                .         0      57.1 %
+ECO                +33.4 (+36.5)    0                +12.1 (+12.1)    .         0      57.1 %
+Final, extracted   +33.4 (+36.5)    0                +12.1 (+12.1)    .         0      57.1 %
+=================  ===============  ===============  ===============  ========  =====  ======
 
-Placement misses the bar of 5 % of the period (-40.7 ps) that it should meet before routing. Two
-endpoints lie beyond it, both in the basis generator's first kernel sums
-(``u_lower.first_q_rounded[18]`` at -57.3 ps and ``[17]`` at -50.8 ps): a sum of four half products
-and the rounding constant behind a scan flop of the smallest drive. That module is unchanged since
-release 1.0, and the repair after the clock tree closes them. They are the worst two endpoints in every
-timing-driven placement of this netlist that ``runs/placement-spread.rst`` tried: ``[18]`` at -48 to -57 ps and ``[17]`` at -40 to -51 ps.
+Placement now meets the bar of 5 % of the period (-40.7 ps) that it should meet before routing, by
+0.03 ps, on ``u_lower.first_qq_high[19]`` of the basis generator. In release 2.0 it missed it at
+-57.3 ps on ``u_lower.first_q_rounded[18]`` and ``[17]`` (-50.8 ps), the worst two endpoints in every
+placement that ``runs/placement-spread.rst`` tried: a sum of four half products and the rounding
+constant behind a scan flop of the smallest drive. The module is unchanged since release 1.0, and the
+placement of release 2.1 differs by the spares, the scan enable tree and the flow's SDC, so the small
+margin can go with any change of the inputs.
 
 Placed paths move with any change of the inputs (``runs/placement-spread.rst``). The flow is
 deterministic at a fixed thread count, and the placer's routability mode never starts (its estimate
@@ -553,10 +554,10 @@ therefore keeps margin of its own: the repair after the tree aims at 20 ps of se
 mends hold below 12 ps. With those margins three placements that differ by the grid or by the density
 target all closed with 22 to 37 ps of setup in the flow's own final timing.
 
-Global routing left 36 overflowing edges, which detailed routing cleared. The ECO found 11 endpoints
-under the hold margin and mended them with 11 cells. The cell area is 11,602 um2 besides the macros
-(release 1.1: 16,732), and 15.2 % of the cells are SLVT (12.1 % before the repair margins were
-raised). From the RTL to the views the flow takes about four minutes on four threads (3.5 in the release run).
+Global routing left 13 overflowing edges, which detailed routing cleared. The ECO found 47 endpoints
+under the hold margin (release 2.0: 11), most of them scan inputs, and mended them with 49 cells. The
+cell area is 11,732 um2 besides the macros (release 2.0: 11,602), and 16.2 % of the cells are SLVT
+(release 2.0: 15.2 %). From the RTL to the views the flow takes about five minutes on four threads.
 
 Release 1.1, for comparison, from the build that ``runs/signoff-5.rst`` signed off:
 
@@ -574,8 +575,9 @@ Checks
 
 ``make flow-ci`` runs synthesis through global placement and then fails on any of these:
 
-* an endpoint that neither mode constrains (``check_setup``, once with each SDC),
-* a pattern in either SDC that matches nothing,
+* an endpoint that a mode leaves unconstrained (``check_setup``, once with each of the func, shift and
+  capture SDCs),
+* a pattern in any of them that matches nothing,
 * a macro that is not fixed, leaves the core, is off the manufacturing grid or overlaps another,
 * a supply pin that is not on its net, or a supply grid that is not in one piece with the macro pins,
 * any miss of ``scripts/check_floorplan.py``.

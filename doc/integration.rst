@@ -1,11 +1,11 @@
 Honeyguide-DPD integration notes
 ================================
 
-These notes describe release 2.0 (``9c2de05``), the signed-off release: its time-shared update engine
-and smaller outline give SIGNOFF PASS at the release bars from a clean clone
-(``runs/release-2.0.rst``). Release 1.1 (``2f1ac53``) was the signed-off release before it, and its
-integration notes are this file at that commit. Where a figure of release 1.1 is given here, it is
-for comparison.
+These notes describe release 2.1 (``2d66035``), the signed-off release: release 2.0 with a scan
+capture mode in the sign-off, a designed scan enable tree and spare cells, which gives SIGNOFF PASS at
+the release bars from a clean clone (``runs/release-2.1.rst``). Release 2.0 (``9c2de05``) was the
+signed-off release before it, and its integration notes are this file at that commit. Where a figure
+of release 2.0 is given here, it is for comparison.
 
 Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
 153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
@@ -25,8 +25,8 @@ on the outline. The transmit interface is on the west edge, the observation inpu
 and all the rest on the south edge. The north edge has no pins. A bus runs from bit 0, which is the
 northernmost pin on the west and east edges and the westernmost on the south edge.
 
-Positions are in block coordinates, from the final DEF of the release run (``runs/release-2.0.rst``);
-the signal pins are the same as in the first pass of release 2.0. The sides, layers and order are those of
+Positions are in block coordinates, from the final DEF of the release run (``runs/release-2.1.rst``);
+the signal pins are the same as in release 2.0. The sides, layers and order are those of
 release 1.1, laid out again for the smaller outline.
 
 .. list-table::
@@ -100,19 +100,19 @@ down to the feed points adds to the block's own. The block takes at most half of
 ====  ===============================  ===========================  =============================
 Rail  Block, at ideal feed points      Left for the SoC's grid      Run
 ====  ===============================  ===========================  =============================
-VDD   1.05% (7.37 mV)                  1.95% (about 13.6 mV)        ``runs/release-2.0.rst``
-VSS   0.70% (4.90 mV)                  2.30% (about 16.1 mV)        ``runs/release-2.0.rst``
+VDD   1.01% (7.09 mV)                  1.99% (about 13.9 mV)        ``runs/release-2.1.rst``
+VSS   0.70% (4.89 mV)                  2.30% (about 16.1 mV)        ``runs/release-2.1.rst``
 ====  ===============================  ===========================  =============================
 
-Release 1.1 read 1.19% on VDD and 0.65% on VSS, the first pass of release 2.0, with half the
+Release 2.0 read 1.05% on VDD and 0.70% on VSS, release 1.1 1.19% and 0.65%, the first pass of release 2.0, with half the
 feed points, 1.35% and 0.81%, and the grid of ``runs/grid-2.0.rst``, with its straps 0.13 um off the
 feed rows, 1.02% and 0.71%. The SoC's grid must bring each rail to all of its feed
-points within that share while the block draws about 94 mA (see Power).
+points within that share while the block draws about 93 mA (see Power).
 
 The figures hold for M8 straps at the offsets above. The drop analysis only feeds a rail where a node
 of its mesh lies inside the 0.288 um feed box, and the block puts an M6-M7 via there for each assumed
 strap. Its mesh puts a node every 0.64 um along an M7 strap from the strap's lower end, so the block
-starts each rail's M7 straps where every feed via becomes a node of its own. In release 2.0 each feed
+starts each rail's M7 straps where every feed via becomes a node of its own. In release 2.1 each feed
 box of both rails holds its node at the box centre, 144 nm from both edges, in the analysis's own
 output and in the floorplan check, which wants at least 72 nm (the grid of ``runs/grid-2.0.rst`` had 5
 nm on its tightest VDD row, and release 1.1 lost the 22 VSS points of one row).
@@ -171,25 +171,25 @@ balance should be made with both Liberty views and not with one number.
 The first table gives the mean clock arrival at the port registers of each clock, which the sign-off's
 clock check reports and from which the budgets count. The second gives the clock-tree arcs of the
 Liberty views, the earliest and latest arrival at any register, for a clock pin driven with a 0 ps
-transition. Both are from the release run (``runs/release-2.0.rst``). The smaller
-outline shortened the trees: release 1.1 gave 309.9 ps for ``clk_core`` at SS by another measure.
+transition. Both are from the release run (``runs/release-2.1.rst``). Release 2.0 gave 199.5 ps and
+148.3 ps at SS, and release 1.1 309.9 ps for ``clk_core`` by another measure.
 
 ==========  ==========  ========  ========
 Clock       SS          TT        FF
 ==========  ==========  ========  ========
-clk_core    199.5 ps    150.8 ps  124.4 ps
-clk_cfg     148.3 ps    111.9 ps  92.2 ps
+clk_core    202.7 ps    153.8 ps  127.5 ps
+clk_cfg     134.1 ps    100.2 ps  81.3 ps
 ==========  ==========  ========  ========
 
 ==========  =====================  =====================
 Clock       SS view                FF view
 ==========  =====================  =====================
-clk_core    175.3 to 220.0 ps      107.1 to 140.5 ps
-clk_cfg     136.1 to 147.9 ps      84.7 to 92.9 ps
+clk_core    181.0 to 241.3 ps      112.6 to 152.0 ps
+clk_cfg     120.2 to 137.8 ps      72.6 to 87.5 ps
 ==========  =====================  =====================
 
-Every port register sits within 9.5 ps of the mean arrival of its clock at SS (the limit is 5% of
-the period, 40.7 ps; release 1.1: 8.4 ps).
+Every port register sits within 8.9 ps of the mean arrival of its clock at every corner (the limit
+is 5% of the period, 40.7 ps; release 2.0: 9.5 ps at SS).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
 output delay that the SoC may use from the common edge. The minimum is 0 ps in every case, so an
@@ -197,20 +197,24 @@ input may change at the pin at the common edge at the earliest, and an output ma
 it.
 Inputs were timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
 
-===================================================  ========  ========  ========
-Ports                                                Clock     Outside   Inside
-===================================================  ========  ========  ========
-``tx_in_valid``, ``tx_in_c*`` in, ``tx_corr_*`` out  clk_core  529 ps    285 ps
-``obs_*`` in                                         clk_core  366 ps    448 ps
-``reg_*`` in and out                                 clk_cfg   1,600 ps  2,400 ps
-``scan_in[0..10]``, ``scan_out[0..10]``, function    clk_core  325.5 ps  488.3 ps
-``scan_in[11]``, ``scan_out[11]``, function          clk_cfg   1,600 ps  2,400 ps
-Every data port, shift                               10 ns     4,000 ps  6,000 ps
-===================================================  ========  ========  ========
+===================================================  ===========  ========  ========
+Ports                                                Clock        Outside   Inside
+===================================================  ===========  ========  ========
+``tx_in_valid``, ``tx_in_c*`` in, ``tx_corr_*`` out  clk_core     529 ps    285 ps
+``obs_*`` in                                         clk_core     366 ps    448 ps
+``reg_*`` in and out                                 clk_cfg      1,600 ps  2,400 ps
+``scan_in[0..10]``, ``scan_out[0..10]``, function    clk_core     325.5 ps  488.3 ps
+``scan_in[11]``, ``scan_out[11]``, function          clk_cfg      1,600 ps  2,400 ps
+Every data port, shift and capture                   10 ns        4,000 ps  6,000 ps
+``rst_core_n``, ``rst_cfg_n``, capture               own, 10 ns   4,000 ps  6,000 ps
+``scan_en``, capture                                 clk_core     4,000 ps  6,000 ps
+===================================================  ===========  ========  ========
 
-``rst_core_n`` and ``rst_cfg_n`` are held only to one period of their own clock from pin to
-synchronizer (813.8 ps and 4 ns), with no hold check. ``scan_en`` and ``test_mode`` are constant in
-each mode and have no budget.
+In functional mode and in shift, ``rst_core_n`` and ``rst_cfg_n`` are held only to one period of
+their own clock from pin to synchronizer (813.8 ps and 4 ns in functional mode, 10 ns in shift), with
+no hold check. In capture each is a timed input of its own domain. ``scan_en`` is constant in
+functional mode (0) and in shift (1), and in capture it is timed against ``clk_core`` (see Scan).
+``test_mode`` is constant in every mode and has no budget.
 
 Resets
 ------
@@ -270,32 +274,74 @@ have an asynchronous set and are left off the chains.
 ==========================  ==============  =========  ==========
 Chains                      Shift clock     Flops      Inverting
 ==========================  ==============  =========  ==========
-0 to 4 and 6 to 9           ``clk_core``    1,158      no
-5                           ``clk_core``    1,161      yes
+0 to 3 and 5 to 9           ``clk_core``    1,158      no
+4                           ``clk_core``    1,161      yes
 10                          ``clk_core``    1,159      yes
 11                          ``clk_cfg``     520        no
 ==========================  ==============  =========  ==========
 
-The lengths are those of the release run, the same as in the first pass, as the own
-scan check traced and shifted them on its final netlist (release 1.1: 1,518 to 1,521 flops on the
-``clk_core`` chains). The scan flops have only a ``QN`` output, so the data inverts at every flop and
+The lengths are those of the release run, as the own scan check traced and shifted them on its final
+netlist (release 2.0 had the chain of 1,161 flops at index 5). The 132 spare flops are on no chain.
+The scan flops have only a ``QN`` output, so the data inverts at every flop and
 a chain of odd length inverts from ``scan_in`` to ``scan_out``.
 
 The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
 on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both to
-0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us). In the release run shift mode met
-setup with +554.6 ps at SS and hold with +11.3 ps at FF. A change of ``scan_en`` is not
-timed in either mode, so the tester should leave a full shift period between a change of ``scan_en``
-and the next clock edge.
+0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us).
+
+A capture cycle keeps ``test_mode`` at 1. The tester lowers ``scan_en`` after the last shift edge,
+applies the functional inputs and the resets, and pulses one clock pin once. It holds the other clock
+pin low from the last shift edge to the next, so that a crossing between the domains is always
+captured from a stopped domain, and raises ``scan_en`` again before the next shift edge. The SoC
+must meet these budgets at the block's pins, counted from the mean clock arrival of the first table:
+
+* ``scan_en`` changes no earlier than the mean arrival of ``clk_core`` and no later than 4 ns after
+  it. It is timed against ``clk_core`` at the flops of both domains, setup and hold.
+* A reset pin changes 0 to 4 ns after an edge of its own clock. Asserted, it resets its domain at
+  once through the synchronizer's test bypass. Released, it holds the domain in reset for two more
+  edges of its clock, which the synchronizer's two stages take.
+* The functional inputs and outputs have the scan ports' 4 ns, as in shift.
+
+Capture is constrained by ``constraints/capture.sdc`` and shift by ``constraints/shift.sdc``, which the
+SoC's test timing should read with the block's views. At-speed capture is not constrained
+(specification, Test modes). In the release run capture met setup with +562.4 ps at SS and hold
+with +11.4 ps at FF, the same worst endpoints as the other modes. The enable's own paths kept
++5,311 ps of setup at SS and +91.6 ps of hold at FF, and the reset pins +4,744 ps of setup through the
+bypass and +32.6 ps of removal at the synchronizer stages (FF).
+
+``scan_en`` reaches its 13,317 pins through a tree of its own, 904 buffers in four levels from the
+port buffer (``doc/flow.rst``, Scan enable tree), and two that the design repair added on long upper
+nets. From the pin to the SE pins it takes 232 to 348 ps at SS and 128 to 211 ps at FF, with a worst
+edge of 123 ps at SS, in the release build (``runs/release-2.1.rst``).
+
+Spare cells
+-----------
+
+The block carries 858 spare cells for metal-only changes: 66 clusters of 13 LVT cells on a staggered
+grid of 18.929 x 14.904 um steps, so that every row site lies within 20 um (Manhattan) of a cluster
+and the farthest lies 19.2 um away (``doc/flow.rst``, Spare cells). They take 107.8 um2, about 1% of
+the standard-cell area. Each cluster holds a ``DFFASRHQNx1`` and a ``DFFHQNx1``, an ``XOR2x1``, an
+``AO22x1`` (with one of the two ``INVx1``, the 2:1 multiplexer, which the kit lacks), an ``AOI21x1``,
+an ``OAI21x1``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx2``, two ``INVx1`` and a ``TIEHIx1`` and
+``TIELOx1``. They are fixed, their inputs are tied to their cluster's tie cells and their outputs are
+open. The spare flops are on no scan chain, so a flop taken into a change is not scanned.
+
+Every spare is named ``spare_c<column>_r<row>_<kind>_<index>`` (for example ``spare_c3_r1_nand2_0``),
+with column and row counted in grid steps from the south-west corner of the core, and the tie nets
+are ``spare_c<column>_r<row>_low`` and ``_high``. An ECO script finds them by that prefix, and
+``scripts/list_spares.tcl`` lists them with their places. Spares and tie nets are ``dont_touch``, so an
+ECO clears that on the cells and nets that it rewires. The SoC sees them only in the cell count, the
+leakage and the LEF's obstructions, which already cover the whole block.
 
 Views
 -----
 
 ``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
 views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
-is that of release 2.0, built by ``make`` in the release run's clone, on which ``make check-views``
-passed (``runs/release-2.0.rst``).
+is that of release 2.1, built by ``make`` in the release run's clone, on which ``make check-views``
+passed (``runs/release-2.1.rst``). The views cover the functional mode; the test modes are given by
+``constraints/shift.sdc`` and ``constraints/capture.sdc``.
 
 ==========================  ==========================  ===============================================
 File                        Corner                      Contents
@@ -330,38 +376,38 @@ Power
 The power comes from the testbench's sustained workload run, both bands flowing and the engine
 adapting, at TT.
 
-=============================  ==========  ==========
-Figure                         2.0         1.1
-=============================  ==========  ==========
-Total                          65.6 mW     66.8 mW
-SRAM macros (estimate)         41.4 mW     41.4 mW
-Registers                      10.5 mW     11.4 mW
-Combinational cells            9.3 mW      9.1 mW
-Clock network                  4.4 mW      4.9 mW
-Leakage, within the above      1.1 mW      1.1 mW
-=============================  ==========  ==========
+=============================  ==========  ==========  ==========
+Figure                         2.1         2.0         1.1
+=============================  ==========  ==========  ==========
+Total                          65.3 mW     65.6 mW     66.8 mW
+SRAM macros (estimate)         41.4 mW     41.4 mW     41.4 mW
+Registers                      10.6 mW     10.5 mW     11.4 mW
+Combinational cells            9.2 mW      9.3 mW      9.1 mW
+Clock network                  4.1 mW      4.4 mW      4.9 mW
+Leakage, within the above      1.1 mW      1.1 mW      1.1 mW
+=============================  ==========  ==========  ==========
 
-The 2.0 column is from the release run (``runs/release-2.0.rst``) and the 1.1 column from
-``2f1ac53``. The time-shared engine has a quarter fewer registers, but the register power fell by only
+The 2.1 and 2.0 columns are from the release runs (``runs/release-2.1.rst``, ``runs/release-2.0.rst``)
+and the 1.1 column from ``2f1ac53``. The spares add only their leakage, since their inputs are tied. The time-shared engine has a quarter fewer registers, but the register power fell by only
 8%, most likely because the engine's registers switch only while it iterates, and the new engine
 iterates for a third of each 1,000 cycles where the old one did for a fifth. The SRAMs, which did not
 change, draw most of the power.
 
-Two instances draw about 131 mW, about 187 mA at 0.7 V. The SRAM figure is each macro's
+Two instances draw about 131 mW, about 186 mA at 0.7 V. The SRAM figure is each macro's
 Liberty power from the workload plus the 2.5, 2 or 1 mW that the specification assumes for it (14 mW
 in all), and the static drop analysis uses the same figures.
 
 Known limits
 ------------
 
-* Setup at SS keeps +40.4 ps and hold at FF +11.3 ps in release 2.0 (``runs/release-2.0.rst``),
-  against +7.9 ps and +7.6 ps in release 1.1 and +10.5 ps and +10.0 ps in release 1.0. Flat timing at the SoC can read a block's hold a few ps worse
+* Setup at SS keeps +35.4 ps and hold at FF +11.4 ps in release 2.1 (``runs/release-2.1.rst``),
+  against +40.4 ps and +11.3 ps in release 2.0 and +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
   than the block alone, so the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
   Views).
 * The block's drop figures hold for the SoC's M8 straps at the assumed offsets only (see Supply).
-* There are no capture-mode constraints and no memory test. The SRAMs are reached only through the
-  functional paths.
+* At-speed capture is not constrained, and there is no memory test. The SRAMs are reached only
+  through the functional paths.
 * The block runs one kernel lane, so it has seven SRAM macros instead of eight. With the time-shared
   engine it synthesizes to about 69,000 cells, against the first estimate of 50,000 (specification,
   Size).
