@@ -557,7 +557,7 @@ target all closed with 22 to 37 ps of setup in the flow's own final timing.
 Global routing left 13 overflowing edges, which detailed routing cleared. The ECO found 47 endpoints
 under the hold margin (release 2.0: 11), most of them scan inputs, and mended them with 49 cells. The
 cell area is 11,732 um2 besides the macros (release 2.0: 11,602), and 16.2 % of the cells are SLVT
-(release 2.0: 15.2 %). From the RTL to the views the flow takes about five minutes on four threads.
+(release 2.0: 15.2 %). From the RTL to the views the flow takes about three minutes on four threads (2.5 in the release run).
 
 Release 1.1, for comparison, from the build that ``runs/signoff-5.rst`` signed off:
 
