@@ -12,6 +12,9 @@ include tools/checks.mk
 # Record of the operand copies and fanout buffers (target clones)
 include tools/clones.mk
 
+# Release 2.2: the patched design and its metal-only change on release 2.1's layout (target eco)
+include tools/eco.mk
+
 # Sign-off and continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/honeyguide_dpd.toml

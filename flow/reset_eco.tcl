@@ -1,0 +1,312 @@
+# Metal-only change of register reset values on the routed layout, made with its spare gates
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/6_0_reset_eco.rpt w]
+
+proc note {line} {
+  puts "eco: $line"
+  puts $::report $line
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# Changed registers
+# The table gives each register's instance name in the layout, with its reset value there and in the
+# changed design.
+set layout_names [dict create]
+foreach inst [$block getInsts] {
+  dict set layout_names [string map {\\ {}} [$inst getName]] $inst
+}
+set registers {}
+foreach line [split [read [open $::env(ECO_REGISTERS)]] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign $line name old new
+  if {![dict exists $layout_names $name]} { error "eco: no register $name in the layout" }
+  lappend registers [list [dict get $layout_names $name] $name $old $new]
+}
+note "[llength $registers] registers change their reset value"
+
+# Slack of each changed register's D pin in functional mode, setup at the slow corner and hold at the
+# fast one, on parasitics extracted from the routing
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc d_slack {inst delay corner} {
+  set pin [sta::db_to_sta_pin [$inst findITerm D]]
+  set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
+  if {![llength $paths]} { error "eco: no $delay path to [$inst getName]/D" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+extract 6_0_before
+functional_mode
+set before [dict create]
+foreach register $registers {
+  set inst [lindex $register 0]
+  dict set before [$inst getName] [list [d_slack $inst max slow] [d_slack $inst min fast]]
+}
+
+# Reset nets of each domain, by their function
+# A net carries a domain's reset when, under case analysis, it follows the reset in every state of
+# the second synchronizer stage, the test bypass and the reset pin: rst = stage2 | (test_mode & !pin).
+# Each state below sets test_mode, the second stage's QN and the pin (x: left free), and gives rst.
+set states {
+  {0 0 x 1}
+  {0 1 x 0}
+  {1 1 0 1}
+  {1 1 1 0}
+  {1 0 x 1}
+}
+set outputs [get_pins -hierarchical -filter "direction == output" *]
+set domains [dict create core {u_core_reset rst_core_n} cfg {u_cfg_reset rst_cfg_n}]
+set reset_nets [dict create]
+set reset_held [dict create]
+dict for {domain entry} $domains {
+  lassign $entry synchronizer pin_name
+  set stage [get_pins -quiet "$synchronizer.stage2*/QN"]
+  if {[llength $stage] != 1} { error "eco: no single second stage in $synchronizer" }
+  set rst_values {}
+  foreach state $states {
+    lassign $state test_mode stage_qn pin rst
+    lappend rst_values $rst
+  }
+  set values [dict create]
+  set d_values [dict create]
+  foreach state $states {
+    lassign $state test_mode stage_qn pin rst
+    foreach object [list [get_ports test_mode] $stage [get_ports $pin_name]] { unset_case_analysis $object }
+    set_case_analysis $test_mode [get_ports test_mode]
+    set_case_analysis $stage_qn $stage
+    if {$pin ne "x"} { set_case_analysis $pin [get_ports $pin_name] }
+    foreach output $outputs {
+      dict lappend values $output [sta::pin_sim_logic_value $output]
+    }
+    foreach register $registers {
+      set inst [lindex $register 0]
+      dict lappend d_values [$inst getName] [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+    }
+  }
+  foreach object [list [get_ports test_mode] $stage [get_ports $pin_name]] { unset_case_analysis $object }
+
+  # Copies of rst in its own polarity, on ordinary cells
+  set copies {}
+  dict for {output value} $values {
+    if {$value ne $rst_values} continue
+    set iterm [sta::sta_to_db_pin $output]
+    if {$iterm eq "NULL" || [string match spare_* [[$iterm getInst] getName]]} continue
+    lappend copies [$iterm getNet]
+  }
+  if {![llength $copies]} { error "eco: no copy of the $domain reset" }
+  dict set reset_nets $domain $copies
+  note "$domain reset: [llength $copies] nets carry rst"
+
+  # A register belongs to the domain whose reset holds its old D at the old reset value
+  foreach register $registers {
+    lassign $register inst name old new
+    set held {}
+    foreach value [dict get $d_values [$inst getName]] rst $rst_values {
+      lappend held [expr {$rst ? $value eq $old : 1}]
+    }
+    if {[lsearch $held 0] < 0} { dict lappend reset_held [$inst getName] $domain }
+  }
+}
+functional_mode
+
+# Spare gates
+# The new D of a register whose reset value flips is its old D XOR rst: during reset the old D holds
+# the old value, so the XOR gives the new one, and out of reset it passes the old D unchanged. A
+# register whose reset goes from 0 to 1 can also take an AO22 whose two tied-high inputs stay tied,
+# which gives rst | old D. Spares are free while every input is on their cluster's tie nets and the
+# output is open.
+proc free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {$net eq "NULL" || ![regexp {^spare_.*_(low|high)$} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match XOR2x1_* $master]} {
+    set kind xor2
+  } elseif {[string match AO22x1_* $master]} {
+    set kind ao22
+  } else {
+    continue
+  }
+  if {[free_spare $inst]} { lappend spares [list $inst $kind] }
+}
+note "[llength $spares] free XOR2 and AO22 spares"
+
+set pairs {}
+foreach register $registers {
+  lassign $register inst name old new
+  foreach spare $spares {
+    lassign $spare spare_inst kind
+    if {$kind eq "ao22" && !($old == 0 && $new == 1)} continue
+    lappend pairs [list [distance [centre $inst] [centre $spare_inst]] [$inst getName] $spare_inst $kind]
+  }
+}
+
+# Nearest pairs first
+set chosen [dict create]
+set used [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair gap inst_name spare_inst kind
+  if {[dict exists $chosen $inst_name] || [dict exists $used [$spare_inst getName]]} continue
+  dict set chosen $inst_name [list $spare_inst $kind $gap]
+  dict set used [$spare_inst getName] 1
+}
+
+# Nets routed above the change's top layer
+# Every net that the change touches is routed again from scratch, so a net with wires above that layer
+# is left alone, which keeps those masks as they are.
+set top_layer $::env(ECO_TOP_LAYER)
+set held [dict create]
+foreach line [split [read [open $::env(ECO_HELD_NETS)]] \n] {
+  if {![string match #* $line] && $line ne ""} { dict set held $line 1 }
+}
+note "[dict size $held] nets have wires above $top_layer and are held"
+
+# Nearest copy of the register's reset to the spare, among nets that stay within the fanout limit
+set fanout_limit 24
+proc nearest_copy {nets point} {
+  set best {}
+  foreach net $nets {
+    if {[load_count $net] >= $::fanout_limit || [dict exists $::held [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      set gap [distance [centre [$iterm getInst]] $point]
+      if {![llength $best] || $gap < [lindex $best 1]} { set best [list $net $gap] }
+    }
+  }
+  return $best
+}
+
+# Edits
+# The routers keep the new routes between the lowest routing layer and the change's top layer.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
+global_route -start_incremental
+set touched [dict create]
+set table {}
+set index 0
+foreach register $registers {
+  lassign $register inst name old new
+  set inst_name [$inst getName]
+  if {![dict exists $reset_held $inst_name] || [llength [dict get $reset_held $inst_name]] != 1} {
+    error "eco: $name: the old D is not held at $old by exactly one domain's reset"
+  }
+  set domain [dict get $reset_held $inst_name]
+  if {![dict exists $chosen $inst_name]} { error "eco: no free spare for $name" }
+  lassign [dict get $chosen $inst_name] spare kind gap
+  lassign [nearest_copy [dict get $reset_nets $domain] [centre $spare]] rst_net rst_gap
+  if {$rst_net eq ""} { error "eco: no copy of the $domain reset with room for one more load" }
+
+  set d_pin [$inst findITerm D]
+  set old_d [$d_pin getNet]
+  if {[dict exists $held [$old_d getName]]} { error "eco: $name: its D net [$old_d getName] has wires above $top_layer" }
+  set new_d [odb::dbNet_create $block eco1_[string map {. _ [ _ ] _ $ _} $name]]
+  $new_d setSigType SIGNAL
+  $spare setDoNotTouch 0
+  if {$kind eq "xor2"} {
+    set inputs [list A $old_d B $rst_net]
+  } else {
+    set inputs [list A1 $rst_net B1 $old_d]
+  }
+  foreach {pin net} $inputs {
+    set iterm [$spare findITerm $pin]
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+    dict set touched [$tie getName] $tie
+    $iterm connect $net
+  }
+  [$spare findITerm Y] connect $new_d
+  $d_pin disconnect
+  $d_pin connect $new_d
+  $spare setDoNotTouch 1
+  foreach net [list $old_d $rst_net $new_d] { dict set touched [$net getName] $net }
+
+  incr index
+  lappend table [list $name $old $new $domain [$spare getName] $kind [um $gap] [$rst_net getName] [um $rst_gap] \
+    [$old_d getName] [$new_d getName]]
+}
+
+# Every touched net is routed again from scratch
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+note "[dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_reset_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+if {![design_is_routed]} { error "eco: nets left unrouted" }
+
+# The change may add no cell, so an antenna fault is reported here and not repaired with diodes
+set antenna_nets [check_antennas]
+note "antenna check: $antenna_nets nets in violation"
+
+# Timing after, on parasitics extracted again
+extract 6_0_after
+functional_mode
+note ""
+note [format "%-34s %5s %-4s %-26s %-5s %7s %-22s %7s %9s %9s %9s %9s" register reset dom spare kind \
+  "um" "reset net" "um" "setup SS" "after" "hold FF" "after"]
+foreach row $table register $registers {
+  lassign $row name old new domain spare kind gap rst_name rst_gap old_d new_d
+  set inst [lindex $register 0]
+  lassign [dict get $before [$inst getName]] setup_before hold_before
+  note [format "%-34s %2s>%-2s %-4s %-26s %-5s %7.2f %-22s %7.2f %9.1f %9.1f %9.1f %9.1f" $name $old $new $domain \
+    $spare $kind $gap $rst_name $rst_gap $setup_before [d_slack $inst max slow] $hold_before [d_slack $inst min fast]]
+}
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
