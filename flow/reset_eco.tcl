@@ -289,9 +289,10 @@ if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) 
 detailed_route {*}$route_args
 if {![design_is_routed]} { error "eco: nets left unrouted" }
 
-# The change may add no cell, so an antenna fault is reported here and not repaired with diodes
+# The change may add no cell, so an antenna fault can't be repaired with a diode and stops it
 set antenna_nets [check_antennas]
 note "antenna check: $antenna_nets nets in violation"
+if {$antenna_nets != 0} { error "eco: antenna violations on the new routes" }
 
 # Timing after, on parasitics extracted again
 extract 6_0_after

@@ -8,7 +8,7 @@ import pathlib
 import shutil
 import subprocess
 
-FOLDERS = ["rtl", "tb", "model", "tests", "sim"]
+FOLDERS = ["rtl", "tb", "model", "tests", "sim", "scripts"]
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", required=True, help="folder of the patched copy, emptied first")
