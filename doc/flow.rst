@@ -479,6 +479,73 @@ The first global routes overflow on about 1,200 gcell edges (1,655 tracks), most
 P block and the coefficient macro. The router's further rounds bring that to 17 tracks on 17 edges, with no edge short of tracks (build of
 ``e8da5eb``). Detailed routing then closes with no fault.
 
+Metal-only change of release 2.2
+--------------------------------
+
+Release 2.2 is release 2.1's routed layout with the new reset values of ``LAMBDA_N`` (6 to 8) and
+``LOOP_DELAY`` (4 to 6). The RTL, model and testbench of release 2.1 stay in the tree as they are, and
+the change is kept as patches in ``eco/eco1``. ``make eco`` copies the sources into
+``build/honeyguide_dpd_eco1/src``, applies the patches there, synthesizes the patched RTL with the same
+script and settings, makes the change on release 2.1's final database and runs the flow's last steps
+to the GDS and views. Nothing under ``build/honeyguide_dpd`` changes, so release 2.1's DEF still comes
+out bit for bit.
+
+Registers and new logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_registers.py`` compares the register tables of the two synthesis runs. Every register
+has the same name in both, and exactly 12 differ, each only in its reset value: bits 20 and 29 to 31
+of the settings in ``u_reg_interface.settings``, ``u_core_control.pending`` and
+``u_core_control.active`` (``LOOP_DELAY[1]`` and ``LAMBDA_N[3:1]``). Any other difference stops the
+build, since it would need a new cell.
+
+These registers reset synchronously, so their D input already holds the old reset value whenever the
+domain's reset ``rst`` is asserted. For a bit whose reset value flips, the new D is therefore the old D
+XOR ``rst``: in reset it gives the complement of the old value, which is the new one, and out of reset
+it passes the old D unchanged. For a bit that goes from 0 to 1, ``rst`` OR the old D does the same,
+which a spare ``AO22`` gives with its ``A2`` and ``B2`` left on the tied-high net. The scan mux of the
+flop is not touched, so shift is as before.
+
+``flow/reset_eco.tcl`` makes the change from the register table:
+
+1. It finds the domain's ``rst`` by function. Under case analysis over five states of the second
+   synchronizer stage, ``test_mode`` and the reset pin, a net that follows ``rst = stage2 | (test_mode &
+   !rst_n)`` in every state is a copy of ``rst``. The check also finds, for each register, the domain
+   whose reset holds its old D at the old value, and stops if there is not exactly one.
+2. It takes the nearest free ``XOR2`` or ``AO22`` spare for each register, nearest pairs first. A spare
+   is free while its output is open and all its inputs are on its cluster's tie nets.
+3. It joins the spare to the old D net and to the nearest copy of ``rst`` that has room under the
+   fanout limit of 24 and no wire above M4, and moves the flop's D pin to the spare's output. Unused
+   spare inputs stay tied, and ``dont_touch`` is set again after the edit.
+4. It takes up the wires of every net it touched (old D nets, ``rst`` copies, the tie nets that lost a
+   pin, and the new nets) and routes them again with incremental global and detailed routing, with
+   ``set_routing_layers`` holding the signal layers to M2 to M4.
+
+The incremental route rips up only the nets it was given. Since a net is routed again from scratch, a
+net with wire on M5 or above would lose those shapes, so such nets are never chosen, and M5 to M7 and
+the vias from V4 up keep their masks. ``scripts/def_routes.py`` compares the two DEFs net by net and
+layer by layer. No cell is added, so the router's antenna check must find nothing, and a fault there
+stops the change. ``reports/6_0_reset_eco.rpt`` lists each register with its spare, distances and the
+slack of its D pin before and after. ``runs/eco1.rst`` has the figures.
+
+A change that needs a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This change needs no flop, since every register already exists. A change that adds a register takes
+the nearest spare ``DFFHQNx1`` (or ``DFFASRHQNx1`` for an asynchronous set or reset), whose clock is
+tied low. The script then moves its ``CLK`` pin from the tie net to the nearest leaf net of the right
+domain's tree. If the register's RTL sits behind a clock gate, that is a leaf below the same gate.
+The leaf must keep its fanout under the limit, and a leaf with room within about 10 um keeps the added
+wire short. Its wires are routed again like the others, on M2 to M4.
+
+The skew is then checked on the extracted change at SS and FF. The flop's clock arrival must lie
+within the spread of the other sinks of its leaf, and the leaf's slew must stay within the limit with
+the added pin. The new flop's paths to and from its neighbours get their setup and hold. Hold can be
+mended only with spare buffers and inverter pairs or a longer route, since the change adds no cell.
+In the sign-off configuration the ``clock_tree`` entry of ``[frozen]`` then fails on the added sink,
+so the flop goes under ``except`` with that reason. The flop is not on a scan chain, which the record
+of the change must state.
+
 Hand-off views
 --------------
 

@@ -114,6 +114,19 @@ settings are those of the specification's settings table; ``IRQ_MASK``,
 ``CORE_ADDR``, ``CORE_WDATA*`` and ``CORE_RDATA*`` reset to 0. ``CORE_WDATA0``
 and ``CORE_WDATA1`` hold 18 bits; bits 31:18 read as 0.
 
+Two reset values differ between releases:
+
+==============  ========  ===========  ===========
+Register        Field     Release 2.1  Release 2.2
+==============  ========  ===========  ===========
+``ADAPT_CFG``   LAMBDA_N  6            8
+``LOOP_DELAY``  bits 7:0  4            6
+==============  ========  ===========  ===========
+
+After reset ``ADAPT_CFG`` thus reads 0x18 in release 2.1 and 0x20 in release
+2.2. The core's settings after a core reset take the same values. Software that
+must run on both releases writes both fields before its first commit.
+
 ``STATUS`` bits: 0 ``CORE_READY`` (core out of reset and initialized),
 1 ``COMMIT_BUSY``, 2 ``ADAPTING``, 3 ``FROZEN`` (active ``FREEZE``),
 7:4 the sticky flags ``PRELOAD_U``, ``PRELOAD_L``, ``STROBE_ERR``, ``WINDOW``.

@@ -275,15 +275,28 @@ Setting       Bits   Reset    Meaning
 THETA1..4     18     see [1]  segment thresholds, envelope format
 ADAPT         1      0        run the update engine on this window's capture
 BAND          1      0        observed band: 0 upper, 1 lower
-LAMBDA_N      4      6        forgetting factor ``lambda = 1 - 2**-LAMBDA_N``
+LAMBDA_N      4      8 [2]    forgetting factor ``lambda = 1 - 2**-LAMBDA_N``
 FREEZE        1      0        stop swapping the capture banks
-LOOP_DELAY    8      4        ``D``: residual of entry ``n + D`` belongs to ``n``
+LOOP_DELAY    8      6 [2]    ``D``: residual of entry ``n + D`` belongs to ``n``
 FIRST         8      3        first iteration sample of a window
 STRIDE        8      50       distance between iteration samples
 COUNT         3      5        iterations per window, 0 to 5
 ============  =====  =======  ==================================================
 
 [1] ``0x01000``, ``0x02000``, ``0x03000``, ``0x04000`` (0.125 to 0.5).
+
+[2] From release 2.2. Releases up to 2.1 reset ``LAMBDA_N`` to 6 and
+``LOOP_DELAY`` to 4.
+
+The defaults of release 2.2 suit the SoC as integrated. Its observation path
+delivers the residual of a sample six samples later, and its power amplifier
+drifts slowly, so the longer memory of ``lambda = 1 - 2**-8`` is the better
+start. The reset values apply to the settings registers, which a read returns
+and a commit sends, and to the core's pending and active settings after a core
+reset. With the other defaults the last iteration sample is 203, and
+``203 + 6 <= 255``, so a commit of the reset values passes its checks in both
+releases. Release 2.2 is a metal-only change of release 2.1's layout and
+differs from it in nothing else.
 
 The observation receiver is expected to deliver the band that ``BAND``
 selects. The core does not check this.
