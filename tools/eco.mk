@@ -60,7 +60,7 @@ $(ECO_REGISTERS): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_registers.py
 # flow's own steps make the final database, reports and GDS.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_KEYS)/change.key $(ECO_REGISTERS) | $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	rm -f $@ $(ECO_RESULTS)/6_final.*
+	rm -f $@
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
@@ -74,8 +74,13 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_KEYS)/final.key | $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $@
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds || { rm -f $@; exit 1; }
 
+# The final DEF against release 2.1's: which nets and layers changed. A change above the top layer stops
+# the build, and nets that the router moved without being asked are listed.
 $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) &: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(ECO_FINAL_DIR)
+	$(PYTHON) scripts/def_routes.py $(FINAL_DEF) $(ECO_RESULTS)/6_final.def --list \
+	  --touched $(ECO_BUILD)/reports/6_0_reset_eco_nets.txt --top $(ECO_TOP_LAYER) > $(ECO_BUILD)/reports/6_0_reset_eco_routes.txt \
+	  || { tail -3 $(ECO_BUILD)/reports/6_0_reset_eco_routes.txt; exit 1; }
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
 
