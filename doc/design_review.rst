@@ -244,3 +244,61 @@ exceptions taken out of copies of the constraints to see what they hid.
      - low
      - Reworded.
      - document review
+
+Sixth review: metal-only change of release 2.2
+----------------------------------------------
+
+The change of release 2.2 (the patches in ``eco/eco1``, the spare mapping of ``flow/reset_eco.tcl``
+with its report, and the ``[frozen]`` table of ``signoff/honeyguide_dpd_eco1.toml``) was reviewed
+against the specification by reading, by constant propagation through both final netlists from an
+unknown register state, by timing sessions on the extracted change in functional, shift and capture
+mode, by a per-layer XOR of the two GDS files, and by a patch applied to a damaged copy. The review
+read the trial builds that came before the recorded runs. It found no fault in the function: in
+functional reset, in reset through the test bypass and in reset by the second stage under
+``test_mode``, the 12 D pins give ``LOOP_DELAY`` 6 and ``LAMBDA_N`` 8, out of reset they pass the old
+D, and in shift the flops take their scan input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The router changed a net that the change neither touched nor reported. One trial build changed 43 nets where the script had routed 42; the other was ``_053073_``, a held net with wire above M4, whose via stack at y = 23.34 um moved by 0.108 um on M2 to M4. The masks from V4 up were unchanged, but the flow notes said that the incremental route rips up only the nets it was given.
+     - medium
+     - The build compares the final DEF with release 2.1's, lists every changed net that the change did not touch and stops if any layer above M4 changed (``reports/6_0_reset_eco_routes.txt``). The flow notes say that the router can move other nets.
+     - ``make eco``; sign-off frozen check (``runs/eco1.rst``)
+   * - E2
+     - The reset copy was chosen by distance and load count only. All four configuration registers hung on ``_023380_``, driven by an ``INVx1``, whose slew at SS rose from 100 to 287 ps against the 320 ps limit. A spare XOR input became the block's worst slew pin (release 2.1's worst: 226 ps). Nothing reported it.
+     - medium
+     - A copy that would take more than two new loads drives them through the free spare ``BUFx2`` nearest their centre. ``_023380_`` now rises from 100 to 152 ps, and the buffer's net has 84 ps. The report gives each copy's loads, worst slew and worst setup through its driver, before and after.
+     - ``reports/6_0_reset_eco.rpt``; sign-off electrical check
+   * - E3
+     - The report timed only the 12 D pins, in functional mode, setup at SS and hold at FF. Hold at SS, capture mode and the other sinks of the loaded reset copies were left out, and some of those lost setup margin (``net3773`` to ``u_rls_update_engine.capture_entry[92]/D``, 217.8 to 184.0 ps).
+     - medium
+     - The report adds hold at SS and the worst setup through each reset copy's driver. Capture and shift are covered by the sign-off's slack check of all three modes at three corners, which the record gives.
+     - ``reports/6_0_reset_eco.rpt``; sign-off slack check
+   * - E4
+     - The ``layers`` list left out V9 and Pad, which are empty in both layouts.
+     - low
+     - Added.
+     - sign-off frozen check
+   * - E5
+     - The flow notes said that the signal layers are held to M2 to M4, but 40 of the 43 changed nets changed on M1 and V1 where they enter pins.
+     - low
+     - Reworded.
+     - document review
+   * - E6
+     - The patched copy's build claimed that a hunk that does not apply cleanly stops it, but a patch applied to a copy with one changed context line passed with fuzz and an offset.
+     - low
+     - Patches are applied with no fuzz, and an offset stops the build as well. The bench patch was made again against the present tree.
+     - ``make eco-source``
+   * - E7
+     - The specification gave reasons for the new defaults (the receiver's delay and the slow drift of the amplifier) that the reviewer found no source for.
+     - low
+     - Kept. The reasons are those of the SoC's integration request that set the new defaults.
+     - none

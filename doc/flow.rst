@@ -515,18 +515,28 @@ flop is not touched, so shift is as before.
 2. It takes the nearest free ``XOR2`` or ``AO22`` spare for each register, nearest pairs first. A spare
    is free while its output is open and all its inputs are on its cluster's tie nets.
 3. It joins the spare to the old D net and to the nearest copy of ``rst`` that has room under the
-   fanout limit of 24 and no wire above M4, and moves the flop's D pin to the spare's output. Unused
-   spare inputs stay tied, and ``dont_touch`` is set again after the edit.
+   fanout limit of 24 and no wire above M4, and moves the flop's D pin to the spare's output. A copy
+   that would take more than two new loads drives them through the free spare ``BUFx2`` nearest
+   their centre, since the nearest copies can be weak (the configuration domain's only free copy is
+   driven by an ``INVx1``). Unused spare inputs stay tied, and ``dont_touch`` is set again after the
+   edit.
 4. It takes up the wires of every net it touched (old D nets, ``rst`` copies, the tie nets that lost a
    pin, and the new nets) and routes them again with incremental global and detailed routing, with
-   ``set_routing_layers`` holding the signal layers to M2 to M4.
+   ``set_routing_layers`` holding the signal routes to M2 to M4. M1 changes only where a route enters
+   a pin.
 
-The incremental route rips up only the nets it was given. Since a net is routed again from scratch, a
-net with wire on M5 or above would lose those shapes, so such nets are never chosen, and M5 to M7 and
-the vias from V4 up keep their masks. ``scripts/def_routes.py`` compares the two DEFs net by net and
-layer by layer. No cell is added, so the router's antenna check must find nothing, and a fault there
-stops the change. ``reports/6_0_reset_eco.rpt`` lists each register with its spare, distances and the
-slack of its D pin before and after. ``runs/eco1.rst`` has the figures.
+Since a touched net is routed again from scratch, a net with wire on M5 or above would lose those
+shapes, so such nets are never chosen, and M5 to M7 and the vias from V4 up keep their masks. The
+detailed router can still move a net that it was not given, to make way. One trial moved a via stack
+of such a net on M2 to M4. ``scripts/def_routes.py`` therefore compares the final DEF with release
+2.1's net by net and layer by layer, lists every changed net that the change did not touch, and stops
+the build if any layer above M4 changed (``reports/6_0_reset_eco_routes.txt``). No cell is added, so
+the router's antenna check must find nothing, and a fault there stops the change.
+
+``reports/6_0_reset_eco.rpt`` lists each register with its spare, distances and the slack of its D
+pin before and after (setup at SS, hold at SS and FF, functional mode), and each reset copy used with
+its loads, worst slew and worst setup through its driver before and after. ``runs/eco1.rst`` has the
+figures.
 
 A change that needs a spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,13 +79,14 @@ functional_mode
 set before [dict create]
 foreach register $registers {
   set inst [lindex $register 0]
-  dict set before [$inst getName] [list [d_slack $inst max slow] [d_slack $inst min fast]]
+  dict set before [$inst getName] [list [d_slack $inst max slow] [d_slack $inst min slow] [d_slack $inst min fast]]
 }
 
 # Reset nets of each domain, by their function
 # A net carries a domain's reset when, under case analysis, it follows the reset in every state of
 # the second synchronizer stage, the test bypass and the reset pin: rst = stage2 | (test_mode & !pin).
 # Each state below sets test_mode, the second stage's QN and the pin (x: left free), and gives rst.
+# scan_en stays free, so a net that follows rst only in functional mode is not taken.
 set states {
   {0 0 x 1}
   {0 1 x 0}
@@ -94,6 +95,7 @@ set states {
   {1 0 x 1}
 }
 set outputs [get_pins -hierarchical -filter "direction == output" *]
+unset_case_analysis [get_ports scan_en]
 set domains [dict create core {u_core_reset rst_core_n} cfg {u_cfg_reset rst_cfg_n}]
 set reset_nets [dict create]
 set reset_held [dict create]
@@ -226,13 +228,8 @@ proc nearest_copy {nets point} {
   return $best
 }
 
-# Edits
-# The routers keep the new routes between the lowest routing layer and the change's top layer.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
-global_route -start_incremental
-set touched [dict create]
-set table {}
-set index 0
+# Each register's domain, spare and reset copy
+set plan {}
 foreach register $registers {
   lassign $register inst name old new
   set inst_name [$inst getName]
@@ -244,36 +241,127 @@ foreach register $registers {
   lassign [dict get $chosen $inst_name] spare kind gap
   lassign [nearest_copy [dict get $reset_nets $domain] [centre $spare]] rst_net rst_gap
   if {$rst_net eq ""} { error "eco: no copy of the $domain reset with room for one more load" }
+  lappend plan [list $register $domain $spare $kind $gap $rst_net $rst_gap]
+}
 
+# A copy that would take more than two new loads drives them through a spare buffer at their centre
+# instead, since the nearest copies can be weak: the cfg domain's only free one is an INVx1.
+set spare_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_buf_* [$inst getName]] && [free_spare $inst]} { lappend spare_buffers $inst }
+}
+set groups [dict create]
+foreach entry $plan {
+  dict lappend groups [[lindex $entry 5] getName] $entry
+}
+set buffered [dict create]
+dict for {rst_name entries} $groups {
+  if {[llength $entries] <= 2} continue
+  set x 0
+  set y 0
+  foreach entry $entries {
+    lassign [centre [lindex $entry 2]] spare_x spare_y
+    incr x $spare_x
+    incr y $spare_y
+  }
+  set point [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
+  set best {}
+  foreach inst $spare_buffers {
+    if {[dict exists $used [$inst getName]]} continue
+    set gap [distance [centre $inst] $point]
+    if {![llength $best] || $gap < [lindex $best 1]} { set best [list $inst $gap] }
+  }
+  if {![llength $best]} { error "eco: no free spare buffer for the loads of $rst_name" }
+  dict set used [[lindex $best 0] getName] 1
+  dict set buffered $rst_name [lindex $best 0]
+}
+
+# Reset copies as they stand: loads, worst slew at their pins (SS) and worst setup through their driver
+proc net_figures {net} {
+  set driver {}
+  set slew 0
+  foreach iterm [$net getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    if {[$iterm isOutputSignal]} { set driver $pin }
+  }
+  set paths [find_timing_paths -through $driver -path_delay max -corner slow -group_path_count 1]
+  if {![llength $paths]} { error "eco: no path through the driver of [$net getName]" }
+  return [list [load_count $net] $slew [get_property [lindex $paths 0] slack]]
+}
+set reset_before [dict create]
+foreach entry $plan {
+  set net [lindex $entry 5]
+  dict set reset_before [$net getName] [net_figures $net]
+}
+
+# Edits
+# The routers keep the new routes between the lowest routing layer and the change's top layer.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
+global_route -start_incremental
+set touched [dict create]
+set table {}
+
+proc reconnect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set tie [$iterm getNet]
+  if {$tie ne "NULL"} {
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+    dict set ::touched [$tie getName] $tie
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] $net
+}
+
+# Spare buffers on the reset copies
+set reset_used [dict create]
+dict for {rst_name buffer} $buffered {
+  set rst_net [$block findNet $rst_name]
+  set local [odb::dbNet_create $block eco1_[string map {. _} $rst_name]_buffered]
+  $local setSigType SIGNAL
+  $buffer setDoNotTouch 0
+  reconnect $buffer A $rst_net
+  [$buffer findITerm Y] connect $local
+  dict set touched [$local getName] $local
+  $buffer setDoNotTouch 1
+  dict set reset_used $rst_name [list $rst_net $buffer $local]
+}
+
+foreach entry $plan {
+  lassign $entry register domain spare kind gap rst_net rst_gap
+  lassign $register inst name old new
   set d_pin [$inst findITerm D]
   set old_d [$d_pin getNet]
   if {[dict exists $held [$old_d getName]]} { error "eco: $name: its D net [$old_d getName] has wires above $top_layer" }
+  set rst_name [$rst_net getName]
+  set via ""
+  if {[dict exists $buffered $rst_name]} {
+    lassign [dict get $reset_used $rst_name] copy buffer local
+    set rst_net $local
+    set via [$buffer getName]
+  } else {
+    dict set reset_used $rst_name [list $rst_net {} {}]
+  }
+
   set new_d [odb::dbNet_create $block eco1_[string map {. _ [ _ ] _ $ _} $name]]
   $new_d setSigType SIGNAL
   $spare setDoNotTouch 0
   if {$kind eq "xor2"} {
-    set inputs [list A $old_d B $rst_net]
+    reconnect $spare A $old_d
+    reconnect $spare B $rst_net
   } else {
-    set inputs [list A1 $rst_net B1 $old_d]
-  }
-  foreach {pin net} $inputs {
-    set iterm [$spare findITerm $pin]
-    set tie [$iterm getNet]
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch 1
-    dict set touched [$tie getName] $tie
-    $iterm connect $net
+    reconnect $spare A1 $rst_net
+    reconnect $spare B1 $old_d
   }
   [$spare findITerm Y] connect $new_d
   $d_pin disconnect
   $d_pin connect $new_d
   $spare setDoNotTouch 1
-  foreach net [list $old_d $rst_net $new_d] { dict set touched [$net getName] $net }
+  dict set touched [$new_d getName] $new_d
 
-  incr index
-  lappend table [list $name $old $new $domain [$spare getName] $kind [um $gap] [$rst_net getName] [um $rst_gap] \
-    [$old_d getName] [$new_d getName]]
+  lappend table [list $name $old $new $domain [$spare getName] $kind [um $gap] $rst_name [um $rst_gap] $via]
 }
 
 # Every touched net is routed again from scratch
@@ -282,6 +370,9 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 note "[dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+set listing [open $::env(REPORTS_DIR)/6_0_reset_eco_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] \n]
+close $listing
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_reset_eco_drc.rpt -verbose 1]
@@ -298,14 +389,36 @@ if {$antenna_nets != 0} { error "eco: antenna violations on the new routes" }
 extract 6_0_after
 functional_mode
 note ""
-note [format "%-34s %5s %-4s %-26s %-5s %7s %-22s %7s %9s %9s %9s %9s" register reset dom spare kind \
-  "um" "reset net" "um" "setup SS" "after" "hold FF" "after"]
+note "Registers: D pin slack in ps, functional mode, before and after"
+note [format "%-42s %-5s %-4s %-20s %-5s %6s %-24s %6s %15s %15s %15s" register reset dom spare kind um \
+  "reset net (buffer)" um "setup SS" "hold SS" "hold FF"]
 foreach row $table register $registers {
-  lassign $row name old new domain spare kind gap rst_name rst_gap old_d new_d
+  lassign $row name old new domain spare kind gap rst_name rst_gap via
   set inst [lindex $register 0]
-  lassign [dict get $before [$inst getName]] setup_before hold_before
-  note [format "%-34s %2s>%-2s %-4s %-26s %-5s %7.2f %-22s %7.2f %9.1f %9.1f %9.1f %9.1f" $name $old $new $domain \
-    $spare $kind $gap $rst_name $rst_gap $setup_before [d_slack $inst max slow] $hold_before [d_slack $inst min fast]]
+  lassign [dict get $before [$inst getName]] setup_before hold_ss_before hold_ff_before
+  set reset_label [expr {$via eq "" ? $rst_name : "$rst_name ($via)"}]
+  note [format "%-42s %2s>%-2s %-4s %-20s %-5s %6.2f %-24s %6.2f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $name $old $new \
+    $domain [string map {spare_ {}} $spare] $kind $gap $reset_label $rst_gap $setup_before [d_slack $inst max slow] \
+    $hold_ss_before [d_slack $inst min slow] $hold_ff_before [d_slack $inst min fast]]
+}
+note ""
+note "Reset copies: loads, worst slew at their pins (SS, ps) and worst setup through their driver (SS, ps)"
+note [format "%-34s %-30s %9s %17s %17s" net driver loads slew setup]
+dict for {rst_name entry} $reset_used {
+  lassign $entry net buffer local
+  lassign [dict get $reset_before $rst_name] loads_before slew_before setup_before
+  lassign [net_figures $net] loads slew setup
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+  }
+  note [format "%-34s %-30s %3d > %3d %7.1f > %7.1f %7.1f > %7.1f" $rst_name $driver $loads_before $loads \
+    $slew_before $slew $setup_before $setup]
+  if {$local ne ""} {
+    lassign [net_figures $local] loads slew setup
+    note [format "%-34s %-30s %3s > %3d %7s > %7.1f %7s > %7.1f" [$local getName] [[$buffer getMaster] getName] - $loads \
+      - $slew - $setup]
+  }
 }
 close $report
 

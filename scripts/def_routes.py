@@ -6,7 +6,7 @@ import re
 import sys
 
 METALS = [f"M{index}" for index in range(1, 10)]
-CUTS = [f"V{index}" for index in range(1, 9)]
+CUTS = [f"V{index}" for index in range(1, 10)]
 
 
 def read_def(path):
@@ -97,6 +97,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("base", help="DEF before the change")
 parser.add_argument("changed", nargs="?", help="DEF after the change")
 parser.add_argument("--list", action="store_true", help="name every changed net")
+parser.add_argument("--touched", help="nets that the change routed again; others that changed are listed")
+parser.add_argument("--top", help="highest metal that may change; a change above it fails")
 parser.add_argument("--above", help="instead of comparing, list the nets of the first DEF with shapes above this metal")
 parser.add_argument("--out", help="file for the list of --above")
 args = parser.parse_args()
@@ -104,6 +106,7 @@ args = parser.parse_args()
 if args.above:
     vias, nets = read_def(args.base)
     high = {layer for layer in METALS + CUTS if int(layer[1:]) > int(args.above[1:]) or layer == f"V{args.above[1:]}"}
+    high.add("Pad")
     names = sorted(name for name, shapes in nets.items() if any(layers_of(shape, vias) & high for shape in shapes))
     with open(args.out, "w") as listing:
         listing.write(f"# nets of {args.base} with shapes above {args.above}\n")
@@ -131,12 +134,23 @@ for name, shapes in changed.items():
 
 print(f"nets: {len(base_nets)} before, {len(nets)} after, {len(changed)} with changed routing, "
       f"{len(set(nets) - set(base_nets))} new, {len(set(base_nets) - set(nets))} removed")
-for layer in [layer for pair in zip(METALS, CUTS + [""]) for layer in pair if layer]:
+for layer in [layer for pair in zip(METALS, CUTS) for layer in pair] + ["Pad"]:
     count = len(touched.get(layer, ()))
     print(f"{layer:3} {'changed' if count else 'unchanged'} ({count} nets)")
-unknown = set(touched) - set(METALS) - set(CUTS)
+unknown = set(touched) - set(METALS) - set(CUTS) - {"Pad"}
 if unknown:
     sys.exit(f"shapes on layers outside the stack: {sorted(unknown)}")
 if args.list:
     for name in changed:
         print(f"net {name}: {sorted(layer for layer in touched if name in touched[layer])}")
+if args.touched:
+    expected = {line.strip() for line in open(args.touched) if line.strip()}
+    others = [name for name in changed if name not in expected]
+    print(f"nets changed that the change did not route again: {len(others)}")
+    for name in others:
+        print(f"net {name}: {sorted(layer for layer in touched if name in touched[layer])}")
+if args.top:
+    level = int(args.top[1:])
+    above = sorted(layer for layer in touched if layer == "Pad" or int(layer[1:]) > level or layer == f"V{level}")
+    if above:
+        sys.exit(f"layers above {args.top} changed: {above}")

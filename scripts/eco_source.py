@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 
@@ -24,12 +25,12 @@ for folder in FOLDERS:
     shutil.copytree(root / folder, out / folder, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
 shutil.copy(root / "design.json", out / "design.json")
 
-# A hunk that does not apply cleanly stops the build
+# A patch must fit the sources exactly: a hunk that needs fuzz or lands at an offset stops the build
 for patch in args.patches:
     with open(patch, "rb") as diff:
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
+        result = subprocess.run(["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out)],
                                 stdin=diff, capture_output=True, text=True)
-    if result.returncode != 0:
+    if result.returncode != 0 or re.search(r"offset|fuzz", result.stdout):
         raise SystemExit(f"{patch} does not apply:\n{result.stdout}{result.stderr}")
     print(f"{patch}: {len([line for line in result.stdout.splitlines() if line.startswith('patching file')])} files")
 
