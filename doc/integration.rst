@@ -1,11 +1,13 @@
 Honeyguide-DPD integration notes
 ================================
 
-These notes describe release 2.1 (``2d66035``), the signed-off release: release 2.0 with a scan
-capture mode in the sign-off, a designed scan enable tree and spare cells, which gives SIGNOFF PASS at
-the release bars from a clean clone (``runs/release-2.1.rst``). Release 2.0 (``9c2de05``) was the
-signed-off release before it, and its integration notes are this file at that commit. Where a figure
-of release 2.0 is given here, it is for comparison.
+These notes describe release 2.2, the signed-off release: release 2.1's layout with a metal-only
+change that gives ``LAMBDA_N`` and ``LOOP_DELAY`` new reset values (``runs/eco1.rst``). Release 2.1
+(``2d66035``) was the signed-off release before it: release 2.0 with a scan capture mode in the
+sign-off, a designed scan enable tree and spare cells (``runs/release-2.1.rst``). Everything below
+holds for both releases except where the section Release 2.2 says otherwise, and the figures are
+those of release 2.1's release run, which release 2.2 keeps. Release 2.0 (``9c2de05``) was the
+signed-off release before 2.1, and its integration notes are this file at that commit.
 
 Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
 153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
@@ -16,6 +18,51 @@ scan ports, takes the carriers of its own chain and returns the corrections to i
 The function of every port is given in *Honeyguide-DPD interface* (section Ports) and the behaviour
 behind it in *Honeyguide-DPD specification*. Each figure below names the run that made it, by its
 record in ``runs/`` and its commit.
+
+Release 2.2
+-----------
+
+Two reset values change, and nothing else that the SoC can see from the ports or the registers:
+
+==============  ========  ===========  ===========
+Register        Field     Release 2.1  Release 2.2
+==============  ========  ===========  ===========
+``ADAPT_CFG``   LAMBDA_N  6            8
+``LOOP_DELAY``  bits 7:0  4            6
+==============  ========  ===========  ===========
+
+The configuration registers read the new values after a configuration reset, and the core's pending
+and active settings take them after a core reset (specification, Settings). ``ADAPT_CFG`` reads 0x20
+after reset in release 2.2 and 0x18 in release 2.1. Software that must run on both writes both fields
+before its first commit.
+
+The cells, their places, the pins, the outline, the clock tree and the power grid are those of release
+2.1. Twelve spare gates and one spare buffer are rewired, and 43 nets are routed again on M1 to M4, so
+the masks M1 to M4 and V1 to V3 change and every mask from V4 up is the same.
+
+===========================  ==================================================================
+View                         Release 2.2 against release 2.1
+===========================  ==================================================================
+``honeyguide_dpd.lef``       identical, byte for byte
+``honeyguide_dpd_ss.lib``    the same pins and arcs; every value within 0.7 ps
+``honeyguide_dpd_ff.lib``    the same pins and arcs; every value within 0.4 ps
+``honeyguide_dpd.v``         13 spare cells rewired, 13 new nets named ``eco1_*``
+``honeyguide_dpd.spef``      the 43 rerouted nets, and the coupling of their neighbours
+``honeyguide_dpd.sdc``       the same budgets, tied to other port registers' clock pins [1]
+``honeyguide_dpd.gds``       M1 to M4 and V1 to V3
+===========================  ==================================================================
+
+[1] The budgets are tied to the register nearest the mean clock arrival, which moved by a fraction of
+a picosecond: ``u_core_bridge.cfg_rst_echo`` for ``clk_core`` and ``u_reg_interface.settings[75]`` for
+``clk_cfg``, whose arrivals lie within 0.5 ps of release 2.1's references at SS and FF.
+
+No register tells the two releases apart: ``ID`` reads 0x48474450 in both. The SoC tells them by
+their files. The netlist of release 2.2 has the nets ``eco1_*``, and in it ``spare_c4_r2_buf_0`` drives
+the net ``eco1__023380__buffered``, while in release 2.1 every spare output is open. The DEF of release
+2.2 has SHA-256 ``9af504548498df7e...`` and that of release 2.1 ``f60be7f2875448ca...``. The GDS
+writer stamps the time of each run into the library and cell headers, so a GDS is compared with those
+dates set to zero (``scripts/gds_digest.py``): ``b4e3c9ecdafd87f1...`` for release 2.2 and
+``0b843eff390ac026...`` for release 2.1. The full digests are in ``runs/eco1.rst``.
 
 Pins
 ----
@@ -337,10 +384,11 @@ leakage and the LEF's obstructions, which already cover the whole block.
 Views
 -----
 
-``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
-views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over
-is that of release 2.1, built by ``make`` in the release run's clone, on which ``make check-views``
-passed (``runs/release-2.1.rst``). The views cover the functional mode; the test modes are given by
+``make final`` writes release 2.1's GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes
+its other views into ``build/honeyguide_dpd/views``, both from the same routed database. ``make eco``
+writes release 2.2's into ``build/honeyguide_dpd_eco1/final`` and ``build/honeyguide_dpd_eco1/views``
+in the same way. The set handed over is that of release 2.2, built by ``make`` in the release run's
+clone, on which ``make check-views-eco`` passed (``runs/eco1.rst``). The views cover the functional mode; the test modes are given by
 ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
 
 ==========================  ==========================  ===============================================

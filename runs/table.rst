@@ -53,6 +53,11 @@ capture-2.1, E             (working)   GDS                    +23     0       +1
 capture-2.1, F             4b1ee7c     GDS                    +33     0       +12    n/a       n/a    n/a
 signoff-2.1                ab8599a     full sign-off, PASS    +35     0       +11    0         0      11,732
 release-2.1                2d66035     full sign-off, PASS    +35     0       +11    0         0      11,732
+eco1, A                    (working)   GDS, route compare     n/a     n/a     n/a    n/a       0      11,732
+eco1, B                    (working)   GDS, route compare     n/a     n/a     n/a    n/a       0      11,732
+eco1, C                    4b20ece     GDS, sign-off timing   +37     0       +11    n/a       0      11,732
+eco1, D                    (working)   full sign-off, FAIL    +37     0       +11    0         0      11,732
+signoff-2.2                6e81345     full sign-off, PASS    +34     0       +11    0         0      11,732
 =========================  ==========  =====================  ======  ======  =====  ========  =====  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -87,3 +92,12 @@ D went through the sign-off's timing checks, whose capture mode passed. Their ov
 were not kept.
 ``signoff-2.1`` is the recorded whole sign-off on main with all three modes, and ``release-2.1`` the
 release run from a clean clone (``runs/release-2.1.rst``), whose final DEF equals the recorded run's.
+
+The ``eco1`` rows are the builds of the metal-only change of release 2.2 on release 2.1's layout
+(``runs/eco1.rst``), with the sign-off's timing where it ran. A routed the touched nets on the flow's
+layers and changed M5 to M7. B held the nets with wire above M4 out of the choice and cut the global
+router's capacity above M4, and still changed M5 to M7. C held the routes to M2 to M4 with
+``set_routing_layers``, and the sign-off's frozen, placement, routing, slack and electrical checks
+passed. D is the trial whole sign-off of C's layout, which failed only ``record``, since the new name
+had no rows yet. ``signoff-2.2`` is the recorded whole sign-off of both configurations on main after
+the review, whose ``honeyguide_dpd`` run gave release 2.1's figures again; its row gives the change.
