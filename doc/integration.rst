@@ -388,7 +388,8 @@ Views
 its other views into ``build/honeyguide_dpd/views``, both from the same routed database. ``make eco``
 writes release 2.2's into ``build/honeyguide_dpd_eco1/final`` and ``build/honeyguide_dpd_eco1/views``
 in the same way. The set handed over is that of release 2.2, built by ``make`` in the release run's
-clone, on which ``make check-views-eco`` passed (``runs/eco1.rst``). The views cover the functional mode; the test modes are given by
+clone, on which ``make check-views-eco`` passed (``runs/eco1.rst``). The views cover the functional
+mode; the test modes are given by
 ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
 
 ==========================  ==========================  ===============================================
@@ -416,7 +417,8 @@ The timing models carry each clock tree as arcs on its clock pin, so the SoC mus
 propagated clocks. With ideal clocks OpenSTA drops those arcs, and every port check moves by the
 insertion delay. The models' setup and hold values already hold the block's 5% OCV, but their
 clock-to-output arcs do not, so the SoC applies its own cell-delay derate to them. ``make check-views``
-compares the models with the block's own timing at both corners, within 3 ps.
+(``make check-views-eco`` for release 2.2) compares the models with the block's own timing at both
+corners, within 3 ps.
 
 Power
 -----
@@ -448,8 +450,9 @@ in all), and the static drop analysis uses the same figures.
 Known limits
 ------------
 
-* Setup at SS keeps +35.4 ps and hold at FF +11.4 ps in release 2.1 (``runs/release-2.1.rst``),
-  against +40.4 ps and +11.3 ps in release 2.0 and +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
+* Setup at SS keeps +34.3 ps and hold at FF +11.4 ps in release 2.2 (``runs/eco1.rst``), +35.4 ps
+  and +11.4 ps in release 2.1 (``runs/release-2.1.rst``), against +40.4 ps and +11.3 ps in release 2.0
+  and +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
   than the block alone, so the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
   Views).

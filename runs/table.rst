@@ -58,6 +58,7 @@ eco1, B                    (working)   GDS, route compare     n/a     n/a     n/
 eco1, C                    4b20ece     GDS, sign-off timing   +37     0       +11    n/a       0      11,732
 eco1, D                    (working)   full sign-off, FAIL    +37     0       +11    0         0      11,732
 signoff-2.2                6e81345     full sign-off, PASS    +34     0       +11    0         0      11,732
+release-2.2                fb7903b     full sign-off, PASS    +34     0       +11    0         0      11,732
 =========================  ==========  =====================  ======  ======  =====  ========  =====  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -101,3 +102,5 @@ router's capacity above M4, and still changed M5 to M7. C held the routes to M2 
 passed. D is the trial whole sign-off of C's layout, which failed only ``record``, since the new name
 had no rows yet. ``signoff-2.2`` is the recorded whole sign-off of both configurations on main after
 the review, whose ``honeyguide_dpd`` run gave release 2.1's figures again; its row gives the change.
+``release-2.2`` is the release run of both from a clean clone (``runs/release-2.2.rst``), whose final
+DEFs equal the recorded run's.

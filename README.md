@@ -13,43 +13,58 @@ block is hardened flat on ASAP7.
 
 The picture is the layout of release 2.1, made by `make views` in the build
 of the sign-off record on main, whose final DEF the release run rebuilt byte
-for byte (`runs/release-2.1.rst`).
+for byte (`runs/release-2.1.rst`). Release 2.2 differs from it only in 43
+nets on M1 to M4, which the picture does not show apart.
 
 ## Status
 
-**Release 2.1 (`2d66035`) is the signed-off release.** It gives SIGNOFF PASS
-at the sign-off's release bars from a clean clone with the locked files
-beside it, an empty build folder and an empty `signoff/pending`
-(`runs/release-2.1.rst`). It adds to release 2.0 a scan capture mode, in
-which the sign-off times the scan enable at every scan flop and clock gate
-and the reset pins through their test bypass (specification, Test modes), a designed
-buffer tree for the scan enable, and 858 spare cells in 66 clusters for
-metal-only changes (`doc/flow.rst`, Spare cells). The RTL is that of release
-2.0, frozen at `ae6e949` with one later fix, `1c7aac6`. To rebuild it and
-sign it off again:
+**Release 2.2 (`fb7903b`) is the signed-off release.** It is release 2.1's
+routed layout with a metal-only change on its spare cells that gives
+`LAMBDA_N` and `LOOP_DELAY` new reset values, 8 and 6 (specification,
+Settings; `runs/eco1.rst`). No cell is added, removed, moved or resized,
+and every mask from V4 up is unchanged. Both sign-off configurations,
+`signoff/honeyguide_dpd.toml` for release 2.1's layout and
+`signoff/honeyguide_dpd_eco1.toml` for release 2.2's, give SIGNOFF PASS at
+the release bars from a clean clone with the locked files beside it, an
+empty build folder and an empty `signoff/pending`
+(`runs/release-2.2.rst`). The RTL, model, testbench and cases in the tree
+are release 2.1's; the change is the patches in `eco/eco1`, which the build
+applies to a copy. To rebuild release 2.2 and sign off both layouts:
 
     git clone <this repository> main && cd main
-    git checkout 2d66035
+    git checkout fb7903b
     make
     make signoff SIGNOFF_FLAGS=--release
 
-`make` builds the layout, its views and the picture in about three
-minutes; the sign-off, with the own netlist checks first, then takes about
-34 minutes at four jobs. The `lock` check compares the clone with
-the locked files only where a copy of them lies one folder above the clone,
-as in the release run; elsewhere it reports that nothing
-was compared. Its integration notes are `doc/integration.rst`.
+`make` builds release 2.1's layout, its views and the picture, then the
+patched copy, its synthesis and the change on release 2.1's final database,
+with its own views (`make eco` alone), in about four minutes. The sign-off
+runs the own netlist checks on both final netlists and the check that the
+patched bench fails on release 2.1, and then both whole sign-offs side by
+side, in about 34 minutes at four jobs each. The `lock` check compares the
+clone with the locked files only where a copy of them lies one folder above
+the clone, as in the release run; elsewhere it reports that nothing was
+compared. The integration notes are `doc/integration.rst`.
 
-**Release 2.0 (`9c2de05`)** was the signed-off release before it
+**Release 2.1 (`2d66035`)** was the signed-off release before it
+(`runs/release-2.1.rst`). The same `make` at `fb7903b` still builds its
+final DEF bit for bit (SHA-256 `f60be7f2875448ca...`), and `make signoff`
+signs it off as `honeyguide_dpd`, so release 2.1 is rebuilt and judged at
+the release 2.2 commit. A clone of `2d66035` itself has no
+`signoff/honeyguide_dpd_eco1.limits.toml`, so its `lock` check fails with
+the present lock beside it; it passes with the lock of its time, which is
+the project's own copies at that commit, and without a lock beside it the
+check compares nothing. Then `git checkout 2d66035`, `make`, and `make
+signoff SIGNOFF_FLAGS=--release` (about 36 minutes).
+
+**Release 2.0 (`9c2de05`)** was the signed-off release before 2.1
 (`runs/release-2.0.rst`). It was signed off against the locked files of its
 time, which are the project's own copies at that commit: its
 `signoff/honeyguide_dpd.limits.toml` has no capture mode, and the 100 MHz
-clock entry and the scan port budgets cover the shift mode alone. The lock
-of release 2.1 differs in that file, so a 2.0 clone fails the `lock` check
-with the present lock beside it; it passes with the lock of its time, and
-without a lock beside it the check compares nothing. To rebuild it:
-`git checkout 9c2de05`, `make`, and `make signoff SIGNOFF_FLAGS=--release`
-(about 50 minutes).
+clock entry and the scan port budgets cover the shift mode alone, so a 2.0
+clone fails the `lock` check with the present lock beside it. To rebuild
+it: `git checkout 9c2de05`, `make`, and `make signoff
+SIGNOFF_FLAGS=--release` (about 50 minutes).
 
 **Release 1.1 (`2f1ac53`)** was the signed-off release before that
 (`runs/release-1.1.rst`), in an outline of 240.192 x 172.800 um, signed off
@@ -59,65 +74,77 @@ against the locked files of its time in the same way. To rebuild it:
 
 ## Targets and results
 
-Every figure of release 2.1 comes from its release run
-(`runs/release-2.1.rst`, commit `2d66035`), and every figure of release 2.0
-from its release run (`runs/release-2.0.rst`, commit `9c2de05`), except in
-the rows of the iteration and the update engine, whose lengths with a reload
-and at 20 terms come from the engine's unit testbench and whose cells come
-from one synthesis setting with the unit borders kept
-(`runs/engine-2.0.rst`); the RTL and the netlist are those of release 2.0.
-The last column names the sign-off check, or the project's own check that
-`make signoff` runs first.
+Every figure of release 2.2 comes from its release run
+(`runs/release-2.2.rst`, commit `fb7903b`) and every figure of release 2.1
+from its own (`runs/release-2.1.rst`, commit `2d66035`), except in the rows
+of the iteration and the update engine, whose lengths with a reload and at
+20 terms come from the engine's unit testbench and whose cells come from one
+synthesis setting with the unit borders kept (`runs/engine-2.0.rst`); the
+RTL of both is that of release 2.0 apart from the change. The last column
+names the sign-off check, or the project's own check that `make signoff`
+runs first.
 
-| Target | Limit | Release 2.1 (`2d66035`) | Release 2.0 (`9c2de05`) | Source |
+| Target | Limit | Release 2.2 (`fb7903b`) | Release 2.1 (`2d66035`) | Source |
 |---|---|---|---|---|
+| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; 43 nets rerouted; M1 to M4 and V1 to V3 changed, V4 and up unchanged | (the start) | frozen, goals |
+| Reset values | `LAMBDA_N` 8, `LOOP_DELAY` 6 | 8 and 6 | 6 and 4 | bench, `reset_values` and `reset_adapt`; equiv |
 | Sample interval | at most 20 cycles | 20 | 20 | bench, `workload` |
 | Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | 64 to 64 | bench; own check on the final netlist |
 | RLS iteration | at most 1,000 cycles | 315 (371 with a reload; 822 at 20 terms, 721 with a reload) | the same | bench, `workload`; engine unit bench |
 | Update engine | at most half of release 1.1 | 30,328 cells, 5,284 registers (47.6%) | the same | `make unit-cells` (`runs/engine-2.0.rst`) |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +35.4 ps (func), +562.4 ps (shift and capture) | +40.4 ps (func), +554.6 ps (shift) | slack |
-| Hold at SS, TT and FF | slack >= 0 | +11.4 ps at FF, +19.3 ps at TT, +28.7 ps at SS, in every mode | +11.3 ps at FF, +18.3 ps at TT, +30.7 ps at SS | slack |
-| Capture mode, tester at 100 MHz | slack >= 0 | setup +562.4 ps (SS), hold +11.4 ps (FF); `scan_en` setup +5,311 ps, hold +177.0 ps (SS) and +91.6 ps (FF) | no capture mode | slack |
-| Scan enable distribution | a designed tree | 907 buffers, 232 to 348 ps (SS) and 128 to 211 ps (FF) to 13,317 pins, worst edge 123 ps (SS) | 817 cells from repair, 154 to 1,139 ps (SS) | `make scan-enable-report` |
-| Spare cells | about 1% of the cell area, every site within about 20 um of a cluster | 858 cells in 66 clusters, 107.8 um2 (0.99%), farthest site 19.2 um | none | own floorplan check |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0, and for 2.2 at most 2 ps below 2.1 | +34.3 ps (func), +562.3 ps (shift and capture) | +35.4 ps (func), +562.4 ps (shift and capture) | slack |
+| Hold at SS, TT and FF | slack >= 0, and for 2.2 at most 2 ps below 2.1 | +11.4 ps at FF, +19.3 ps at TT, +28.7 ps at SS, in every mode | the same | slack |
+| Capture mode, tester at 100 MHz | slack >= 0 | setup +562.3 ps (SS), hold +11.4 ps (FF) | setup +562.4 ps (SS), hold +11.4 ps (FF); `scan_en` setup +5,311 ps, hold +177.0 ps (SS) and +91.6 ps (FF) | slack |
+| Scan enable distribution | a designed tree | that of 2.1 | 907 buffers, 232 to 348 ps (SS) and 128 to 211 ps (FF) to 13,317 pins, worst edge 123 ps (SS) | `make scan-enable-report` |
+| Spare cells | about 1% of the cell area, every site within about 20 um of a cluster | 845 free; 13 used, at most 44.2 um from their register | 858 cells in 66 clusters, 107.8 um2 (0.99%), farthest site 19.2 um | own floorplan check; `runs/eco1.rst` |
 | West ports, 529 ps in and out | met | met | met | slack, sdc |
 | Observation input, 366 ps | met | met | met | slack, sdc |
 | Register port, 1.6 ns | met | met | met | slack, sdc |
-| Port registers near the mean clock arrival | 5% of the period (40.7 ps) | 8.9 ps | 9.5 ps | clocks |
-| Placed timing before routing | 5% of the period (-40.7 ps) | -40.66 ps (met by 0.03 ps) | -57.3 ps (missed) | flow's placement report |
+| Port registers near the mean clock arrival | 5% of the period (40.7 ps) | 8.9 ps | 8.9 ps | clocks |
 | Sinks per register | at most 24 | at most 22 | at most 22 | own check, final netlist |
-| SLVT share | at most 32% of cells | 16.2% | 15.2% | own check, final netlist |
-| Starting utilization | 54% | 54.2% at the floorplan (spares counted), 57.1% routed | 53.9% at the floorplan, 56.7% routed | own check; placement |
+| SLVT share | at most 32% of cells | 16.2% | 16.2% | own check, final netlist |
 | Die area | at most 32,600 um2 | 32,596 um2 (212.544 x 153.360 um) | the same | goals |
-| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.01%, VSS 0.70% (7.09 and 4.89 mV) | VDD 1.05%, VSS 0.70% (7.37 and 4.90 mV) | ir; goals |
-| Feed points with a node of the drop analysis | all, each node at least a quarter of its box inside | 228 of 228 VDD, 234 of 234 VSS, each node 144 nm inside its 0.288 um box | the same | grid, ir; own floorplan check |
-| Clock-domain crossings | each listed with its scheme | 10 of 10 items pass | 7 of 7 items pass | crossings |
+| Static IR drop per rail | at most 3% for block and SoC together, at most 1.5% for the block | VDD 1.01%, VSS 0.70% (7.09 and 4.89 mV) | the same | ir; goals |
+| Clock-domain crossings | each listed with its scheme | 10 of 10 items pass | the same | crossings |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | drc, lvs, routing |
-| View checks | within 3 ps | 0.42 ps SS, 0.19 ps FF | 0.42 ps SS, 0.28 ps FF | own check, `make check-views` |
-| Equivalence of the netlists | equal | final to synthesized proved; final to RTL proved but for 1,891 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; to RTL but for 1,888 of 40,620 points | equiv, rtl |
-| Cells | about 50,000 (estimate of the requirements); a ceiling of 100,000 synthesized in the limits | 69,412 synthesized (69,419 with the macros), 79,127 placed | 69,412 synthesized, 78,509 placed | size, placement |
+| View checks | within 3 ps | 0.42 ps SS, 0.18 ps FF; LEF equal to 2.1's | 0.42 ps SS, 0.19 ps FF | own check, `make check-views-eco` and `check-views` |
+| Equivalence of the netlists | equal | final to the patched RTL's synthesis proved; to the patched RTL but for 1,894 of 40,620 points, which 64 random runs of 20,000 cycles cover | final to synthesized proved; to RTL but for 1,891 of 40,620 points | equiv, rtl |
+| Cells | about 50,000 (estimate of the requirements); a ceiling of 100,000 synthesized in the limits | 69,284 synthesized from the patched RTL; 79,127 placed, those of 2.1 | 69,412 synthesized, 79,127 placed | size, placement |
 | SRAM macros | eight | seven (one lane needs one coefficient memory) | seven | layout |
-| Power, typical workload | | 65.3 mW, 41.4 mW of it in the SRAMs (estimate) | 65.6 mW, 41.4 mW of it in the SRAMs (estimate) | power |
-| Testbench | | bench 11 of 11 runs; 99.7% of lines, 99.3% of branches; mutants 27 of 30 and 18 of 20 | the same | bench, coverage, mutants |
+| Power, typical workload | | 65.3 mW, 41.4 mW of it in the SRAMs (estimate) | the same | power |
+| Testbench | | bench 9 runs on the patched cases (13 of 13 items); 99.7% of lines, 99.3% of branches; mutants 27 of 30 and 18 of 20 | bench 7 runs (11 of 11 items); the same coverage and mutants | bench, coverage, mutants |
 
 ## Closed and open
 
-Closed for release 2.1: everything that `runs/release-2.1.rst` records. That
-is the capture mode with its constraints, its review (the fifth review in
-`doc/design_review.rst`) and the flow's repair of its paths, the scan enable
-tree, the spare cells with their own check, and the whole sign-off at the
-release bars with all three modes. The own checks pass on the final netlist
-and on the views.
+Closed for release 2.2: everything that `runs/eco1.rst` and
+`runs/release-2.2.rst` record. That is the change as patches with the
+bench's new cases and their failure on release 2.1's RTL and netlist, the
+reset-value change on the spares with its report, the review of the patch,
+the spare mapping and the frozen list (the sixth review in
+`doc/design_review.rst`), and the whole sign-off of both configurations at
+the release bars. The own checks pass on both final netlists and on both
+sets of views. Closed for release 2.1 as before: everything that
+`runs/release-2.1.rst` records.
 
 Open, and known limits:
 
 - At-speed capture is not constrained: a transition test needs the SoC's
   on-chip clock controller (specification, Test modes). There is no memory
   test.
-- Setup at SS is +35.4 ps against release 2.0's +40.4 ps. The worst paths
-  are the transmit inputs, whose hold buffers at FF take setup at SS, and
-  the placement moves them with any change of the inputs
-  (`runs/placement-spread.rst`, `runs/capture-2.1.rst`).
+- Setup at SS is +34.3 ps in release 2.2 and +35.4 ps in release 2.1,
+  against release 2.0's +40.4 ps. The worst paths are the transmit inputs,
+  whose hold buffers at FF take setup at SS, and the placement moves them
+  with any change of the inputs (`runs/placement-spread.rst`,
+  `runs/capture-2.1.rst`). Release 2.2's 1.2 ps less comes from the port
+  budgets' reference register, the one nearest the mean clock arrival,
+  which is another register with a later clock (`runs/eco1.rst`).
+- The bench cannot see the reset values of the core's pending and active
+  settings, which never reach a port; they rest on the sign-off's equiv and
+  rtl checks (`runs/eco1.rst`).
+- Spares used by release 2.2 are up to 44.2 um from their registers, since
+  the nearest XOR2 and AO22 spares are shared out nearest pair first; the
+  spare grid's 20 um reach holds for one cell of each kind, not for twelve
+  changes in one area.
 - Placed timing before routing meets the bar of 5% of the period by 0.03 ps
   (-40.66 ps on `u_basis_generator.u_lower.first_qq_high[19]`), which a
   small change of any input can undo.
@@ -138,7 +165,11 @@ Open, and known limits:
   figures alone (14 mW) (`doc/design_review.rst`, row G1).
 - The spare flops are on no scan chain, so a flop taken into a metal-only
   change is not scanned. The sign-off's equiv and rtl checks neither count
-  nor name the 132 spare flops (`runs/spares-trial.rst`).
+  nor name the 132 spare flops (`runs/spares-trial.rst`). A change that
+  needs one must join its clock to the tree by hand and check its skew
+  (`doc/flow.rst`, Metal-only change of release 2.2).
+- The GDS writer stamps each run's time into the file, so GDS files are
+  compared by `scripts/gds_digest.py` with those dates set to zero.
 - The block runs one kernel lane (`LANES = 1`, ten terms per band), so it has
   seven SRAM macros instead of eight. The requirements estimate about 50,000
   cells; the specification's limits set a ceiling of 100,000 synthesized
@@ -174,25 +205,35 @@ The test command, which CI runs, is:
 It runs the model's tests, the proofs of the surviving mutants, the sign-off's
 `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis and the
 layout flow through global placement with the floorplan, scan and constraint
-checks, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off run on the placed design. From a fresh clone of `2d66035` with
-an empty build folder and an empty HOME, `.ci/run` passed in 10 minutes.
+checks, the equivalence proof of the placed netlist against the RTL, the
+early sign-off run on the placed design, and, on the patched copy of release
+2.2, the model's tests, the check that its case files are what its generator
+writes, and the sign-off's `lock`, `design` and `bench` checks. From a fresh
+clone of `bb2f7a4` with an empty build folder and an empty HOME, `.ci/run`
+passed in 11 minutes.
 
-`make` builds everything from the committed files up to the routed layout,
-its views and the picture, in about three minutes on four threads.
-`make signoff` also runs the own netlist checks and then the whole sign-off,
-in about 34 minutes at four jobs for release 2.1, with a peak of
-17 GB of memory in use on the whole machine
-(`runs/release-2.1.rst`). `make signoff SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
-Other targets: `synth`, `unit-cells` (cells and registers per unit),
-`floorplan`, `place`, `cts`, `grt`, `route` (with the ECO), `final`, `views`,
+`make` builds everything from the committed files: release 2.1's routed
+layout, its views and the picture, and release 2.2's change with its views,
+in about four minutes on four threads. `make signoff` also runs the own
+netlist checks on both final netlists and `eco-bench-bad`, and then both
+whole sign-offs, side by side in about 34 minutes at four jobs each, with a
+peak of 27.5 GB of memory in use on the whole machine
+(`runs/release-2.2.rst`). `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` and runs the two one after the other, since both write
+it; `SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
+`synth`, `unit-cells` (cells and registers per unit), `floorplan`, `place`,
+`cts`, `grt`, `route` (with the ECO), `final`, `views`,
 `scan-enable-report` (the scan enable tree's buffers, delay and slew),
 `checks`, `checks-bad`, `check-views`, `check-views-bad`, `clones`,
-`mutant-proofs`.
+`mutant-proofs`, and for release 2.2 `eco-source` (the patched copy),
+`eco-synth`, `eco-layout`, `eco`, `checks-eco`, `check-views-eco`,
+`eco-bench-bad` (the patched bench must fail on release 2.1's RTL and final
+netlist), `eco-cases` and `eco-model-test`.
 
-The hand-off views are built by `make views` from the final routed database
-into `build/honeyguide_dpd/views`: the abstract `honeyguide_dpd.lef`, the
+The hand-off views of release 2.2 are built by `make eco` into
+`build/honeyguide_dpd_eco1/views` and `final`, and those of release 2.1 by
+`make views` from the final routed database into `build/honeyguide_dpd/views`,
+in the same way: the abstract `honeyguide_dpd.lef`, the
 timing models `honeyguide_dpd_ss.lib` and `honeyguide_dpd_ff.lib`, the netlist
 `honeyguide_dpd.v`, the parasitics `honeyguide_dpd.spef` and the functional
 constraints `honeyguide_dpd.sdc`; `make final` writes the GDS. `make
@@ -228,7 +269,8 @@ listed in [tools/README.rst](tools/README.rst).
 | `tb/` | top-level testbench, its run table and the proofs of the surviving mutants |
 | `tests/` | model tests, generated cases, unit benches, netlist-check benches |
 | `constraints/` | SDC for the functional, scan shift and scan capture modes, and the layout's additions |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and layout scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and layout scripts, and the reset-value change of release 2.2 |
+| `eco/` | the patches of release 2.2 to the RTL, the model and the bench |
 | `scripts/` | own checks, view checks, floorplan check, generators |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `signoff/` | sign-off configuration, the locked limits, feed points and the pending list |
