@@ -209,7 +209,7 @@ checks, the equivalence proof of the placed netlist against the RTL, the
 early sign-off run on the placed design, and, on the patched copy of release
 2.2, the model's tests, the check that its case files are what its generator
 writes, and the sign-off's `lock`, `design` and `bench` checks. From a fresh
-clone of `bb2f7a4` with an empty build folder and an empty HOME, `.ci/run`
+clone of `9808d8f` with an empty build folder and an empty HOME, `.ci/run`
 passed in 11 minutes.
 
 `make` builds everything from the committed files: release 2.1's routed
