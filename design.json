@@ -74,7 +74,9 @@
    "+test=coefficients",
    "+test=band_delay",
    "+test=preload",
-   "+test=freeze"
+   "+test=freeze",
+   "+test=reset_values",
+   "+test=reset_adapt"
   ]
  },
  "spec": "doc/spec.rst",

@@ -31,9 +31,9 @@ class Settings:
     theta: tuple = THETA_RESET
     adapt: int = 0
     band: int = 0
-    lambda_n: int = 6
+    lambda_n: int = 8
     freeze: int = 0
-    loop_delay: int = 4
+    loop_delay: int = 6
     first: int = 3
     stride: int = 50
     count: int = 5

@@ -26,7 +26,7 @@ class Plant:
     that capture sees when it writes the entry of sample n + delay.
     """
 
-    def __init__(self, band, true_coefs, delay=4, thetas=THETA_RESET):
+    def __init__(self, band, true_coefs, delay=6, thetas=THETA_RESET):
         self.band = band
         self.true_coefs = list(true_coefs)
         self.delay = delay

@@ -61,9 +61,9 @@ package dpd_pkg;
     theta4: 18'h04000,
     adapt: 1'b0,
     band: 1'b0,
-    lambda_n: 4'd6,
+    lambda_n: 4'd8,
     freeze: 1'b0,
-    loop_delay: 8'd4,
+    loop_delay: 8'd6,
     first: 8'd3,
     stride: 8'd50,
     count: 3'd5

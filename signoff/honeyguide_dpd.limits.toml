@@ -100,6 +100,11 @@ max = 64
 figure = "bench_update_max_cycles"
 max = 1000
 
+# Memory self-test of all seven macros, from the start to the done flag
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 20000
+
 # Outline of release 2.0: 54% starting utilization at 1.4 to 1 gives a die of 212.544 x 153.360 um
 [[goal]]
 figure = "die_area_um2"

@@ -720,6 +720,12 @@ module honeyguide_dpd_tb;
           fields = $fscanf(reg_file, " %h %h %h %d", addr, data, mask, expect_err);
           register_access(1'b0, addr, '0, expect_err, data, mask, rdata);
         end
+        // Read-modify-write, so that the bits outside the mask keep the design's own values
+        "modify": begin
+          fields = $fscanf(reg_file, " %h %h %h", addr, mask, data);
+          register_access(1'b0, addr, '0, 0, '0, '0, rdata);
+          register_access(1'b1, addr, (rdata & ~mask) | (data & mask), 0, '0, '0, rdata);
+        end
         "poll": begin
           fields = $fscanf(reg_file, " %h %h %h %d", addr, mask, data, count);
           rdata = ~data;
@@ -795,6 +801,22 @@ module honeyguide_dpd_tb;
     end
   endtask
 
+  // The cases lie in tests/cases beside the bench's own folder, so that a
+  // patched copy of the sources reads its own cases from wherever it runs.
+  function automatic string case_folder();
+    string path;
+    int slashes;
+    path = `__FILE__;
+    slashes = 0;
+    for (int k = path.len() - 1; k >= 0; k--) begin
+      if (path[k] == "/") begin
+        slashes++;
+        if (slashes == 2) return {path.substr(0, k), "tests/cases/"};
+      end
+    end
+    return "tests/cases/";
+  endfunction
+
   // Run
   initial begin : run
     string line;
@@ -804,10 +826,10 @@ module honeyguide_dpd_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
-    core_file = $fopen({"tests/cases/", test_name, ".core.txt"}, "r");
-    reg_file = $fopen({"tests/cases/", test_name, ".reg.txt"}, "r");
+    core_file = $fopen({case_folder(), test_name, ".core.txt"}, "r");
+    reg_file = $fopen({case_folder(), test_name, ".reg.txt"}, "r");
     if (core_file == 0 || reg_file == 0) begin
-      $display("ERROR: no case files for test %s", test_name);
+      $display("ERROR: no case files for test %s in %s", test_name, case_folder());
       errors++;
       finish_run();
     end

@@ -365,6 +365,11 @@ class Case:
         if err == 0 and address in WIDTH_MASK:
             self.registers[address] = data & WIDTH_MASK[address]
 
+    def modify(self, address, mask, data):
+        """Read-modify-write, so that the bits outside mask keep what the design holds."""
+        self.op(f"modify {address:03x} {word(mask):08x} {word(data):08x}", cycles=2 * ACCESS_CYCLES)
+        self.registers[address] = (self.registers[address] & ~mask | data & mask) & WIDTH_MASK[address]
+
     def read(self, address, value=None, mask=MASK32, err=0):
         if value is None:
             value = self.registers.get(address, 0)
@@ -548,6 +553,10 @@ class Case:
                 context.rdata = [None] * 4
                 return [f"after {CORE_RDATA[0]:03x} {old:08x} {word(read_back):08x} ffffffff"]
             self.ops.append(render)
+        self.pulse_ends_segment(width_ps)
+
+    def pulse_ends_segment(self, width_ps):
+        """End the segment at a core reset from the register side. The next access starts in its first cycle."""
         segment = self.segment
         segment.end = ("R", 1, self.t, width_ps)
         self.segments.append(Segment(len(self.segments)))
@@ -555,6 +564,14 @@ class Case:
         self.ops.append(f"waitrelease {self.releases}")
         self.back_to_back = True
         self.t = 0
+
+    def both_resets(self, core_delay_ps, core_width_ps, cfg_delay_ps, cfg_width_ps):
+        """Pulse rst_core_n, and rst_cfg_n while it is low."""
+        # The configuration reset ends at a falling edge of clk_cfg, up to 4 ns after its width
+        assert core_delay_ps < cfg_delay_ps and cfg_delay_ps + cfg_width_ps + 5000 < core_delay_ps + core_width_ps
+        self.ops.append(f"corepulse {core_delay_ps} {core_width_ps}")
+        self.cfg_reset(cfg_delay_ps, cfg_width_ps)
+        self.pulse_ends_segment(core_width_ps)
 
     def cfg_reset(self, delay_ps, width_ps, pending=None):
         """Pulse rst_cfg_n; the next access starts in the first cycle after it."""
@@ -1410,6 +1427,76 @@ def freeze():
     return case
 
 
+def reset_values():
+    case = Case("reset_values", 108, upper=TRUE_UPPER, lower=TRUE_LOWER)
+    bring_up(case)
+
+    # Power-on reset of both domains, before any write
+    case.read(LOOP_DELAY)
+    case.read(ADAPT_CFG)
+    start = start_after(case)
+    case.traffic(start, 2 * WINDOW_SAMPLES)
+    segment = case.segment
+
+    # Configuration reset alone, in traffic
+    deadline = mid_window(case, 0)
+    case.set_settings(lambda_n=5, loop_delay=9)
+    case.cfg_reset(700, 20000)
+    case.read(LOOP_DELAY)
+    case.read(ADAPT_CFG)
+    case.deadline(deadline)
+
+    # Core reset alone, in traffic. The configuration side keeps what was written.
+    case.set_settings(lambda_n=5, loop_delay=9)
+    case.core_reset(segment.output(WINDOW_SAMPLES + 100), 40000)
+    case.read(LOOP_DELAY)
+    case.read(ADAPT_CFG)
+    case.poll_ready()
+    start = start_after(case)
+    case.traffic(start, WINDOW_SAMPLES)
+
+    # Both domains together, the configuration reset inside the core reset
+    case.wait(case.segment.output(100))
+    case.both_resets(1000, 60000, 2000, 20000)
+    case.read(LOOP_DELAY)
+    case.read(ADAPT_CFG)
+    case.poll_ready()
+    case.read(ID, ID_VALUE)
+    return case
+
+
+def reset_adapt():
+    case = Case("reset_adapt", 109, upper=TRUE_UPPER, lower=TRUE_LOWER)
+    bring_up(case)
+
+    # LAMBDA_N and LOOP_DELAY are never written, so the engine runs on their reset values
+    case.modify(ADAPT_CFG, 1, 1)
+    case.commit()
+    case.status()
+    start = start_after(case)
+    windows = 5
+    case.traffic(start, windows * WINDOW_SAMPLES + 12)
+    segment = case.segment
+    case.measure_window(0, 0)
+    case.measure_window(windows - 1, 1)
+
+    # Other values are written and then cleared by a configuration reset, so the
+    # next commit must carry the reset values again
+    deadline = mid_window(case, 2)
+    case.set_settings(lambda_n=5, loop_delay=9)
+    case.cfg_reset(700, 20000)
+    case.modify(ADAPT_CFG, 1, 1)
+    case.commit()
+    case.status()
+    case.deadline(deadline)
+
+    case.wait(segment.output(windows * WINDOW_SAMPLES + 4))
+    case.read(LOOP_DELAY)
+    case.read(ADAPT_CFG)
+    case.compare(0, 1, 20)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
@@ -1434,7 +1521,7 @@ def main():
         assert not missing, ("seed entries that no run uses", missing)
 
 
-BUILDERS = [workload, reset_core, reset_cfg, coefficients, band_delay, preload, freeze]
+BUILDERS = [workload, reset_core, reset_cfg, coefficients, band_delay, preload, freeze, reset_values, reset_adapt]
 
 if __name__ == "__main__":
     main()

@@ -238,6 +238,12 @@ def test_windows_freeze_and_tags():
     assert model.window_count == 4 and model.flags == WINDOW
 
 
+def test_reset_settings_pass_the_commit_check():
+    settings = Settings()
+    assert settings.lambda_n == 8 and settings.loop_delay == 6
+    assert settings.valid()
+
+
 def test_commit_edges_and_clear():
     # before the first window a commit is active at once, after it pending
     first = Settings(lambda_n=5)
