@@ -107,6 +107,10 @@ Address  Name             Access  Contents
 0x026    ``CORE_RDATA2``  RO      word 2
 0x027    ``CORE_RDATA3``  RO      word 3
 0x028    ``CORE_CMD``     WO      bits 2:0: operation
+0x030    ``MBIST_START``  WO      bits 7:0: ``MASK``, one bit per macro
+0x031    ``MBIST_STATUS`` RO      0 ``BUSY``, 1 ``DONE``, 2 ``FAILED``, 15:8 ``PASS``
+0x032    ``MBIST_FAIL``   RO      7:0 ``ADDRESS``, 10:8 ``MACRO``, 13:11 ``ELEMENT``,
+                                  14 ``BACKGROUND``
 =======  ===============  ======  ==============================================
 
 Unused bits read as 0 and are ignored on writes. The reset values of the
@@ -131,7 +135,8 @@ must run on both releases writes both fields before its first commit.
 1 ``COMMIT_BUSY``, 2 ``ADAPTING``, 3 ``FROZEN`` (active ``FREEZE``),
 7:4 the sticky flags ``PRELOAD_U``, ``PRELOAD_L``, ``STROBE_ERR``, ``WINDOW``.
 Bits 0 and 2 to 7 are core signals seen through synchronizers, so they lag
-the core by up to three ``clk_cfg`` cycles.
+the core by up to three ``clk_cfg`` cycles. ``CORE_READY`` is 0 while a memory
+self-test runs and during the initialization after it.
 
 Writing the settings registers changes nothing in the core. Writing 1 to
 ``CONTROL.COMMIT`` sends all seven settings registers to the core. The
@@ -187,6 +192,73 @@ refused. A coefficient access with a term of 10 or more, or lane 1 when
 ``LANES = 1``, is refused. Words of a write are taken from the low 18 bits of
 ``CORE_WDATA0`` and ``CORE_WDATA1``.
 
+Memory self-test
+----------------
+
+The self-test of the seven macros (spec, Memory self-test) is run from the
+register port while ``test_mode`` is 0. Bit ``m`` of ``MASK``, of
+``PASS`` and the value ``m`` of ``MACRO`` name macro ``m``:
+
+=====  ==========================
+Macro  Memory
+=====  ==========================
+0      capture bank 0
+1      capture bank 1
+2-5    matrix banks 0 to 3
+6      coefficients, lane 0
+7      coefficients, lane 1 (``LANES = 2`` only)
+=====  ==========================
+
+A write to ``MBIST_START`` is sent to the core like ``CORE_CMD``, and its
+``reg_ack`` comes when the core has taken or refused it. It completes with
+``reg_err``, and changes nothing, while ``CORE_READY`` is 0 (so also during a
+test), while ``ADAPTING`` is 1, and when ``MASK`` selects no macro. A read of
+``MBIST_START`` completes with ``reg_err``.
+
+``MBIST_STATUS`` and ``MBIST_FAIL`` are served by the configuration side at
+once, at any time, also while the core is in reset. ``BUSY`` is 1 from the
+start until the test ends, and ``DONE`` from the end until the next accepted
+start or a core reset. ``PASS`` reads 0 while ``DONE`` is 0. ``FAILED`` is 1
+once a read has mismatched, and ``MBIST_FAIL`` reads 0 while it is 0. All
+three lag the core by up to three ``clk_cfg`` cycles, so ``BUSY`` can still
+read 0 just after the start's ``reg_ack``: software waits for ``DONE``.
+
+A typical sequence at power-on:
+
+1. wait for ``CORE_READY`` and check that ``ADAPTING`` is 0;
+2. write ``0x7f`` to ``MBIST_START`` (all seven macros); ``reg_err`` means the
+   test did not start;
+3. read ``MBIST_STATUS`` until ``DONE`` is 1, about 12.6 us later;
+4. a macro whose ``PASS`` bit is 0 has failed, and ``MBIST_FAIL`` gives the
+   first failing read;
+5. wait for ``CORE_READY`` again (0.25 us after the end), load coefficients
+   and commit the settings, as after a core reset.
+
+The test destroys the contents of every macro that it selects, and its end
+resets the whole core, so coefficients, matrices, captures, settings, sticky
+flags, ``UPDATE_MAX`` and the window count are lost even for a mask of one
+macro. The configuration registers keep their values, so a commit after the
+test sends the values written before it.
+
+While a test runs the ports behave as follows:
+
+=======================  ================================================================
+Port                     During a test
+=======================  ================================================================
+``tx_in_valid``          ignored from the accepting edge until the core is ready again,
+                         and no ``STROBE_ERR`` is set
+``tx_corr_valid``        1 for the corrections of samples accepted before the start, the
+                         last at most 64 cycles after the accepting edge; then 0
+``tx_corr_*`` data       hold the last correction, and are 0 from the end of the test
+``obs_*``                ignored
+``reg_*``                served; core accesses, commits and starts complete with
+                         ``reg_err``; ``MBIST_*`` reads and configuration registers
+                         as usual
+``reg_irq``              the sticky flags enabled in ``IRQ_MASK``, which hold until the
+                         end of the test clears them
+``scan_out``             0 (functional mode)
+=======================  ================================================================
+
 Where requests meet
 -------------------
 
@@ -227,6 +299,17 @@ Configuration reset during a      The core finishes or abandons the operation; n
 core access                       and nothing is repeated after the reset. A commit that reached the core
                                   before the reset stays committed.
 Core access while core in reset   ``reg_err`` at once.
+Start while not ready, while      ``reg_err``; the running test goes on unchanged.
+adapting, or during a test
+Core reset during a test          The test is abandoned and its status cleared; ``MBIST_STATUS``
+                                  reads 0 within three ``clk_cfg`` cycles of the reset.
+Configuration reset during a      The test runs on. In the first three ``clk_cfg`` cycles after
+test                              ``rst_cfg_n`` rises ``MBIST_STATUS`` and ``MBIST_FAIL`` may read
+                                  0; then they give the core's status.
+Strobe at the accepting edge      Ignored. Strobes loaded one edge earlier get their corrections.
+Status read during a test         ``BUSY`` and, once a read has failed, ``FAILED`` and the record;
+                                  ``PASS`` reads 0 until ``DONE``. A read never returns part of a
+                                  record.
 Access in the first cycle after   After ``rst_cfg_n`` rises: served normally, registers at reset values.
 a reset                           After ``rst_core_n`` rises: core accesses and commits get ``reg_err``
                                   until ``CORE_READY``; other registers are served normally.

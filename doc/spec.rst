@@ -296,7 +296,8 @@ and a commit sends, and to the core's pending and active settings after a core
 reset. With the other defaults the last iteration sample is 203, and
 ``203 + 6 <= 255``, so a commit of the reset values passes its checks in both
 releases. Release 2.2 is a metal-only change of release 2.1's layout and
-differs from it in nothing else.
+differs from it in nothing else. Release 3.0 holds the same reset values in
+its RTL.
 
 The observation receiver is expected to deliver the band that ``BAND``
 selects. The core does not check this.
@@ -583,6 +584,170 @@ Adaptation is *stopped* while neither the active ``ADAPT`` nor the tag that
 the engine is processing in the current window has ``ADAPT`` set. Coefficient
 writes, ``SWAP``, ``PINIT``, and reads of the capture bank and of ``P`` are
 served only while adaptation is stopped.
+
+Memory self-test
+----------------
+
+The seven macros are tested at speed by a memory built-in self-test (MBIST),
+started from the register port in functional mode. The same register sequence
+serves the tester at production test and software at power-on. Each memory
+wrapper has a collar: a 2:1 multiplexer on every macro input, an address
+counter, a data generator and a registered comparator on the read data. One
+controller in the core domain sequences the collars and gathers the result.
+The test runs on ``clk_core`` through the macros' own pins, on the macros that
+a mask selects.
+
+Macros and groups
+~~~~~~~~~~~~~~~~~
+
+=====  ==========================  =====  ===========  =====
+Macro  Instance                    Words  Data bits    Group
+=====  ==========================  =====  ===========  =====
+0      capture bank 0              256    128          0
+1      capture bank 1              256    128          1
+2      matrix bank 0               256    64           2
+3      matrix bank 1               256    64           1
+4      matrix bank 2               256    64           0
+5      matrix bank 3               256    64           2
+6      coefficients, lane 0        64     64           2
+7      coefficients, lane 1        64     64           1
+=====  ==========================  =====  ===========  =====
+
+Macro 7 exists only with ``LANES = 2``. With one lane its mask bit is ignored
+and its pass bit reads 0.
+
+The groups run one after the other, and the selected macros of one group run
+together. No two macros of a group are neighbours in the floorplan, so the
+test's current is spread over the grid. By the specification's macro figures a
+group draws at most 5 mW (group 2: 2 + 2 + 1 mW), against 14 mW for all
+seven. A group with no selected macro is skipped.
+
+March and backgrounds
+~~~~~~~~~~~~~~~~~~~~~
+
+Each macro gets March C- twice, first with the solid background and then with
+the checkerboard. The six elements are numbered as the failure record gives
+them:
+
+=======  =========  ==========================
+Element  Order      Operations at each address
+=======  =========  ==========================
+0        up         write 0
+1        up         read 0, write 1
+2        up         read 1, write 0
+3        down       read 0, write 1
+4        down       read 1, write 0
+5        up         read 0
+=======  =========  ==========================
+
+"Up" runs from address 0 to the last word, "down" the other way. One
+operation takes one cycle, and the two operations at an address follow each
+other, so a pass over a macro of ``N`` words takes ``10N`` cycles.
+
+The data "0" of the solid background (background 0) is all zeros and "1" all
+ones. In the checkerboard (background 1) "0" is ``0x5555...`` at even
+addresses and ``0xaaaa...`` at odd ones, across the full width of the word,
+and "1" is its inverse. A read compares every bit of the word, including the
+bits that functional data leaves at zero.
+
+The two-port coefficient macro writes through its write port and reads
+through its read port. The two never act in the same cycle, so no address is
+read and written at once.
+
+Start and drain
+~~~~~~~~~~~~~~~
+
+A write of the mask to ``MBIST_START`` goes to the core like a core command.
+The core accepts it only when it is ready, adaptation is stopped (see
+`Status and interrupt`_) and the mask selects at least one macro; otherwise the
+write completes with ``reg_err`` and nothing changes. The edge at which the
+core takes the start is the *accepting edge* ``A``, and the start's
+``reg_ack`` follows it.
+
+From ``A`` on the core is not ready. A strobe whose input registers load at
+``A`` or later is ignored, as before the core is ready, and sets no flag.
+``obs_valid`` is ignored too. A sample accepted before ``A`` still gets its
+corrections 64 cycles after its acceptance and its capture write at the same
+edge, so the last of them comes at ``A + 63`` at the latest. Its coefficient
+reads end earlier. The collars take the macros at ``A + 80``.
+
+Timing of a test
+~~~~~~~~~~~~~~~~
+
+A *run* is one background on the selected macros of one group. Its length is
+``10N + 8`` cycles, where ``N`` is the depth of the deepest selected macro of
+the group: 256, or 64 for a group whose only selected macro is a coefficient
+macro. The runs go in order: group 0 solid, group 0 checkerboard, group 1
+solid, and so on. The *done edge* ``D`` comes exactly
+
+  ``D = A + 80 + sum over the runs of (10N + 8)``
+
+so a test of all seven macros takes 80 + 6 x 2,568 = 15,488 cycles (12.6 us),
+and one of the coefficient macro alone 80 + 2 x 648 = 1,376 cycles.
+
+Result
+~~~~~~
+
+A macro *passes* when it was selected and none of its reads mismatched. The
+*first failure* is the first mismatching read of the test, in time. Of several
+mismatches at one edge, the lowest macro number wins. Its record holds the
+macro, the word address of the read, the element and the background. The
+test always runs to its end, so every selected macro gets its pass bit.
+
+At the done edge ``DONE`` rises, ``BUSY`` falls and the pass bits are final.
+The first-failure record is written once, at the edge after its read's
+comparison, and is held. Its valid bit ``FAILED`` rises one cycle after it.
+Only a core reset or the next accepted start clears ``BUSY``, ``DONE``,
+``FAILED`` and the pass bits, and the record is rewritten only after
+``FAILED`` has been cleared by one of them.
+
+End of a test
+~~~~~~~~~~~~~
+
+At the edge after ``D`` every core register is reset as by a core reset,
+except the test's status above. Both reset synchronizers and the
+configuration domain are left as they are. The initialization of `Reset and
+initialization`_ follows, and the core is ready exactly 300 cycles after
+``D``: a strobe whose input registers load at ``D + 300`` is accepted.
+
+So no pattern left in a macro is ever used as data. The coefficient memories
+are cleared, the matrices loaded and the capture state cleared, exactly as
+after ``rst_core_n``. The active and pending settings return to their reset
+values, the sticky flags, the window count and ``UPDATE_MAX`` to zero, and the
+correction outputs to zero. Software commits its settings again, as after a
+core reset.
+
+Resets during a test
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset abandons a test. The collars release the macros, the status
+is cleared and the core initializes as after any core reset.
+
+A configuration reset alone leaves a test running. Its result is read after
+``rst_cfg_n`` rises, once the status has crossed again (three ``clk_cfg``
+cycles). A start whose ``reg_ack`` the reset cut off may or may not have been
+taken by the core, which ``MBIST_STATUS`` tells.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+``BUSY``, ``DONE`` and ``FAILED`` each cross to the configuration domain
+through a two-flop synchronizer. The configuration side copies the pass bits
+in the ``clk_cfg`` cycle after its synchronized ``DONE`` rises, and the
+record in the cycle after its synchronized ``FAILED`` rises, and reads each
+copy only while its bit stays 1. Before that, and after the bit falls, the
+pass bits and the record read as zero. Since the core holds the pass bits
+from ``DONE`` and the record from ``FAILED`` until those bits fall, and the
+synchronizers see the fall before the core can write anew, a read is never
+torn. Reads lag the core by up to three ``clk_cfg`` cycles.
+
+Scan
+~~~~
+
+The collars and the controller are scanned like the rest of the core. Every
+macro enable (and both enables of the two-port macro) is forced to 0 while
+``scan_en`` is 1, so that scan shift writes and reads nothing. In capture the
+macros follow the logic as in functional mode.
 
 Floorplan and clocking
 ----------------------
