@@ -194,6 +194,15 @@ scan-enable-report: $(RESULTS)/6_final.odb
 	  grep "^tree:" $(BUILD_DIR)/reports/scan_enable_$$corner.log; \
 	done
 
+# Worst setup slack at SS into and out of each macro, on the final layout and its parasitics
+.PHONY: macro-slack
+macro-slack: $(RESULTS)/6_final.odb
+	MACRO_ODB=$(RESULTS)/6_final.odb MACRO_SPEF=$(RESULTS)/6_final.spef MACRO_SDC=$(abspath constraints/func.sdc) \
+	MACRO_REPORT=$(BUILD_DIR)/reports/macro_slack.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(NUM_CORES) -exit scripts/macro_slack.tcl > $(BUILD_DIR)/reports/macro_slack.log 2>&1 \
+	|| { tail -5 $(BUILD_DIR)/reports/macro_slack.log; exit 1; }
+	cat $(BUILD_DIR)/reports/macro_slack.txt
+
 # Supply feed points for the sign-off drop analysis, from the M7 straps of the final layout
 FEED_POINTS := signoff/honeyguide_dpd.feeds.toml
 $(FEED_POINTS): $(FINAL_DEF) scripts/feed_points.py
