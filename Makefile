@@ -40,12 +40,22 @@ signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DIR)/global_place.def --out build/signoff/early -j 4
 
 # Full sign-off. The project's own netlist checks run first on the final netlist, since they take about
-# a minute. SIGNOFF_FLAGS takes --record or --release.
-.PHONY: signoff signoff-timing
+# a minute. Beside the whole sign-off, the power and drop analysis runs again with the activity of the
+# memory self-test (signoff/honeyguide_dpd_mbist.toml). SIGNOFF_FLAGS takes --record or --release.
+.PHONY: signoff signoff-timing signoff-mbist-power
 SIGNOFF_FLAGS ?=
+MBIST_POWER_CONFIG := signoff/honeyguide_dpd_mbist.toml
 signoff: final views
 	$(MAKE) checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(MBIST_POWER_CONFIG) --only power,ir --out build/signoff/mbist-power -j 4 \
+	  > build/signoff/mbist-power.log 2>&1 & power_pid=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS); block=$$?; \
+	wait $$power_pid; power=$$?; cat build/signoff/mbist-power.log; \
+	echo "sign-off exit codes: block $$block, self-test power $$power"; test $$block -eq 0 -a $$power -eq 0
+
+signoff-mbist-power: final
+	$(SIGNOFF) run $(MBIST_POWER_CONFIG) --only power,ir --out build/signoff/mbist-power -j 4
 
 # Timing, electrical and constraint checks alone, between layouts
 SIGNOFF_CHECKS_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
