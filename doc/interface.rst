@@ -220,8 +220,10 @@ once, at any time, also while the core is in reset. ``BUSY`` is 1 from the
 start until the test ends, and ``DONE`` from the end until the next accepted
 start or a core reset. ``PASS`` reads 0 while ``DONE`` is 0. ``FAILED`` is 1
 once a read has mismatched, and ``MBIST_FAIL`` reads 0 while it is 0. All
-three lag the core by up to three ``clk_cfg`` cycles, so ``BUSY`` can still
-read 0 just after the start's ``reg_ack``: software waits for ``DONE``.
+three lag the core by up to three ``clk_cfg`` cycles. A read issued after an
+accepted start's ``reg_ack`` already shows ``BUSY`` at 1 and ``DONE`` at 0,
+and ``BUSY`` falls at the edge at which ``DONE`` rises. ``MASK`` bits of
+macros that do not exist are ignored.
 
 A typical sequence at power-on:
 
@@ -256,7 +258,7 @@ Port                     During a test
                          as usual
 ``reg_irq``              the sticky flags enabled in ``IRQ_MASK``, which hold until the
                          end of the test clears them
-``scan_out``             0 (functional mode)
+``scan_out``             the last flop of each chain, as always in functional mode
 =======================  ================================================================
 
 Where requests meet
@@ -303,9 +305,10 @@ Start while not ready, while      ``reg_err``; the running test goes on unchange
 adapting, or during a test
 Core reset during a test          The test is abandoned and its status cleared; ``MBIST_STATUS``
                                   reads 0 within three ``clk_cfg`` cycles of the reset.
-Configuration reset during a      The test runs on. In the first three ``clk_cfg`` cycles after
-test                              ``rst_cfg_n`` rises ``MBIST_STATUS`` and ``MBIST_FAIL`` may read
-                                  0; then they give the core's status.
+Configuration reset during a      The test runs on. ``MBIST_STATUS`` and ``MBIST_FAIL`` may read 0
+test                              up to the fourth ``clk_cfg`` edge after the first edge that samples
+                                  ``rst_cfg_n`` high; from the fifth on they give the core's status.
+                                  A start whose ``reg_ack`` was cut off is started again.
 Strobe at the accepting edge      Ignored. Strobes loaded one edge earlier get their corrections.
 Status read during a test         ``BUSY`` and, once a read has failed, ``FAILED`` and the record;
                                   ``PASS`` reads 0 until ``DONE``. A read never returns part of a

@@ -617,10 +617,16 @@ Macro 7 exists only with ``LANES = 2``. With one lane its mask bit is ignored
 and its pass bit reads 0.
 
 The groups run one after the other, and the selected macros of one group run
-together. No two macros of a group are neighbours in the floorplan, so the
-test's current is spread over the grid. By the specification's macro figures a
-group draws at most 5 mW (group 2: 2 + 2 + 1 mW), against 14 mW for all
-seven. A group with no selected macro is skipped.
+together. A test of all seven takes three 256-word runs of each background,
+and a fourth group would not fit in the 20,000 cycles allowed. No two macros of
+a group are neighbours in the floorplan, so that the test's current is spread
+over the grid. A rule on the groups' total power would say nothing of the local
+drop, because the Liberty power of these macros is mostly clock energy, which
+a test concentrates at the macros. The static drop is therefore analysed again
+with the activity of the full-pass test run, by the same sign-off power and
+drop analysis as the workload's, and must stay within the block's 1.5% share
+on each rail (`Floorplan and clocking`_). A group with no selected macro is
+skipped.
 
 March and backgrounds
 ~~~~~~~~~~~~~~~~~~~~~
@@ -642,7 +648,15 @@ Element  Order      Operations at each address
 
 "Up" runs from address 0 to the last word, "down" the other way. One
 operation takes one cycle, and the two operations at an address follow each
-other, so a pass over a macro of ``N`` words takes ``10N`` cycles.
+other, so a pass over a macro of ``N`` words takes ``10N`` cycles. Every
+collar of a run starts its own pass at the run's first cycle and runs at its
+own pace, so a 64-word macro in a 256-word group finishes early and then
+idles. The ``k``-th address of element ``e`` (``k = a`` going up,
+``N - 1 - a`` going down) has its first operation at run cycle
+``N * s(e) + k * n(e)``, where ``n(e)`` is the element's number of operations
+(1, 2, 2, 2, 2, 1) and ``s(e)`` their sum over the elements before it
+(0, 1, 3, 5, 7, 9). A read is the first operation of its address in elements
+1 to 5.
 
 The data "0" of the solid background (background 0) is all zeros and "1" all
 ones. In the checkerboard (background 1) "0" is ``0x5555...`` at even
@@ -659,8 +673,9 @@ Start and drain
 
 A write of the mask to ``MBIST_START`` goes to the core like a core command.
 The core accepts it only when it is ready, adaptation is stopped (see
-`Status and interrupt`_) and the mask selects at least one macro; otherwise the
-write completes with ``reg_err`` and nothing changes. The edge at which the
+`Status and interrupt`_) and the mask selects at least one macro that exists
+(with one lane, a mask of 0x80 selects none); otherwise the write completes
+with ``reg_err`` and nothing changes. The edge at which the
 core takes the start is the *accepting edge* ``A``, and the start's
 ``reg_ack`` follows it.
 
@@ -689,17 +704,30 @@ Result
 ~~~~~~
 
 A macro *passes* when it was selected and none of its reads mismatched. The
-*first failure* is the first mismatching read of the test, in time. Of several
-mismatches at one edge, the lowest macro number wins. Its record holds the
-macro, the word address of the read, the element and the background. The
-test always runs to its end, so every selected macro gets its pass bit.
+*first failure* is the first mismatching read of the test, in time, counted at
+the edge that issues the read. Of several mismatches at one edge, the lowest
+macro number wins. Its record holds the macro, the word address of the read,
+the element and the background. The test always runs to its end, so every
+selected macro gets its pass bit.
 
-At the done edge ``DONE`` rises, ``BUSY`` falls and the pass bits are final.
-The first-failure record is written once, at the edge after its read's
-comparison, and is held. Its valid bit ``FAILED`` rises one cycle after it.
-Only a core reset or the next accepted start clears ``BUSY``, ``DONE``,
-``FAILED`` and the pass bits, and the record is rewritten only after
-``FAILED`` has been cleared by one of them.
+The core keeps the status in these registers:
+
+============  ================================================================
+Register      Value
+============  ================================================================
+``started``   1 from an accepted start until a core reset
+``done``      1 from the done edge until the next accepted start or a core reset
+``failed``    1 from one cycle after the record is written until the next
+              accepted start or a core reset
+pass bits     set for the selected macros at an accepted start, and each
+              cleared when its macro mismatches
+record        written once, at the first mismatch of a test
+============  ================================================================
+
+The pass bits and the record have no reset. They change only at an accepted
+start and during the test that follows, and are read only through ``done``
+and ``failed``, so a core reset near the end of a test never changes them
+while the configuration side copies them (`Status crossing`_).
 
 End of a test
 ~~~~~~~~~~~~~
@@ -720,26 +748,38 @@ core reset.
 Resets during a test
 ~~~~~~~~~~~~~~~~~~~~
 
-A core reset abandons a test. The collars release the macros, the status
-is cleared and the core initializes as after any core reset.
+A core reset abandons a test. The collars release the macros, ``started``,
+``done`` and ``failed`` are cleared and the core initializes as after any
+core reset.
 
 A configuration reset alone leaves a test running. Its result is read after
-``rst_cfg_n`` rises, once the status has crossed again (three ``clk_cfg``
-cycles). A start whose ``reg_ack`` the reset cut off may or may not have been
-taken by the core, which ``MBIST_STATUS`` tells.
+``rst_cfg_n`` rises, once the status has crossed again: a read served at the
+fifth ``clk_cfg`` edge after the first edge that samples ``rst_cfg_n`` high,
+or later, sees it. A start whose ``reg_ack`` the reset cut off may or may not
+have been taken by the core, so software starts the test again once the core
+is ready.
 
 Status crossing
 ~~~~~~~~~~~~~~~
 
-``BUSY``, ``DONE`` and ``FAILED`` each cross to the configuration domain
-through a two-flop synchronizer. The configuration side copies the pass bits
-in the ``clk_cfg`` cycle after its synchronized ``DONE`` rises, and the
-record in the cycle after its synchronized ``FAILED`` rises, and reads each
-copy only while its bit stays 1. Before that, and after the bit falls, the
-pass bits and the record read as zero. Since the core holds the pass bits
-from ``DONE`` and the record from ``FAILED`` until those bits fall, and the
-synchronizers see the fall before the core can write anew, a read is never
-torn. Reads lag the core by up to three ``clk_cfg`` cycles.
+``started``, ``done`` and ``failed`` each cross to the configuration domain
+through a two-flop synchronizer. At the first ``clk_cfg`` edge that sees its
+synchronized ``done`` at 1, the configuration side copies the pass bits and
+sets its own ``DONE``. It clears ``DONE`` when the synchronized ``done`` falls.
+The record and ``FAILED`` are taken the same way from ``failed``. ``PASS``
+reads the copy while ``DONE`` is 1 and zero otherwise, and ``MBIST_FAIL``
+reads the copy while ``FAILED`` is 1 and zero otherwise. ``BUSY`` is the
+synchronized ``started`` while ``DONE`` is 0. So ``BUSY`` falls at the edge at
+which ``DONE`` rises, and ``DONE`` never reads 1 with pass bits that are not
+final. The copies are taken while the core holds their values, since nothing
+but the next accepted start changes them. Reads lag the core by up to three
+``clk_cfg`` cycles, and for that long after a core reset ``BUSY`` may read
+either value.
+
+The core changes ``started`` and ``done`` at the accepting edge, and the
+start's ``reg_ack`` comes at least five ``clk_cfg`` edges after it, so a read
+issued after that ``reg_ack`` shows ``BUSY`` at 1 and ``DONE`` at 0 until the
+test ends, never the result of a test before it.
 
 Scan
 ~~~~
@@ -885,4 +925,12 @@ Line                                   Meaning                           Limit
 ``FIGURE latency_min_cycles N``        shortest input-to-output latency  64
 ``FIGURE latency_max_cycles N``        longest input-to-output latency   64
 ``FIGURE update_max_cycles N``         ``UPDATE_MAX`` at the end         <= 1000
+``FIGURE mbist_cycles N``              self-test of all seven, ``D - A``  <= 20000
 =====================================  ================================  ======
+
+The bench sees only the ports, so it measures the self-test from the core edge
+at which it raises the start's ``reg_req``, which comes before ``A``, to the
+core edge of the ``reg_ack`` of the first read that returns ``DONE``, which
+comes after ``D``. Its figure is therefore an upper bound of ``D - A``.
+Faults are planted in the macros' simulation models, chosen by plusargs
+(``tb/README.rst``), since the bench does not reach inside the design.
