@@ -302,3 +302,95 @@ D, and in shift the flops take their scan input.
      - low
      - Kept. The reasons are those of the SoC's integration request that set the new defaults.
      - none
+
+Seventh review: memory self-test of release 3.0
+-----------------------------------------------
+
+The plan of the self-test was reviewed from the requirements and the specification of release 2.2
+before the specification's section Memory self-test was written (rows M1 to M5). That section and
+the interface's were then reviewed by a reader with no part in them, who worked cases through the
+drain, the test length, the end of a test, resets of either domain at every phase, the status
+crossing, the result rules, the groups against the floorplan, scan and the port table, with the RTL
+of release 2.2 as the reference for the existing core (rows M6 to M14). The drain of 80 cycles held
+(last owed coefficient read at ``A + 54``, last capture write at ``A + 63``, no engine work or core
+command in flight), as did the 15,488 cycles and the 300 cycles to ready after ``D``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Samples accepted at ``S - 61``, ``S - 41``, ``S - 21`` and ``S - 1`` owe corrections up to ``S + 63`` and read the coefficient macro up to ``S + 52``. With ``tx_corr_valid`` held low from the start ``S``, four accepted samples lose their corrections, and their reads and capture writes land on macros that the collars drive.
+     - high
+     - From the accepting edge new strobes and ``obs_valid`` are ignored, owed samples finish, and the collars take the macros 80 cycles after it.
+     - bench ``mbist_rules`` (start in mid-traffic); collar assertion against functional access while held
+   * - M2
+     - The bench may not reach inside the design, and the netlists name the macros apart from the RTL, so a fault cannot be planted from the bench. Fourteen fault cases would not fit in the twelve runs.
+     - medium
+     - A fault option in the macros' simulation models, chosen by plusargs (instance key, address, bit, kind); one run plants a stuck bit in each macro in turn and a fault between two addresses.
+     - bench ``mbist_faults`` on the RTL and both netlists (sign-off bench and gatesim)
+   * - M3
+     - A 15-bit record written at core edge T and taken by one synchronizer per bit at a ``clk_cfg`` edge near T reads macro 5, address 0x00 while the core holds 5, 0x3C.
+     - medium
+     - The record is written once and held, ``failed`` rises a cycle later, and the configuration side copies the record only when its synchronized ``failed`` rises; the pass bits are qualified by ``done`` in the same way. Both are listed as qualified crossings.
+     - sign-off crossings check; bench ``mbist_rules`` (status read in every cycle of a failing test)
+   * - M4
+     - If the end of a test were a core reset, the rule that a core reset clears the status would leave ``BUSY``, ``DONE`` and every pass bit at 0, which reads as an abandoned test. Running only the initialization would leave taps, settings and flags from before the test, and the model no defined start.
+     - medium
+     - The end of a test resets every core register but the test's status, which only ``rst_core_n`` or the next start clears; the 300 cycles count from the done edge; software commits again.
+     - bench ``mbist_pass`` (traffic bit-exact from the model's reset state after the test)
+   * - M5
+     - The macros' Liberty power is mostly clock energy, so a test's total stays below the workload's under any grouping while its activity gathers at the macros. Release 2.1's worst VDD node sits beside the coefficient macro.
+     - medium
+     - The static drop is analysed again with the activity of the full-pass run by the sign-off's own power and drop analysis, and must hold the block's 1.5% share. The specification no longer argues from the groups' total power.
+     - ``signoff/honeyguide_dpd_mbist.toml`` (``make signoff-mbist-power``), recorded in ``runs/release-3.0.rst``
+   * - M6
+     - The configuration side copied the pass bits one ``clk_cfg`` cycle after its synchronized ``done`` rose, but ``DONE`` was read from that synchronizer. A read answered in that cycle returned ``DONE`` at 1 with ``PASS`` at 0x00, and the power-on sequence would declare every macro failed; about one poll in three hits it.
+     - high
+     - ``DONE`` and ``FAILED`` on the configuration side are registers set at the edge that takes their copies.
+     - bench ``mbist_rules`` and ``mbist_faults`` (status read in every cycle around the end)
+   * - M7
+     - The test ends at ``D`` and ``rst_core_n`` falls between the rise of the synchronized ``done`` and the copy. The core clears the pass bits inside the copy's setup window, and reads return a mix of old and cleared bits with ``DONE`` at 1.
+     - medium
+     - A core reset clears only ``started``, ``done`` and ``failed``. The pass bits and the record have no reset and change only at an accepted start and in the test after it.
+     - bench ``mbist_rules`` (core reset in mid-test); sign-off crossings check
+   * - M8
+     - The text allowed ``BUSY`` to read 0 just after the start's ``reg_ack``, and by the same lag ``DONE`` could still read 1 with the previous test's pass bits. A poll of a second test could return the first test's result.
+     - medium
+     - ``started`` and ``done`` change at the accepting edge and the ``reg_ack`` comes at least five ``clk_cfg`` edges later, so a read issued after it shows ``BUSY`` at 1 and ``DONE`` at 0. The text states it as a rule.
+     - bench ``mbist_faults`` (tests back to back, status read right after each ``reg_ack``)
+   * - M9
+     - Group 2 holds a 64-word coefficient macro with two 256-word banks, and the text gave no timing for the short macro. With bit 0 of word 0 stuck at 1 in macros 2 and 6 and mask 0x64, the record names macro 6 if the collars run at their own pace and macro 2 if they share element boundaries.
+     - medium
+     - Every collar runs its own pass from the run's first cycle; the text gives the run cycle of every operation, and ties are judged at the edge that issues the read.
+     - bench ``mbist_faults``
+   * - M10
+     - The groups were argued from their total power (5 mW at most, against 14 mW), the argument that M5 rejects. With two lanes group 1 draws 5.5 mW, above the claim.
+     - medium
+     - The argument is replaced by the drop analysis of M5; the groups only keep neighbours apart.
+     - as M5
+   * - M11
+     - After a configuration reset the status synchronizers load at the third and fourth ``clk_cfg`` edges after the pin is first sampled high and the copies at the fifth, so a read answered at the fourth returned ``DONE`` at 0, outside the three cycles the text promised.
+     - low
+     - The window is stated from the first edge that samples ``rst_cfg_n`` high: the status is seen from the fifth edge on.
+     - bench ``mbist_rules`` (configuration reset in mid-test)
+   * - M12
+     - ``BUSY`` and ``DONE`` crossed through separate synchronizers, so at the end one read could show both at 0 with the pass bits at 0, the signature of an abandoned test.
+     - low
+     - ``BUSY`` is the synchronized ``started`` while ``DONE`` is 0, so it falls at the edge at which ``DONE`` rises.
+     - bench ``mbist_rules`` (status read in every cycle)
+   * - M13
+     - A start whose ``reg_ack`` a configuration reset cut off could not be told apart from an earlier test's result after a long reset, although the text said ``MBIST_STATUS`` tells.
+     - low
+     - Software starts the test again after any start whose ``reg_ack`` was lost.
+     - document review
+   * - M14
+     - The port table gave ``scan_out`` as 0, but each chain's last flop drives it in functional mode. A mask of 0x80 with one lane was undefined. The figure ``mbist_cycles`` and the fault plusargs were not documented.
+     - low
+     - The row is corrected; bits of absent macros are ignored, so 0x80 is refused with ``reg_err``; the figure is defined as an upper bound of ``D - A``; the plusargs are in ``tb/README.rst``.
+     - bench ``mbist_rules`` (mask 0x80), ``mbist_pass`` (figure)
