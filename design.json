@@ -6,6 +6,7 @@
   "rtl/clock_gate.sv",
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
+  "rtl/mbist_collar.sv",
   "rtl/sram_256x128.sv",
   "rtl/sram_256x64.sv",
   "rtl/coef_ram_64x64.sv",
@@ -22,6 +23,7 @@
   "rtl/correction_output.sv",
   "rtl/capture_buffer.sv",
   "rtl/core_control.sv",
+  "rtl/mbist_controller.sv",
   "rtl/rls_multiplier.sv",
   "rtl/rls_complex_mac.sv",
   "rtl/rls_round.sv",

@@ -50,7 +50,11 @@ module capture_buffer
   output logic                    reg_cap_done,
   output logic [127:0]            cap_rdata,
 
-  output logic                    init_done
+  output logic                    init_done,
+
+  // Self-test collars of the two banks
+  input  mbist_command_t [1:0]    test_command,
+  output mbist_report_t  [1:0]    test_report
 );
 
   // Observation input registers
@@ -271,21 +275,29 @@ module capture_buffer
   end
 
   sram_256x128 u_capture_bank0 (
-    .clk   (clk),
-    .enable(bank_enable[0]),
-    .write (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (entry),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .enable      (bank_enable[0]),
+    .write       (bank_write[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (entry),
+    .rdata       (bank_rdata[0]),
+    .test_command(test_command[0]),
+    .test_report (test_report[0])
   );
 
   sram_256x128 u_capture_bank1 (
-    .clk   (clk),
-    .enable(bank_enable[1]),
-    .write (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (entry),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .enable      (bank_enable[1]),
+    .write       (bank_write[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (entry),
+    .rdata       (bank_rdata[1]),
+    .test_command(test_command[1]),
+    .test_report (test_report[1])
   );
 
   // Each bank output has its own register, and the bank select follows it

@@ -4,7 +4,9 @@
 // port in a cycle the lane leaves free, and gives up after 64 cycles. Writes
 // from the engine and from the register port never meet, because the port
 // writes only while adaptation is stopped.
-module coef_store #(
+module coef_store
+  import dpd_pkg::*;
+#(
   parameter int LANES = 2
 ) (
   input  logic                    clk,
@@ -41,7 +43,11 @@ module coef_store #(
   input  logic                    reg_swap,
   input  logic                    reg_swap_band,
 
-  output logic                    init_done
+  output logic                    init_done,
+
+  // Self-test collars of the lane memories
+  input  mbist_command_t [LANES-1:0] test_command,
+  output mbist_report_t  [LANES-1:0] test_report
 );
 
   localparam int READ_TIMEOUT = 64;
@@ -215,24 +221,32 @@ module coef_store #(
 
   // Memories
   coef_ram_64x64 u_coef_lane0 (
-    .clk  (clk),
-    .read (port_read[0]),
-    .raddr(port_addr[0]),
-    .rdata(port_rdata[0]),
-    .write(port_write[0]),
-    .waddr(port_waddr[0]),
-    .wdata(port_wdata[0])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .read        (port_read[0]),
+    .raddr       (port_addr[0]),
+    .rdata       (port_rdata[0]),
+    .write       (port_write[0]),
+    .waddr       (port_waddr[0]),
+    .wdata       (port_wdata[0]),
+    .test_command(test_command[0]),
+    .test_report (test_report[0])
   );
 
   if (LANES > 1) begin : g_lane1
     coef_ram_64x64 u_coef_lane1 (
-      .clk  (clk),
-      .read (port_read[1]),
-      .raddr(port_addr[1]),
-      .rdata(port_rdata[1]),
-      .write(port_write[1]),
-      .waddr(port_waddr[1]),
-      .wdata(port_wdata[1])
+      .clk         (clk),
+      .rst         (rst),
+      .test_enable (test_enable),
+      .read        (port_read[1]),
+      .raddr       (port_addr[1]),
+      .rdata       (port_rdata[1]),
+      .write       (port_write[1]),
+      .waddr       (port_waddr[1]),
+      .wdata       (port_wdata[1]),
+      .test_command(test_command[1]),
+      .test_report (test_report[1])
     );
   end
 

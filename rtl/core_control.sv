@@ -4,7 +4,8 @@
 // the window decision one cycle ahead of that edge always sees final values.
 // Other commands go to the resource that owns the data and answer when it
 // does. Everything that touches adaptation state is refused with an error
-// unless adaptation is stopped.
+// unless adaptation is stopped. An accepted memory self-test start takes the
+// core out of ready until the end of the test resets it.
 module core_control
   import dpd_pkg::*;
 #(
@@ -74,20 +75,32 @@ module core_control
   input  logic           mat_done,
   input  logic           mat_err,
   input  logic [35:0]    mat_rdata,
-  input  logic signed [5:0] mat_exp
+  input  logic signed [5:0] mat_exp,
+
+  // Memory self-test
+  output logic           test_start,
+  output logic [7:0]     test_mask
 );
 
   localparam int TERMS = 10 * LANES;
+  localparam logic [7:0] PRESENT_MACROS = LANES > 1 ? 8'hff : 8'h7f;
 
   // Ready exactly INIT_CYCLES after the first edge that sees the reset pin
-  // high. The synchronizer releases rst one edge after that one.
+  // high. The synchronizer releases rst one edge after that one, and the
+  // restart at the end of a self-test is seen at the edge after the done edge.
   logic [8:0] init_count;
+  logic       test_accept;
+  logic       testing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       init_count <= '0;
       core_ready <= 1'b0;
-    end else if (!core_ready) begin
+      testing <= 1'b0;
+    end else if (test_accept) begin
+      core_ready <= 1'b0;
+      testing <= 1'b1;
+    end else if (!core_ready && !testing) begin
       init_count <= init_count + 9'd1;
       if (init_count == 9'(INIT_CYCLES - 2)) begin
         core_ready <= 1'b1;
@@ -117,7 +130,11 @@ module core_control
   logic        coef_index_ok;
   logic        matrix_index_ok;
   logic        shadow_writable;
+  logic        is_access;
+  logic        test_ok;
 
+  assign is_access = !cmd.commit && !cmd.test_start;
+  assign test_ok = stopped && (cmd.test_mask & PRESENT_MACROS) != '0;
   assign op = cmd.op;
   assign target = cmd.target;
   assign index = cmd.index;
@@ -173,6 +190,9 @@ module core_control
           end else if (cmd.commit) begin
             respond = !static_ok;
             respond_error = !static_ok;
+          end else if (cmd.test_start) begin
+            respond = 1'b1;
+            respond_error = !test_ok;
           end else begin
             case (op)
               OP_READ: begin
@@ -305,7 +325,7 @@ module core_control
               mat_col <= index[4:0];
             end
           end
-          if (cmd_valid && core_ready && !cmd.commit && op == OP_SWAP && stopped) begin
+          if (cmd_valid && core_ready && is_access && op == OP_SWAP && stopped) begin
             swap <= 1'b1;
             swap_band <= index[0];
           end
@@ -398,7 +418,7 @@ module core_control
   assign flag_set[FLAG_PRELOAD_L] = preload_pulse[1];
   assign flag_set[FLAG_STROBE_ERR] = strobe_error;
   assign flag_set[FLAG_WINDOW] = window_boundary;
-  assign flag_clear = (state == IDLE && cmd_valid && core_ready && !cmd.commit && op == OP_CLEAR) ? cmd.wdata0[3:0] : 4'd0;
+  assign flag_clear = (state == IDLE && cmd_valid && core_ready && is_access && op == OP_CLEAR) ? cmd.wdata0[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -407,6 +427,12 @@ module core_control
       sticky <= (sticky & ~flag_clear) | flag_set;
     end
   end
+
+  // Memory self-test start. The controller's status changes at the accepting
+  // edge itself, so the start leaves here unregistered.
+  assign test_accept = state == IDLE && cmd_valid && core_ready && cmd.test_start && test_ok;
+  assign test_start = test_accept;
+  assign test_mask = cmd.test_mask & PRESENT_MACROS;
 
   // Checks
   units_ready_in_time: assert property (@(posedge clk) disable iff (rst) core_ready |-> eng_init_done && coef_init_done && capture_init_done)

@@ -72,6 +72,8 @@ package dpd_pkg;
   // One transfer from the configuration side to the core
   typedef struct packed {
     logic commit;
+    logic test_start;
+    logic [7:0] test_mask;
     settings_t settings;
     logic [2:0] op;
     logic [3:0] target;
@@ -85,5 +87,23 @@ package dpd_pkg;
     logic err;
     logic [127:0] rdata;
   } core_response_t;
+
+  // Memory self-test
+  localparam int MBIST_MACROS = 8;
+  localparam int MBIST_DRAIN = 80;
+
+  // Controller to one collar
+  typedef struct packed {
+    logic hold;
+    logic run;
+    logic background;
+  } mbist_command_t;
+
+  // Collar to controller, one read that mismatched
+  typedef struct packed {
+    logic mismatch;
+    logic [7:0] address;
+    logic [2:0] element;
+  } mbist_report_t;
 
 endpackage

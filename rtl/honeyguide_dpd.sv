@@ -67,6 +67,13 @@ module honeyguide_dpd
     .rst        (rst_cfg)
   );
 
+  // The end of a self-test resets the core logic for one cycle. Only the
+  // controller's status keeps to the reset pin.
+  logic test_restart;
+  logic rst_logic;
+
+  assign rst_logic = rst_core | test_restart;
+
   // Configuration crossing
   logic           req_level;
   core_request_t  request;
@@ -80,6 +87,11 @@ module honeyguide_dpd
   logic           adapting;
   logic           frozen;
   logic [3:0]     sticky;
+  logic           test_started;
+  logic           test_done;
+  logic           test_failed;
+  logic [7:0]     test_pass;
+  logic [14:0]    test_record;
 
   reg_interface u_reg_interface (
     .clk          (clk_cfg),
@@ -104,7 +116,12 @@ module honeyguide_dpd
     .core_ready   (core_ready),
     .adapting     (adapting),
     .frozen       (frozen),
-    .sticky       (sticky)
+    .sticky       (sticky),
+    .test_started (test_started),
+    .test_done    (test_done),
+    .test_failed  (test_failed),
+    .test_pass    (test_pass),
+    .test_record  (test_record)
   );
 
   logic           cmd_valid;
@@ -114,7 +131,7 @@ module honeyguide_dpd
 
   core_bridge u_core_bridge (
     .clk          (clk_core),
-    .rst          (rst_core),
+    .rst          (rst_logic),
     .test_enable  (scan_en),
     .req_level    (req_level),
     .request      (request),
@@ -171,10 +188,12 @@ module honeyguide_dpd
   logic        mat_err;
   logic [35:0] mat_rdata;
   logic signed [5:0] mat_exp;
+  logic        test_start;
+  logic [7:0]  test_mask;
 
   core_control #(.LANES(LANES)) u_core_control (
     .clk              (clk_core),
-    .rst              (rst_core),
+    .rst              (rst_logic),
     .test_enable      (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd              (cmd),
@@ -223,8 +242,34 @@ module honeyguide_dpd
     .mat_done         (mat_done),
     .mat_err          (mat_err),
     .mat_rdata        (mat_rdata),
-    .mat_exp          (mat_exp)
+    .mat_exp          (mat_exp),
+    .test_start       (test_start),
+    .test_mask        (test_mask)
   );
+
+  // Memory self-test. Macros 0 and 1 are the capture banks, 2 to 5 the matrix
+  // banks and 6 and 7 the coefficient memories of the lanes.
+  mbist_command_t [MBIST_MACROS-1:0] collar_command;
+  mbist_report_t  [MBIST_MACROS-1:0] collar_report;
+
+  mbist_controller u_mbist_controller (
+    .clk           (clk_core),
+    .rst           (rst_core),
+    .start         (test_start),
+    .start_mask    (test_mask),
+    .collar_command(collar_command),
+    .collar_report (collar_report),
+    .restart       (test_restart),
+    .started       (test_started),
+    .done          (test_done),
+    .failed        (test_failed),
+    .pass          (test_pass),
+    .record        (test_record)
+  );
+
+  if (LANES < 2) begin : g_no_lane1_collar
+    assign collar_report[7] = '0;
+  end
 
   // Front end and sample timing
   logic                    in_strobe;
@@ -238,7 +283,7 @@ module honeyguide_dpd
 
   carrier_frontend u_carrier_frontend (
     .clk         (clk_core),
-    .rst         (rst_core),
+    .rst         (rst_logic),
     .test_enable (scan_en),
     .tx_in_valid (tx_in_valid),
     .tx_in_c0_i  (tx_in_c0_i),
@@ -269,7 +314,7 @@ module honeyguide_dpd
 
   sample_control u_sample_control (
     .clk            (clk_core),
-    .rst            (rst_core),
+    .rst            (rst_logic),
     .test_enable    (scan_en),
     .core_ready     (core_ready),
     .in_strobe      (in_strobe),
@@ -303,7 +348,7 @@ module honeyguide_dpd
 
   basis_generator #(.LANES(LANES)) u_basis_generator (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_logic),
     .basis_valid(basis_valid),
     .basis_term (basis_term),
     .x0_i       (x0_i),
@@ -325,7 +370,7 @@ module honeyguide_dpd
 
   term_regfile #(.LANES(LANES)) u_term_regfile (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_logic),
     .test_enable(scan_en),
     .write_valid(write_valid),
     .write_slot (write_slot),
@@ -349,7 +394,7 @@ module honeyguide_dpd
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     kernel_lane u_kernel_lane (
       .clk         (clk_core),
-      .rst         (rst_core),
+      .rst         (rst_logic),
       .kernel_valid(kernel_valid),
       .kernel_band (kernel_band),
       .kernel_term (kernel_term),
@@ -377,7 +422,7 @@ module honeyguide_dpd
 
   coef_store #(.LANES(LANES)) u_coef_store (
     .clk           (clk_core),
-    .rst           (rst_core),
+    .rst           (rst_logic),
     .test_enable   (scan_en),
     .lane_read     (lane_read),
     .lane_addr     (lane_addr),
@@ -401,7 +446,9 @@ module honeyguide_dpd
     .reg_rdata     (coef_rdata),
     .reg_swap      (reg_swap),
     .reg_swap_band (reg_swap_band),
-    .init_done     (coef_init_done)
+    .init_done     (coef_init_done),
+    .test_command  (collar_command[6 +: LANES]),
+    .test_report   (collar_report[6 +: LANES])
   );
 
   // Corrections
@@ -412,7 +459,7 @@ module honeyguide_dpd
 
   correction_output #(.LANES(LANES)) u_correction_output (
     .clk           (clk_core),
-    .rst           (rst_core),
+    .rst           (rst_logic),
     .test_enable   (scan_en),
     .acc_valid     (acc_valid[0]),
     .acc_band      (acc_band[0]),
@@ -439,7 +486,7 @@ module honeyguide_dpd
 
   capture_buffer u_capture_buffer (
     .clk            (clk_core),
-    .rst            (rst_core),
+    .rst            (rst_logic),
     .test_enable    (scan_en),
     .obs_valid      (obs_valid),
     .obs_i          (obs_i),
@@ -469,13 +516,15 @@ module honeyguide_dpd
     .reg_cap_entry  (reg_cap_entry),
     .reg_cap_done   (reg_cap_done),
     .cap_rdata      (cap_rdata),
-    .init_done      (capture_init_done)
+    .init_done      (capture_init_done),
+    .test_command   (collar_command[1:0]),
+    .test_report    (collar_report[1:0])
   );
 
   // Update engine
   rls_update_engine #(.LANES(LANES)) u_rls_update_engine (
     .clk           (clk_core),
-    .rst           (rst_core),
+    .rst           (rst_logic),
     .test_enable   (scan_en),
     .out_edge      (out_edge),
     .out_index     (out_index),
@@ -505,14 +554,16 @@ module honeyguide_dpd
     .mat_done      (mat_done),
     .mat_err       (mat_err),
     .mat_rdata     (mat_rdata),
-    .mat_exp       (mat_exp)
+    .mat_exp       (mat_exp),
+    .test_command  (collar_command[5:2]),
+    .test_report   (collar_report[5:2])
   );
 
   // Input register to output register in exactly LATENCY cycles. Being ready
   // now and LATENCY cycles ago rules out a core reset in between.
-  latency_out: assert property (@(posedge clk_core) disable iff (rst_core) core_ready && $past(core_ready && accept, LATENCY) |-> tx_corr_valid)
+  latency_out: assert property (@(posedge clk_core) disable iff (rst_logic) core_ready && $past(core_ready && accept, LATENCY) |-> tx_corr_valid)
     else $error("correction missing %0d cycles after its sample", LATENCY);
-  latency_in: assert property (@(posedge clk_core) disable iff (rst_core) tx_corr_valid |-> $past(accept, LATENCY))
+  latency_in: assert property (@(posedge clk_core) disable iff (rst_logic) tx_corr_valid |-> $past(accept, LATENCY))
     else $error("correction without a sample %0d cycles before", LATENCY);
 
 endmodule

@@ -1,5 +1,7 @@
 // Four single-port banks holding the upper triangles of both bands' P
-module p_store (
+module p_store
+  import dpd_pkg::*;
+(
   input  logic clk,
   input  logic rst,
   input  logic test_enable,
@@ -7,7 +9,9 @@ module p_store (
   input  logic [3:0] write,
   input  logic [3:0][7:0] addr,
   input  logic [3:0][35:0] wdata,
-  output logic [3:0][35:0] rdata
+  output logic [3:0][35:0] rdata,
+  input  mbist_command_t [3:0] test_command,
+  output mbist_report_t [3:0] test_report
 );
 
   // Command registers
@@ -34,23 +38,27 @@ module p_store (
   logic [3:0][63:0] macro_rdata;
 
   sram_256x64 u_p_bank0 (
-    .clk, .enable(enable_q[0]), .write(write_q[0]), .addr(addr_q[0]),
-    .wdata({28'd0, wdata_q[0]}), .rdata(macro_rdata[0])
+    .clk, .rst, .test_enable, .enable(enable_q[0]), .write(write_q[0]), .addr(addr_q[0]),
+    .wdata({28'd0, wdata_q[0]}), .rdata(macro_rdata[0]),
+    .test_command(test_command[0]), .test_report(test_report[0])
   );
 
   sram_256x64 u_p_bank1 (
-    .clk, .enable(enable_q[1]), .write(write_q[1]), .addr(addr_q[1]),
-    .wdata({28'd0, wdata_q[1]}), .rdata(macro_rdata[1])
+    .clk, .rst, .test_enable, .enable(enable_q[1]), .write(write_q[1]), .addr(addr_q[1]),
+    .wdata({28'd0, wdata_q[1]}), .rdata(macro_rdata[1]),
+    .test_command(test_command[1]), .test_report(test_report[1])
   );
 
   sram_256x64 u_p_bank2 (
-    .clk, .enable(enable_q[2]), .write(write_q[2]), .addr(addr_q[2]),
-    .wdata({28'd0, wdata_q[2]}), .rdata(macro_rdata[2])
+    .clk, .rst, .test_enable, .enable(enable_q[2]), .write(write_q[2]), .addr(addr_q[2]),
+    .wdata({28'd0, wdata_q[2]}), .rdata(macro_rdata[2]),
+    .test_command(test_command[2]), .test_report(test_report[2])
   );
 
   sram_256x64 u_p_bank3 (
-    .clk, .enable(enable_q[3]), .write(write_q[3]), .addr(addr_q[3]),
-    .wdata({28'd0, wdata_q[3]}), .rdata(macro_rdata[3])
+    .clk, .rst, .test_enable, .enable(enable_q[3]), .write(write_q[3]), .addr(addr_q[3]),
+    .wdata({28'd0, wdata_q[3]}), .rdata(macro_rdata[3]),
+    .test_command(test_command[3]), .test_report(test_report[3])
   );
 
   // Output registers, loaded in the cycle after a read. Their clocks are gated

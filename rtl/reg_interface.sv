@@ -4,7 +4,9 @@
 // access can change while it is in flight, and reg_ack follows the core's
 // ack_level only after three more samples show that no core reset disturbed the
 // copied response. Our reset flag stays up until the core has echoed it, and
-// the core's reset flag ends an access in flight with reg_err.
+// the core's reset flag ends an access in flight with reg_err. A self-test
+// start travels like a command, and the test's result is served here from
+// copies taken at the edge where the synchronized done or failed is first seen.
 module reg_interface
   import dpd_pkg::*;
 (
@@ -36,7 +38,14 @@ module reg_interface
   input  logic core_ready,
   input  logic adapting,
   input  logic frozen,
-  input  logic [3:0] sticky
+  input  logic [3:0] sticky,
+
+  // Memory self-test status, core domain
+  input  logic test_started,
+  input  logic test_done,
+  input  logic test_failed,
+  input  logic [7:0] test_pass,
+  input  logic [14:0] test_record
 );
 
   // Register map
@@ -59,6 +68,9 @@ module reg_interface
   localparam logic [11:0] ADDR_CORE_RDATA2 = 12'h026;
   localparam logic [11:0] ADDR_CORE_RDATA3 = 12'h027;
   localparam logic [11:0] ADDR_CORE_CMD = 12'h028;
+  localparam logic [11:0] ADDR_MBIST_START = 12'h030;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h031;
+  localparam logic [11:0] ADDR_MBIST_FAIL = 12'h032;
   localparam logic [31:0] ID_VALUE = 32'h48474450;
 
   typedef enum logic [1:0] {
@@ -148,6 +160,31 @@ module reg_interface
     );
   end
 
+  logic started_seen;
+  logic done_seen;
+  logic failed_seen;
+
+  sync_2ff u_sync_started (
+    .clk(clk),
+    .rst(rst),
+    .d(test_started),
+    .q(started_seen)
+  );
+
+  sync_2ff u_sync_done (
+    .clk(clk),
+    .rst(rst),
+    .d(test_done),
+    .q(done_seen)
+  );
+
+  sync_2ff u_sync_failed (
+    .clk(clk),
+    .rst(rst),
+    .d(test_failed),
+    .q(failed_seen)
+  );
+
   // Access decode
   state_t state;
   logic [1:0] guard_count;
@@ -161,6 +198,7 @@ module reg_interface
   logic access_error;
   logic is_commit;
   logic is_command;
+  logic is_test_start;
   logic core_refused;
   logic [31:0] read_data;
 
@@ -172,14 +210,17 @@ module reg_interface
   assign is_core_regs = host_addr inside {ADDR_CORE_ADDR, ADDR_CORE_WDATA0, ADDR_CORE_WDATA1};
   assign readable = is_settings || is_core_regs
                     || host_addr inside {ADDR_ID, ADDR_STATUS, ADDR_IRQ_MASK, ADDR_CORE_RDATA0,
-                                         ADDR_CORE_RDATA1, ADDR_CORE_RDATA2, ADDR_CORE_RDATA3};
+                                         ADDR_CORE_RDATA1, ADDR_CORE_RDATA2, ADDR_CORE_RDATA3,
+                                         ADDR_MBIST_STATUS, ADDR_MBIST_FAIL};
   assign writable = is_settings || is_core_regs
-                    || host_addr inside {ADDR_CONTROL, ADDR_IRQ_MASK, ADDR_CORE_CMD};
+                    || host_addr inside {ADDR_CONTROL, ADDR_IRQ_MASK, ADDR_CORE_CMD, ADDR_MBIST_START};
   assign access_error = host_we ? !writable : !readable;
 
   assign is_commit = host_we && host_addr == ADDR_CONTROL && host_wdata[0];
   assign is_command = host_we && host_addr == ADDR_CORE_CMD;
-  assign core_refused = (!ready_seen && (core_rst_seen || is_command)) || (is_command && host_wdata[2:0] > OP_CLEAR);
+  assign is_test_start = host_we && host_addr == ADDR_MBIST_START;
+  assign core_refused = (!ready_seen && (core_rst_seen || is_command || is_test_start))
+                        || (is_command && host_wdata[2:0] > OP_CLEAR);
 
   // Settings, the payload of a commit
   logic settings_write;
@@ -272,11 +313,15 @@ module reg_interface
 
   // Request to the core
   logic request_commit;
+  logic request_start;
+  logic [7:0] request_mask;
   logic [2:0] request_op;
 
   always_comb begin
     request = '0;
     request.commit = request_commit;
+    request.test_start = request_start;
+    request.test_mask = request_mask;
     request.settings = settings;
     request.op = request_op;
     request.target = core_target;
@@ -314,7 +359,7 @@ module reg_interface
   logic [127:0] core_rdata;
 
   assign guard_done = state == CHECK && guard_count == 2'd2 && ack_seen && !core_rst_seen;
-  assign rdata_load = guard_done && !request_commit && request_op == OP_READ && !response_hold.err;
+  assign rdata_load = guard_done && !request_commit && !request_start && request_op == OP_READ && !response_hold.err;
 
   clock_gate u_rdata_gate (
     .clk(clk),
@@ -330,6 +375,69 @@ module reg_interface
       core_rdata <= response_hold.rdata;
     end
   end
+
+  // Self-test result. DONE and FAILED rise at the edge that takes their copy,
+  // so neither can be read before the data behind it. The core holds the pass
+  // bits and the record until the next accepted start.
+  logic mbist_done;
+  logic mbist_failed;
+  logic mbist_busy;
+  logic pass_load;
+  logic pass_clk;
+  logic [7:0] pass_copy;
+  logic record_load;
+  logic record_clk;
+  logic [14:0] record_copy;
+
+  assign pass_load = done_seen && !mbist_done;
+  assign record_load = failed_seen && !mbist_failed;
+  assign mbist_busy = started_seen && !mbist_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mbist_done <= 1'b0;
+      mbist_failed <= 1'b0;
+    end else begin
+      mbist_done <= done_seen;
+      mbist_failed <= failed_seen;
+    end
+  end
+
+  clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(pass_load || rst),
+    .test_enable(test_enable),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      pass_copy <= '0;
+    end else begin
+      pass_copy <= test_pass;
+    end
+  end
+
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_load || rst),
+    .test_enable(test_enable),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (rst) begin
+      record_copy <= '0;
+    end else begin
+      record_copy <= test_record;
+    end
+  end
+
+  logic [7:0] pass_shown;
+  logic [14:0] record_shown;
+
+  assign pass_shown = mbist_done ? pass_copy : 8'd0;
+  assign record_shown = mbist_failed ? record_copy : 15'd0;
 
   // Read multiplexer
   always_comb begin
@@ -352,6 +460,8 @@ module reg_interface
       ADDR_CORE_RDATA1: read_data = core_rdata[63:32];
       ADDR_CORE_RDATA2: read_data = core_rdata[95:64];
       ADDR_CORE_RDATA3: read_data = core_rdata[127:96];
+      ADDR_MBIST_STATUS: read_data[15:0] = {pass_shown, 5'd0, mbist_failed, mbist_done, mbist_busy};
+      ADDR_MBIST_FAIL: read_data[14:0] = record_shown;
       default: read_data = '0;
     endcase
   end
@@ -363,6 +473,8 @@ module reg_interface
       guard_count <= '0;
       req_level <= 1'b0;
       request_commit <= 1'b0;
+      request_start <= 1'b0;
+      request_mask <= '0;
       request_op <= '0;
       commit_busy <= 1'b0;
       reg_ack <= 1'b0;
@@ -379,12 +491,14 @@ module reg_interface
           if (start && access_error) begin
             reg_ack <= 1'b1;
             reg_err <= 1'b1;
-          end else if (start && (is_commit || is_command) && core_refused) begin
+          end else if (start && (is_commit || is_command || is_test_start) && core_refused) begin
             reg_ack <= 1'b1;
             reg_err <= 1'b1;
-          end else if (start && (is_commit || is_command)) begin
+          end else if (start && (is_commit || is_command || is_test_start)) begin
             state <= SEND;
             request_commit <= is_commit;
+            request_start <= is_test_start;
+            request_mask <= host_wdata[7:0];
             request_op <= host_wdata[2:0];
             commit_busy <= is_commit;
           end else if (start) begin

@@ -43,7 +43,9 @@ module rls_update_engine
   output logic mat_done,
   output logic mat_err,
   output logic [35:0] mat_rdata,
-  output logic signed [5:0] mat_exp
+  output logic signed [5:0] mat_exp,
+  input  mbist_command_t [3:0] test_command,
+  output mbist_report_t [3:0] test_report
 );
 
   localparam int TERMS = 10 * LANES;
@@ -1163,7 +1165,9 @@ module rls_update_engine
     .write(bank_write),
     .addr(bank_addr),
     .wdata(bank_wdata),
-    .rdata(bank_rdata)
+    .rdata(bank_rdata),
+    .test_command,
+    .test_report
   );
 
   // One access per bank and cycle

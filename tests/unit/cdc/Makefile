@@ -10,7 +10,8 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ps/1ps --assert -Wno-fata
 
 CROSSING_RTL := $(ROOT)/rtl/dpd_pkg.sv $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/clock_gate.sv \
                 $(ROOT)/rtl/reg_interface.sv $(ROOT)/rtl/core_bridge.sv
-MEMORY_RTL := $(ROOT)/rtl/sram_256x128.sv $(ROOT)/rtl/sram_256x64.sv $(ROOT)/rtl/coef_ram_64x64.sv \
+MEMORY_RTL := $(ROOT)/rtl/dpd_pkg.sv $(ROOT)/rtl/mbist_collar.sv \
+              $(ROOT)/rtl/sram_256x128.sv $(ROOT)/rtl/sram_256x64.sv $(ROOT)/rtl/coef_ram_64x64.sv \
               $(ROOT)/rtl/clock_gate.sv $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram_256x64.v \
               $(ROOT)/sim/fakeregfile_64x64.v
 

@@ -123,7 +123,12 @@ module tb_crossing;
     .core_ready(core_ready),
     .adapting(adapting),
     .frozen(frozen),
-    .sticky(sticky)
+    .sticky(sticky),
+    .test_started(1'b0),
+    .test_done(1'b0),
+    .test_failed(1'b0),
+    .test_pass(8'd0),
+    .test_record(15'd0)
   );
 
   core_bridge u_bridge (

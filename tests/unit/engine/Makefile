@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 JOBS ?= 1
 
 RTL := $(addprefix $(REPO)/rtl/,dpd_pkg.sv p_schedule_pkg.sv clock_gate.sv rls_multiplier.sv \
-  rls_complex_mac.sv rls_round.sv rls_matrix_update.sv rls_seed_table.sv sram_256x64.sv \
+  rls_complex_mac.sv rls_round.sv rls_matrix_update.sv rls_seed_table.sv mbist_collar.sv sram_256x64.sv \
   p_store.sv rls_update_engine.sv) \
   $(REPO)/sim/fakeram_256x64.v
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -78,7 +78,9 @@ module tb_engine;
     .mat_done,
     .mat_err,
     .mat_rdata,
-    .mat_exp
+    .mat_exp,
+    .test_command('0),
+    .test_report()
   );
 
   // Checks

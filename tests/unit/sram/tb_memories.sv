@@ -7,6 +7,10 @@ module tb_memories;
   always #0.5 clk = ~clk;
 
   int errors = 0;
+
+  // Self-test collars stay idle, and scan shift is off at the memories
+  logic collar_rst = 1'b1;
+  always @(posedge clk) collar_rst <= 1'b0;
   int checks = 0;
   bit four_state;
 
@@ -25,7 +29,11 @@ module tb_memories;
     .write(wide_write),
     .addr(wide_addr),
     .wdata(wide_wdata),
-    .rdata(wide_rdata)
+    .rdata(wide_rdata),
+    .rst(collar_rst),
+    .test_enable(1'b0),
+    .test_command('0),
+    .test_report()
   );
 
   // Single-port matrix bank
@@ -43,7 +51,11 @@ module tb_memories;
     .write(narrow_write),
     .addr(narrow_addr),
     .wdata(narrow_wdata),
-    .rdata(narrow_rdata)
+    .rdata(narrow_rdata),
+    .rst(collar_rst),
+    .test_enable(1'b0),
+    .test_command('0),
+    .test_report()
   );
 
   // Two-port coefficient memory
@@ -63,7 +75,11 @@ module tb_memories;
     .rdata(coef_rdata),
     .write(coef_write),
     .waddr(coef_waddr),
-    .wdata(coef_wdata)
+    .wdata(coef_wdata),
+    .rst(collar_rst),
+    .test_enable(1'b0),
+    .test_command('0),
+    .test_report()
   );
 
   // Clock gate
