@@ -169,12 +169,12 @@ reason = "in capture the reset pins are tester inputs with input delays, and tes
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_bridge.ack_level", "u_core_bridge.cfg_rst_echo", "u_core_bridge.core_rst_flag", "u_core_control.core_ready", "u_core_control.sticky", "u_core_control.adapting", "u_core_control.active", "u_reg_interface.cfg_rst_flag", "u_reg_interface.core_rst_echo", "u_reg_interface.req_level"]
+from = ["u_core_bridge.ack_level", "u_core_bridge.cfg_rst_echo", "u_core_bridge.core_rst_flag", "u_core_control.core_ready", "u_core_control.sticky", "u_core_control.adapting", "u_core_control.active", "u_mbist_controller.started", "u_mbist_controller.done", "u_mbist_controller.failed", "u_reg_interface.cfg_rst_flag", "u_reg_interface.core_rst_echo", "u_reg_interface.req_level"]
 reason = "handshake levels, reset flags and status bits, each from one flop into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_interface.core_index", "u_reg_interface.core_target", "u_reg_interface.core_wdata0", "u_reg_interface.core_wdata1", "u_reg_interface.request_commit", "u_reg_interface.request_op", "u_reg_interface.settings"]
+from = ["u_reg_interface.core_index", "u_reg_interface.core_target", "u_reg_interface.core_wdata0", "u_reg_interface.core_wdata1", "u_reg_interface.request_commit", "u_reg_interface.request_mask", "u_reg_interface.request_op", "u_reg_interface.request_start", "u_reg_interface.settings"]
 to = ["u_core_bridge.cmd"]
 reason = "the request is held while req_level is high, and the core copies it through a clock gate opened from the synchronized level"
 
@@ -183,6 +183,18 @@ scheme = "qualified"
 from = ["u_core_bridge.response"]
 to = ["u_reg_interface.response_hold"]
 reason = "the response is held while ack_level is high, and the configuration side copies it through a clock gate opened from the synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_controller.pass"]
+to = ["u_reg_interface.pass_copy"]
+reason = "the self-test's pass bits change only at an accepted start and during its test, before done rises, and the configuration side copies them through a clock gate opened from the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_controller.record"]
+to = ["u_reg_interface.record_copy"]
+reason = "the first-failure record is written once before failed rises and held until the next accepted start, and the configuration side copies it through a clock gate opened from the synchronized failed"
 
 # The block's share of the 3% static drop; the SoC's grid down to the feed points has the other half.
 [[goal]]
