@@ -25,6 +25,37 @@ PRELOAD_L = 2
 STROBE_ERR = 4
 WINDOW = 8
 
+# Memory self-test: macro groups, the drain before the collars take the
+# macros, and the extra cycles of each run
+MBIST_GROUPS = (0, 1, 2, 1, 0, 2, 2, 1)
+MBIST_COEF_MACROS = (6, 7)
+MBIST_DRAIN = 80
+MBIST_RUN_EXTRA = 8
+NEVER = float("inf")
+
+
+def mbist_macros(lanes):
+    """Mask of the macros that the design has."""
+    return 0xFF if lanes == 2 else 0x7F
+
+
+def mbist_runs(mask, lanes=1):
+    """(group, background, depth) of each run of a test, in order."""
+    mask &= mbist_macros(lanes)
+    runs = []
+    for group in range(3):
+        selected = [m for m in range(8) if mask >> m & 1 and MBIST_GROUPS[m] == group]
+        if not selected:
+            continue
+        depth = 64 if all(m in MBIST_COEF_MACROS for m in selected) else 256
+        runs += [(group, 0, depth), (group, 1, depth)]
+    return runs
+
+
+def mbist_length(mask, lanes=1):
+    """Cycles from the accepting edge to the done edge."""
+    return MBIST_DRAIN + sum(10 * depth + MBIST_RUN_EXTRA for _, _, depth in mbist_runs(mask, lanes))
+
 
 @dataclass(frozen=True)
 class Settings:
@@ -116,7 +147,12 @@ class Reset(NamedTuple):
     release: int
 
 
-COMMANDS = (Commit, CoefWrite, Swap, Pinit, Clear, Read)
+class MbistStart(NamedTuple):
+    cycle: int
+    mask: int
+
+
+COMMANDS = (Commit, CoefWrite, Swap, Pinit, Clear, Read, MbistStart)
 
 
 # Results
@@ -190,7 +226,11 @@ class Dpd:
     `release` with no reset event needed.
 
     A command is decided on the state before its edge and acts after the
-    block's own events at that edge. A sticky flag set at that edge survives a
+    block's own events at that edge. An accepted MbistStart makes its edge
+    the accepting edge A. The core is then not ready until 300 cycles after
+    the done edge D, and at D + 1 every core register is reset as by a core
+    reset except the test's status (mbist). Faults in the macros are not
+    modelled, so every selected macro passes. A sticky flag set at that edge survives a
     CLEAR at the same edge.
 
     Feed events with add() or run(), and advance() to a cycle. `plant`, if
@@ -215,6 +255,7 @@ class Dpd:
         self.corrections = []
         self.responses = []
         self.iterations = []
+        self.mbist = MBIST_IDLE
         self._clear_core(release)
 
     # State after a core reset
@@ -282,6 +323,17 @@ class Dpd:
         resets = [event for event in batch if isinstance(event, Reset)]
         if resets:
             self._clear_core(max(event.release for event in resets))
+            self.mbist = MBIST_IDLE
+            for event in batch:
+                if isinstance(event, COMMANDS):
+                    self.responses.append(Response(cycle, event, True, ()))
+            return
+
+        # The edge after the done edge resets the core and keeps the test's status
+        ends = [event for event in batch if isinstance(event, _TestEnd) and event.generation == self.generation]
+        if ends:
+            self._clear_core(cycle - 1)
+            self.mbist = self.mbist._replace(busy=False, done=True)
             for event in batch:
                 if isinstance(event, COMMANDS):
                     self.responses.append(Response(cycle, event, True, ()))
@@ -290,6 +342,10 @@ class Dpd:
         ready = cycle >= self.ready
         commands = [event for event in batch if isinstance(event, COMMANDS)]
         decisions = [self._decide(event, ready) for event in commands]
+
+        # Strobes and observations at the accepting edge are already ignored
+        if any(isinstance(event, MbistStart) and not err for event, (err, _) in zip(commands, decisions)):
+            ready = False
 
         for event in batch:
             if isinstance(event, Strobe) and ready:
@@ -495,7 +551,19 @@ class Dpd:
         if isinstance(event, Read):
             return self._decide_read(event, stopped)
 
+        if isinstance(event, MbistStart):
+            if not stopped or not event.mask & mbist_macros(self.lanes):
+                return True, None
+            return False, lambda: self._start_test(event.mask)
+
         raise TypeError(event)
+
+    def _start_test(self, mask):
+        selected = mask & mbist_macros(self.lanes)
+        done = self.now + mbist_length(mask, self.lanes)
+        self.ready = NEVER
+        self.mbist = Mbist(busy=True, done=False, passed=selected, mask=selected, start=self.now, end=done)
+        self.add(_TestEnd(done + 1, self.generation))
 
     def _activate(self, settings):
         self.active_settings = settings
@@ -540,6 +608,27 @@ class _Output(NamedTuple):
     cycle: int
     generation: int
     sample: int
+
+
+class _TestEnd(NamedTuple):
+    cycle: int
+    generation: int
+
+
+class Mbist(NamedTuple):
+    """Status of the last memory self-test; passed holds the pass bits, final from done on."""
+    busy: bool
+    done: bool
+    passed: int
+    mask: int
+    start: Optional[int]
+    end: Optional[int]
+
+    def status_word(self):
+        return int(self.busy) | int(self.done) << 1 | (self.passed << 8 if self.done else 0)
+
+
+MBIST_IDLE = Mbist(False, False, 0, 0, None, None)
 
 
 def run(events, lanes=1, release=0, plant=None, until=None):

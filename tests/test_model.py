@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT))
 
 from model.basis import THETA_RESET, basis_terms, envelope
 from model.dpd import (LOWER, PRELOAD_L, PRELOAD_U, STROBE_ERR, UPPER, WINDOW, Clear,
-                       CoefWrite, Commit, Dpd, Obs, Read, Reset, Settings, Strobe, Swap,
-                       run)
+                       CoefWrite, Commit, Dpd, MbistStart, Obs, Read, Reset, Settings, Strobe,
+                       Swap, mbist_length, mbist_runs, run)
 from model.fixed import RND, RNDW, SAT
 from model.plant import Plant
 from model.rls import (E_INIT, E_MAX, RECIPROCAL_TABLE, initial_matrix, p_location,
@@ -307,6 +307,64 @@ def test_engine_schedule():
     model = run(events)
     assert [r.err for r in model.responses] == [False, False, True, True, False]
     assert model.active == [1, 0]
+
+
+# Memory self-test
+
+def test_mbist_length():
+    assert mbist_length(0x7F) == 15488
+    assert mbist_length(0xFF, lanes=2) == 15488
+    assert mbist_length(0x40) == 1376
+    assert mbist_length(0x80, lanes=2) == 1376
+    assert mbist_length(0x44) == 80 + 2 * 2568
+    assert mbist_runs(0x2C) == [(1, 0, 256), (1, 1, 256), (2, 0, 256), (2, 1, 256)]
+    assert mbist_runs(0x80) == []
+
+
+def test_mbist_refusals():
+    events = [MbistStart(299, 0x7F), MbistStart(310, 0), MbistStart(320, 0x80),
+              Commit(330, Settings(adapt=1)), MbistStart(340, 0x01)]
+    model = run(events)
+    assert [r.err for r in model.responses] == [True, True, True, False, True]
+    assert model.mbist.status_word() == 0
+
+
+def test_mbist_drain_and_end():
+    # the strobe at the accepting edge is ignored and sets no flag, the two
+    # before it still get their corrections
+    start = 340
+    done = start + 1376
+    events = traffic(3) + [CoefWrite(301, 0, 1, UPPER, 0, ONE), Swap(302, UPPER)]
+    events += [MbistStart(start, 0x40), Strobe(start + 3, (5, 5), (5, 5)),
+               Read(400, 3, 0), MbistStart(500, 0x40), Commit(600, Settings())]
+    events += [Strobe(done + 299, (7, 7), (7, 7)), Strobe(done + 300, (7, 7), (7, 7))]
+    model = Dpd()
+    for event in events:
+        model.add(event)
+    model.advance(done)
+    assert [c.cycle for c in model.corrections] == [364, 384]
+    assert model.output != ((0, 0), (0, 0))
+    assert model.mbist.status_word() == 1
+    assert [r.err for r in model.responses] == [False, False, False, True, True, True]
+    assert model.flags == WINDOW
+
+    # at the edge after the done edge the core resets, but the status stays
+    model.advance(done + 1)
+    assert model.output == ((0, 0), (0, 0)) and model.flags == 0
+    assert model.mbist.status_word() == 2 | 0x40 << 8
+    model.advance()
+    assert model.ready == done + 300
+    assert [c.cycle for c in model.corrections][2:] == [done + 364]
+    assert model.corrections[2].index == 0
+
+
+def test_mbist_core_reset_abandons_test():
+    events = [MbistStart(400, 0x7F), Reset(1000, 1010), Strobe(1310, (9, 9), (9, 9))]
+    model = run(events, until=999)
+    assert model.mbist.busy
+    model.advance()
+    assert model.mbist.status_word() == 0
+    assert [c.cycle for c in model.corrections] == [1374]
 
 
 # Closed loop through the plant
