@@ -78,7 +78,10 @@
    "+test=preload",
    "+test=freeze",
    "+test=reset_values",
-   "+test=reset_adapt"
+   "+test=reset_adapt",
+   "+test=mbist_pass",
+   "+test=mbist_faults +fault0=capture_bank0:sa1:00:127 +fault1=capture_bank1:sa0:ff:0 +fault2=p_bank0:sa1:5a:63 +fault3=p_bank1:sa1:a5:36 +fault4=p_bank2:sa1:00:17 +fault5=p_bank3:sa0:c3:31 +fault6=coef_lane0:sa0:3f:40",
+   "+test=mbist_rules +fault0=coef_lane0:cfdown1:0a:7:3f +fault1=p_bank1:cfup1:7e:50:40 +fault2=p_bank2:cfup0:21:9:70 +fault3=p_bank3:bridge:c7:20:21"
   ]
  },
  "spec": "doc/spec.rst",

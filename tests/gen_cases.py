@@ -28,6 +28,11 @@ How the bench and the model agree on time:
   of state that does not change during the access. A coefficient read of the
   shadow set during continuous traffic is expected to fail, as the interface
   document states, because the model does not track lane reads.
+* A memory self-test ends its segment at the done edge D, and the next
+  segment counts from D, since the end of a test resets the core. The model
+  takes the start at the register script's deadline, and the strobes from
+  the start's request to that deadline may or may not be served (see
+  tb/README.rst).
 * Once the stimulus is laid out, the four captured samples that each update
   iteration reads are scaled a little, so that gamma meets every entry of
   the reciprocal seed table over the runs (Case.shape_iterations). The model
@@ -35,6 +40,7 @@ How the bench and the model agree on time:
 """
 
 import argparse
+import json
 import math
 import sys
 from pathlib import Path
@@ -45,8 +51,10 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.basis import THETA_RESET, basis_terms, envelope  # noqa: E402
-from model.dpd import (INIT_CYCLES, ITERATION_SAMPLES, LATENCY, SAMPLE_PERIOD, WINDOW_SAMPLES,  # noqa: E402
-                       Clear, CoefWrite, Commit, Dpd, Obs, Pinit, Read, Reset, Settings, Strobe, Swap)
+from model.dpd import (INIT_CYCLES, ITERATION_SAMPLES, LATENCY, MBIST_DRAIN, MBIST_GROUPS,  # noqa: E402
+                       MBIST_RUN_EXTRA, SAMPLE_PERIOD, WINDOW_SAMPLES, Clear, CoefWrite, Commit, Dpd,
+                       MbistStart, Obs, Pinit, Read, Reset, Settings, Strobe, Swap, mbist_length,
+                       mbist_macros, mbist_runs)
 from model.fixed import SAT, cround, cscale  # noqa: E402
 from model.plant import spur  # noqa: E402
 from model.rls import E_MAX, RECIPROCAL_TABLE, initial_matrix, rls_iteration  # noqa: E402
@@ -68,6 +76,9 @@ CORE_WDATA0 = 0x021
 CORE_WDATA1 = 0x022
 CORE_RDATA = (0x024, 0x025, 0x026, 0x027)
 CORE_CMD = 0x028
+MBIST_START = 0x030
+MBIST_STATUS = 0x031
+MBIST_FAIL = 0x032
 ID_VALUE = 0x48474450
 
 # Readable bits of the read-write registers
@@ -88,6 +99,10 @@ TARGET_COEF, TARGET_CAPTURE, TARGET_MATRIX, TARGET_STATUS = range(4)
 CORE_READY = 1
 ADAPTING = 4
 FROZEN = 8
+
+BUSY = 1
+DONE = 2
+FAILED = 4
 
 # Register-side timing in core cycles, estimates for placing commands. The
 # deadlines in the scripts catch an estimate that is too short.
@@ -143,6 +158,151 @@ def q15(value):
 
 def q16(value):
     return max(-(1 << 17), min((1 << 17) - 1, int(round(value * 65536))))
+
+
+# Memory self-test
+
+# Macro instances, by the macro numbers of the specification, and their words and bits
+MACRO_PATHS = ("u_capture_buffer.u_capture_bank0.u_macro", "u_capture_buffer.u_capture_bank1.u_macro",
+               "u_rls_update_engine.u_p_store.u_p_bank0.u_macro", "u_rls_update_engine.u_p_store.u_p_bank1.u_macro",
+               "u_rls_update_engine.u_p_store.u_p_bank2.u_macro", "u_rls_update_engine.u_p_store.u_p_bank3.u_macro",
+               "u_coef_store.u_coef_lane0.u_macro", "u_coef_store.g_lane1.u_coef_lane1.u_macro")
+MACRO_SHAPES = ((256, 128), (256, 128), (256, 64), (256, 64), (256, 64), (256, 64), (64, 64), (64, 64))
+
+# March C-: order and operations of each element, as (read value, write value)
+UP = 1
+DOWN = -1
+MARCH = ((UP, (None, 0)), (UP, (0, 1)), (UP, (1, 0)), (DOWN, (0, 1)), (DOWN, (1, 0)), (UP, (0, None)))
+
+
+def march_data(background, address, value, width):
+    ones = (1 << width) - 1
+    if background == 0:
+        word = 0
+    else:
+        word = int("01" * (width // 2), 2) if address % 2 == 0 else int("10" * (width // 2), 2)
+    return word ^ ones if value else word
+
+
+class Fault:
+    """One planted fault, as the +faultN plusarg of the macro models gives it."""
+
+    KINDS = ("sa0", "sa1", "cfup0", "cfup1", "cfdown0", "cfdown1", "bridge")
+
+    def __init__(self, text):
+        parts = text.split(":")
+        self.text = text
+        self.key, self.kind = parts[0], parts[1]
+        self.address, self.bit = int(parts[2], 16), int(parts[3])
+        self.other = int(parts[4], 16) if len(parts) > 4 else None
+        assert self.kind in self.KINDS and len(parts) == (4 if self.kind.startswith("sa") else 5), text
+        macros = [m for m, path in enumerate(MACRO_PATHS) if self.key in path]
+        assert len(macros) == 1, (text, "the key must name one macro")
+        self.macro = macros[0]
+
+
+class FaultyMemory:
+    """A macro with its planted faults, acting as the simulation model does."""
+
+    def __init__(self, macro, faults, fill):
+        self.words, self.width = MACRO_SHAPES[macro]
+        self.faults = [f for f in faults if f.macro == macro]
+        self.cells = [fill] * self.words
+
+    def stuck(self, address, word):
+        for fault in self.faults:
+            if fault.address == address and fault.kind == "sa0":
+                word &= ~(1 << fault.bit)
+            if fault.address == address and fault.kind == "sa1":
+                word |= 1 << fault.bit
+        return word
+
+    def write(self, address, word):
+        old = self.cells[address]
+        new = self.stuck(address, word)
+        self.cells[address] = new
+        for fault in self.faults:
+            if fault.address != address or not fault.kind.startswith("cf"):
+                continue
+            before, after = old >> fault.bit & 1, new >> fault.bit & 1
+            if (fault.kind.startswith("cfup") and (before, after) == (0, 1)
+                    or fault.kind.startswith("cfdown") and (before, after) == (1, 0)):
+                mask = 1 << fault.bit
+                self.cells[fault.other] = self.cells[fault.other] & ~mask | (mask if fault.kind.endswith("1") else 0)
+
+    def read(self, address):
+        word = self.stuck(address, self.cells[address])
+        for fault in self.faults:
+            if fault.address == address and fault.kind == "bridge":
+                both = word >> fault.bit & word >> fault.other & 1
+                for bit in (fault.bit, fault.other):
+                    word = word & ~(1 << bit) | both << bit
+        return word
+
+
+def march_mismatches(memory, background):
+    """(operation, address, element) of every mismatching read of one background, in time order."""
+    found = []
+    operation = 0
+    for element, (order, (read, write)) in enumerate(MARCH):
+        addresses = range(memory.words) if order == UP else range(memory.words - 1, -1, -1)
+        for address in addresses:
+            if read is not None:
+                if memory.read(address) != march_data(background, address, read, memory.width):
+                    found.append((operation, address, element))
+                operation += 1
+            if write is not None:
+                memory.write(address, march_data(background, address, write, memory.width))
+                operation += 1
+    return found
+
+
+def mbist_result(mask, faults, lanes=1):
+    """Pass bits, the first-failure record and its cycle after the accepting edge.
+
+    Every selected macro of a run starts its own March at the run's first
+    cycle and issues one operation per cycle, so the operation count of a
+    read is its run cycle, also for a coefficient macro in a deeper group.
+    Of reads that fail at one edge the lowest macro number wins.
+    """
+    results = []
+    for fill_ones in (False, True):
+        passed = 0
+        first = None
+        start = MBIST_DRAIN
+        memories = {}
+        for group, background, depth in mbist_runs(mask, lanes):
+            selected = [m for m in range(8) if (mask & mbist_macros(lanes)) >> m & 1 and MBIST_GROUPS[m] == group]
+            failing = []
+            for macro in selected:
+                if macro not in memories:
+                    words, width = MACRO_SHAPES[macro]
+                    memories[macro] = FaultyMemory(macro, faults, (1 << width) - 1 if fill_ones else 0)
+                    if background == 0:
+                        passed |= 1 << macro
+                mismatches = march_mismatches(memories[macro], background)
+                if mismatches:
+                    passed &= ~(1 << macro)
+                    operation, address, element = mismatches[0]
+                    failing.append((operation, macro, address, element))
+            if first is None and failing:
+                operation, macro, address, element = min(failing)
+                record = address | macro << 8 | element << 11 | background << 14
+                first = (record, start + operation)
+            start += 10 * depth + MBIST_RUN_EXTRA
+        results.append((passed, first))
+    assert results[0] == results[1], (mask, "the result depends on what the macros held before the test")
+    return results[0]
+
+
+def planted_faults(name):
+    """Faults of a run, from its plusargs in design.json."""
+    bench = json.loads((ROOT / "design.json").read_text())["bench"]
+    for entry in bench["plusargs"]:
+        words = entry.split()
+        if f"+test={name}" in words:
+            return [Fault(word.split("=", 1)[1]) for word in words if word.startswith("+fault")]
+    raise AssertionError((name, "no run of this case in design.json"))
 
 
 class Carriers:
@@ -221,6 +381,7 @@ class Segment:
         self.model = None
         self.plant = None
         self.cut = None
+        self.test = None
 
     def strobe(self, rel, x0, x1):
         assert not self.strobes or rel > self.strobes[-1][0]
@@ -228,8 +389,13 @@ class Segment:
             return
         self.strobes.append((rel, x0, x1))
         last = self.accepted[-1] if self.accepted else None
-        if rel >= INIT_CYCLES and (last is None or rel - last >= SAMPLE_PERIOD):
+        closed = self.test is not None and rel >= self.test["start"]
+        if rel >= INIT_CYCLES and not closed and (last is None or rel - last >= SAMPLE_PERIOD):
             self.accepted.append(rel)
+
+    def optional(self, rel):
+        """A strobe that the start of a test may or may not drop."""
+        return self.test is not None and self.test["request"] <= rel < self.test["start"]
 
     def output(self, sample):
         return self.accepted[sample] + LATENCY
@@ -284,6 +450,9 @@ class Case:
         self.figures = False
         self.compares = []
         self.back_to_back = False
+        self.faults = []
+        self.kept = (0, 0)
+        self.test_figures = False
         self.requires_reload = False
         self.requires_indefinite = False
         self.walk = ()
@@ -334,6 +503,7 @@ class Case:
         segment.strobes = [s for s in segment.strobes if s[0] < rel]
         segment.accepted = [a for a in segment.accepted if a < rel]
         segment.events.append(Reset(rel, rel + 10 ** 6))
+        self.kept = (0, 0)
         self.segments.append(Segment(len(self.segments)))
         self.releases += 1
         self.ops.append(f"waitrelease {self.releases}")
@@ -527,6 +697,117 @@ class Case:
     def figure(self, name, address, low, high):
         self.op(f"figure {name} {address:03x} {low} {high}")
 
+    # Memory self-test
+
+    def mbist_write(self, mask, err=None):
+        """A start that the core refuses; the model decides unless err is given."""
+        event = MbistStart(self.t + EFFECT_CYCLES, mask)
+        segment = self.segment
+        segment.events.append(event)
+
+        def render(context):
+            refused = context.response(segment, event).err if err is None else err
+            assert refused, (self.name, "a plain write of MBIST_START must be refused")
+            return [f"write {MBIST_START:03x} {mask:08x} 1"]
+        self.op(render, cycles=COMMAND_CYCLES)
+
+    def start_test(self, mask, at=None, span=110, then_read=False):
+        """Start a test that the core accepts, with the request at or after at.
+
+        Strobes from the request to the deadline may or may not be taken before
+        the accepting edge, so the model takes the start at the deadline and
+        the bench accepts any leading part of their corrections.
+        """
+        segment = self.segment
+        request = self.t if at is None else max(self.t, at)
+        start = request + span
+        self.ops.append(f"wait {segment.index} {request}")
+        if self.back_to_back:
+            self.ops.append("b2b")
+            self.back_to_back = False
+        self.ops.append(f"teststart {mask:02x} {mbist_length(mask, LANES)}")
+        if then_read:
+            # A read issued after the reg_ack shows the new test, never the last one's result
+            self.ops.append("b2b")
+            self.ops.append(f"read {MBIST_STATUS:03x} {BUSY:08x} ffffffff 0")
+            self.ops.append(f"read {MBIST_FAIL:03x} 00000000 ffffffff 0")
+        self.ops.append(f"deadline {segment.index} {start}")
+        self.t = start
+        event = MbistStart(start, mask)
+        segment.events.append(event)
+        passed, first = mbist_result(mask, self.faults, LANES)
+        record, failure = first if first else (0, None)
+        segment.test = {"mask": mask, "request": request, "start": start, "length": mbist_length(mask, LANES),
+                        "passed": passed, "record": record, "failure": failure, "event": event}
+        segment.accepted = [a for a in segment.accepted if a < start]
+        self.kept = (0, 0)
+        return segment.test
+
+    def test_status(self):
+        """MBIST_STATUS and MBIST_FAIL while the test runs, away from its first failure."""
+        test = self.segment.test
+        begin = self.t
+        end = begin + 2 * ACCESS_CYCLES + 40
+        assert test["start"] + 100 < begin and end < test["request"] + test["length"] - 100, (self.name, begin)
+        failed = False
+        if test["failure"] is not None:
+            failed = begin > test["start"] + test["failure"] + 60
+            assert failed or end < test["request"] + test["failure"] - 20, (self.name, "status read near the failure")
+        self.wait(begin)
+        self.read(MBIST_STATUS, BUSY | (FAILED if failed else 0), mask=0xFF07)
+        self.read(MBIST_FAIL, test["record"] if failed else 0)
+        self.deadline(end)
+
+    def core_pulse(self, delay_ps, width_ps):
+        """A core reset alone from the register side; the next access starts in its first cycle."""
+        self.ops.append(f"corepulse {delay_ps} {width_ps}")
+        self.t += int(delay_ps / 1000 / CORE_PERIOD_NS) + 5
+        self.pulse_ends_segment(width_ps)
+
+    def watch_test(self, before_end=None):
+        """Read the status back to back until DONE, in every cycle that the port allows.
+
+        With before_end, the reads start that many cycles before the earliest done edge.
+        """
+        test = self.segment.test
+        if before_end is not None:
+            self.wait(test["request"] + test["length"] - before_end)
+        status = DONE | (FAILED if test["failure"] is not None else 0) | test["passed"] << 8
+        between = 0
+        if test["failure"] is not None:
+            between = int(test["length"] - test["failure"] > 300 and self.t < test["request"] + test["failure"])
+        self.op(f"watch {status:08x} {test['record']:08x} {between}", cycles=0)
+        self.t = max(self.t, test["start"] + test["length"])
+
+    def finish_test(self):
+        """Wait for DONE; the segment ends at the done edge, and the next starts there."""
+        segment = self.segment
+        test = segment.test
+        done = test["request"] + test["length"]
+        assert all(rel < done - 300 for rel, _, _ in segment.strobes), (self.name, "strobes past the test")
+        if self.t < done - 100:
+            self.ops.append(f"wait {segment.index} {done - 100}")
+        self.ops.append("testdone 4000")
+        segment.end = ("X", test["length"])
+        segment.cut = done - 300
+        status = DONE | (FAILED if test["failure"] is not None else 0) | test["passed"] << 8
+        self.kept = (status, test["record"])
+        self.segments.append(Segment(len(self.segments)))
+        self.t = 60
+
+    def cfg_window(self):
+        """Status reads from the first cycle after a configuration reset in a test."""
+        test = self.segment.test
+        failed = test["failure"] is not None and self.t > test["start"] + test["failure"] + 60
+        if test["failure"] is not None:
+            assert failed or self.t + 100 < test["request"] + test["failure"], (self.name, "reset near the failure")
+        self.op(f"cfgwindow {BUSY | (FAILED if failed else 0):08x} 0000ff07", cycles=60)
+
+    def mbist_status(self):
+        """MBIST_STATUS and MBIST_FAIL while no test runs."""
+        self.read(MBIST_STATUS, self.kept[0])
+        self.read(MBIST_FAIL, self.kept[1])
+
     # Resets from the register side
 
     def core_pulse_during(self, op, delay_ps, width_ps, register=None, read_back=None):
@@ -559,6 +840,7 @@ class Case:
         """End the segment at a core reset from the register side. The next access starts in its first cycle."""
         segment = self.segment
         segment.end = ("R", 1, self.t, width_ps)
+        self.kept = (0, 0)
         self.segments.append(Segment(len(self.segments)))
         self.releases += 1
         self.ops.append(f"waitrelease {self.releases}")
@@ -732,6 +1014,8 @@ class Case:
                 assert segment.accepted[correction.index] + LATENCY == correction.cycle, (self.name, correction)
             cycles = [event[0] for event in model.queue]
             assert not cycles, (self.name, "events left in the model")
+            if segment.test is not None and segment.end is not None and segment.end[0] == "X":
+                self.check_test(segment)
         indices = [seed_index(i.detail["g"]) for s in self.segments for i in s.model.iterations]
         if predicted is not None:
             assert indices == predicted, (self.name, "iterations moved off their planned seed entries")
@@ -739,6 +1023,28 @@ class Case:
 
     def response(self, segment, event):
         return self.responses[id(event)]
+
+    def check_test(self, segment):
+        """A test that the core takes, its drain, and where the bench finds its done edge.
+
+        The bench finds the done edge where the held corrections fall to zero.
+        Where every correction that can be the last one before the test is
+        zero, it takes the edge from the DONE read instead, up to 100 cycles
+        late, so the next segment then has no strobe near its ready edge.
+        """
+        test = segment.test
+        response = self.responses[id(test["event"])]
+        assert not response.err, (self.name, "the model refused a start")
+        model = segment.model
+        assert model.mbist.done and model.mbist.mask == test["mask"] & mbist_macros(LANES)
+        last_required = max((a for a in segment.accepted if not segment.optional(a)), default=None)
+        held = [(c.upper, c.lower) for c in model.corrections
+                if last_required is not None and segment.accepted[c.index] >= last_required]
+        test["exact"] = bool(held) and all(h != ((0, 0), (0, 0)) for h in held)
+        if segment.end is not None and segment.end[0] == "X" and not test["exact"]:
+            following = self.segments[segment.index + 1]
+            assert all(rel < INIT_CYCLES - 100 or rel >= INIT_CYCLES for rel, _, _ in following.strobes), (
+                self.name, "strobes near the ready edge after an inexact end")
 
     def core_lines(self):
         lines = []
@@ -756,7 +1062,7 @@ class Case:
                 if index is None:
                     flags, band, delay, spur_value, upper, lower = 0, 0, 0, (0, 0), (0, 0), (0, 0)
                 else:
-                    flags = 1
+                    flags = 3 if segment.optional(rel) else 1
                     correction = corrections.get(index)
                     if correction is None:
                         band, delay, spur_value, upper, lower = 0, 0, (0, 0), (0, 0), (0, 0)
@@ -773,6 +1079,9 @@ class Case:
                 end = segment.last_rel() + 4 * LATENCY + 200
                 lines.append(f"E {end}")
                 total += end
+            elif segment.end[0] == "X":
+                lines.append(f"X {segment.end[1]}")
+                total += segment.test["start"] + segment.end[1] + 400
             else:
                 kind, mode, rel, width = segment.end
                 lines.append(f"R {mode} {rel} {width}")
@@ -782,7 +1091,7 @@ class Case:
             ratio = 10 ** (drop_db / 10)
             compares.append(f"C {first} {second} 1000 {int(round(1000 * ratio))}")
         watchdog = int(1.3 * max(total, self.t + 20)) + 20000
-        return [f"H {watchdog} {int(self.figures)}"] + compares + lines
+        return [f"H {watchdog} {int(self.figures) | int(self.test_figures) << 1}"] + compares + lines
 
     def register_lines(self):
         context = RenderContext(self)
@@ -1497,6 +1806,210 @@ def reset_adapt():
     return case
 
 
+def load_one(case, scale=0.5):
+    """One coefficient in each band, so that corrections are seldom zero."""
+    case.load(UPPER, 1, negated(TRUE_UPPER[:1], scale))
+    case.load(LOWER, 1, negated(TRUE_LOWER[:1], scale))
+    case.core(OP_SWAP, 0, UPPER)
+    case.core(OP_SWAP, 0, LOWER)
+
+
+def mbist_pass():
+    case = Case("mbist_pass", 110, upper=TRUE_UPPER, lower=TRUE_LOWER)
+    case.test_figures = True
+    bring_up(case)
+    case.mbist_status()
+    case.read(MBIST_START, 0, err=1)
+    case.load(UPPER, 1, negated(TRUE_UPPER, 0.5))
+    case.load(LOWER, 1, negated(TRUE_LOWER, 0.5))
+    case.core(OP_SWAP, 0, UPPER)
+    case.core(OP_SWAP, 0, LOWER)
+    case.write(IRQ_MASK, 1 << 3)
+    start = start_after(case)
+    case.traffic(start, 80)
+    segment = case.segment
+
+    # Every macro, started in mid-traffic. Corrections owed before the
+    # accepting edge still come; the strobes that follow are ignored.
+    case.start_test(0x7F, at=segment.output(40))
+    case.irq_from_model()
+    case.t = segment.test["start"] + 2000
+    case.test_status()
+    case.status()
+    case.finish_test()
+
+    # The core starts again from its reset state, the status stays
+    case.mbist_status()
+    case.status(mask=CORE_READY)
+    case.mbist_write(0x7F)
+    case.irq_from_model()
+    case.read(IRQ_MASK)
+    case.raw_strobe(INIT_CYCLES - 19)
+    case.traffic(INIT_CYCLES, 8)
+    case.poll_ready()
+    case.wait(INIT_CYCLES + LATENCY + 60)
+    case.read_status_words()
+    case.read_coef(0, 1, UPPER, 0)
+    case.read_coef(0, 0, LOWER, 3)
+    for band in (UPPER, LOWER):
+        for row, column in ((0, 0), (3, 7), (TERMS - 1, TERMS - 1)):
+            case.read_matrix(band, row, column)
+    for entry in (0, 77, 255):
+        case.core(OP_READ, TARGET_CAPTURE, entry)
+
+    # Traffic and adaptation on the reinitialized macros, bit for bit
+    case.load(UPPER, 1, negated(TRUE_UPPER, 0.5))
+    case.core(OP_SWAP, 0, UPPER)
+    case.set_settings(adapt=1, lambda_n=6)
+    case.commit()
+    case.mbist_status()
+    start = start_after(case)
+    windows = 3
+    case.traffic(start, windows * WINDOW_SAMPLES + 12)
+    deadline = between_swaps(case, 2, 2)
+    case.status()
+    case.read_status_words(words=2)
+    case.deadline(deadline)
+    return case
+
+
+def mbist_faults():
+    case = Case("mbist_faults", 111)
+    case.faults = planted_faults(case.name)
+    bring_up(case)
+    case.mbist_status()
+
+    # One macro at a time, the three of group 2, then all seven, each status
+    # read right after the start and back to back around the end. In group 2
+    # the coefficient macro runs at its own pace and fails first. Macros 0
+    # and 4 fail at the same edge in the full test, and the lower number is
+    # reported.
+    for mask in [1 << macro for macro in range(7)] + [0x64, 0x7F]:
+        case.start_test(mask, then_read=True)
+        if mask == 0x7F:
+            case.t = case.segment.test["start"] + 3000
+            case.test_status()
+        case.watch_test(before_end=150)
+        case.finish_test()
+        case.mbist_status()
+        case.poll_ready()
+    case.mbist_status()
+    return case
+
+
+def mbist_rules():
+    case = Case("mbist_rules", 112, upper=TRUE_UPPER, lower=TRUE_LOWER)
+    case.faults = planted_faults(case.name)
+
+    # Starts refused before the core is ready, with no macro selected, and
+    # while adaptation runs
+    case.wait(1)
+    case.mbist_write(0x7F)
+    case.mbist_status()
+    case.poll_ready()
+    case.mbist_write(0x00)
+    case.mbist_write(0x80)
+    case.read(MBIST_START, 0, err=1)
+    case.write(MBIST_STATUS, 0, err=1)
+    case.write(MBIST_FAIL, 0, err=1)
+    load_one(case)
+    case.set_settings(adapt=1, lambda_n=6)
+    case.commit()
+    case.mbist_write(0x40)
+    start = start_after(case)
+    case.traffic(start, WINDOW_SAMPLES + 120)
+    segment = case.segment
+    deadline = between_swaps(case, 1, 1)
+    case.mbist_write(0x7F)
+    case.status(mask=0x0F)
+    case.mbist_status()
+    case.deadline(deadline)
+    case.core_reset(segment.output(WINDOW_SAMPLES + 100), 40000)
+
+    # A failing test of the coefficient macro, its status read back to back
+    case.access_after_release()
+    case.mbist_status()
+    case.poll_ready()
+    load_one(case)
+    start = start_after(case)
+    case.traffic(start, 30)
+    case.start_test(0xC0, at=case.segment.last_rel() + 100)
+    case.watch_test()
+    case.finish_test()
+    case.mbist_status()
+    case.mbist_write(0x40)
+    case.poll_ready()
+    case.mbist_status()
+
+    # Accesses and strobes during a test, and a configuration reset in it.
+    # Strobes, one of them 3 cycles after another, are ignored and set no flag.
+    load_one(case)
+    case.write(IRQ_MASK, 1 << 3)
+    start = start_after(case)
+    case.traffic(start, 60)
+    segment = case.segment
+    test = case.start_test(0x2C, at=segment.output(20))
+    case.raw_strobe(segment.last_rel() + 3)
+    case.traffic(segment.last_rel() + 17, 20)
+    case.t = segment.last_rel() + 100
+    case.status()
+    case.irq_from_model()
+    case.test_status()
+    case.read_status_words(words=1)
+    case.commit()
+    case.mbist_write(0x7F)
+    case.mbist_write(0x00)
+    case.write(THETA[0], 0x00123)
+    case.read(THETA[0])
+    case.read(ID, ID_VALUE)
+    case.wait(test["start"] + test["failure"] + 200)
+    case.cfg_reset(700, 20000)
+    case.cfg_window()
+    case.read(THETA[0])
+    case.read(IRQ_MASK)
+    case.t = test["start"] + 4000
+    case.test_status()
+    case.status(mask=0x0F)
+    case.finish_test()
+    case.mbist_status()
+    case.poll_ready()
+
+    # A core reset alone in mid-test abandons it and clears the status
+    case.start_test(0x7F)
+    case.t = case.segment.test["start"] + 1500
+    case.test_status()
+    case.core_pulse(2000, 40000)
+    case.access_after_release()
+    case.mbist_status()
+    case.mbist_write(0x7F)
+    case.status(mask=CORE_READY)
+    case.poll_ready()
+    case.mbist_status()
+
+    # A failure in group 0 is reported before one in group 2, and a macro
+    # that passes beside a failing one keeps its pass bit
+    load_one(case)
+    start = start_after(case)
+    case.traffic(start, 20)
+    case.start_test(0x30, at=case.segment.last_rel() + 100)
+    case.finish_test()
+    case.mbist_status()
+    case.poll_ready()
+    case.start_test(0x21)
+    case.finish_test()
+    case.mbist_status()
+    case.poll_ready()
+
+    # Traffic after the tests, bit for bit
+    load_one(case)
+    start = start_after(case)
+    case.traffic(start, 60)
+    case.wait(case.segment.output(40))
+    case.read_status_words(words=2)
+    case.mbist_status()
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
@@ -1521,7 +2034,8 @@ def main():
         assert not missing, ("seed entries that no run uses", missing)
 
 
-BUILDERS = [workload, reset_core, reset_cfg, coefficients, band_delay, preload, freeze, reset_values, reset_adapt]
+BUILDERS = [workload, reset_core, reset_cfg, coefficients, band_delay, preload, freeze, reset_values, reset_adapt,
+            mbist_pass, mbist_faults, mbist_rules]
 
 if __name__ == "__main__":
     main()
