@@ -8,6 +8,13 @@ module honeyguide_dpd_tb;
   localparam int CFG_SETTLE = 3;
   localparam int ACCESS_TIMEOUT = 2000;
   localparam int MAX_ERRORS = 10;
+  localparam logic [11:0] MBIST_START = 12'h030;
+  localparam logic [11:0] MBIST_STATUS = 12'h031;
+  localparam logic [11:0] MBIST_FAIL = 12'h032;
+  // From the start's request to the accepting edge, and from the done edge to
+  // the answer of a read that sees DONE, the crossings and the read take
+  // about 60 core cycles together.
+  localparam int CROSSING_CYCLES = 100;
 
   // Clocks and resets
   real core_period = 0.8138;
@@ -85,6 +92,7 @@ module honeyguide_dpd_tb;
   bit core_done = 1'b0;
   bit reg_done = 1'b0;
   bit print_figures = 1'b0;
+  bit print_test_figures = 1'b0;
   bit trace = 1'b0;
   longint watchdog_cycles = 0;
   longint first_error_cycle = 0;
@@ -226,6 +234,7 @@ module honeyguide_dpd_tb;
     logic [15:0] spur_i;
     logic [15:0] spur_q;
     int slot;
+    bit optional;
   } expected_t;
 
   typedef struct {
@@ -249,6 +258,66 @@ module honeyguide_dpd_tb;
   longint residual_power[8] = '{default: 0};
   longint residual_count[8] = '{default: 0};
 
+  // Memory self-test as the ports show it. The accepting edge A lies after
+  // the start's request, after the last strobe whose correction came and no
+  // later than the first strobe that the start dropped or the start's
+  // reg_ack. The done edge D is the edge before the held corrections fall to
+  // zero, or else is taken from the first read that returns DONE.
+  bit awaiting_done = 1'b0;
+  int test_length = 0;
+  longint test_request = -1;
+  longint test_ack = -1;
+  longint test_done_read = -1;
+  int test_segment = -1;
+  bit test_ended = 1'b1;
+  longint last_served = -1;
+  longint first_dropped = -1;
+  bit cycles_measured = 1'b0;
+  bit window_measured = 1'b0;
+  longint measured_cycles = 0;
+  real measured_start_ns = 0.0;
+  real measured_done_ns = 0.0;
+
+  function automatic real edge_time(longint cycle);
+    return (real'(cycle) - 0.5) * core_period;
+  endfunction
+
+  function automatic bit corrections_held();
+    return held_up_i != 0 || held_up_q != 0 || held_lo_i != 0 || held_lo_q != 0;
+  endfunction
+
+  // The next segment starts at the done edge
+  function automatic void end_test_segment(longint done_edge, bit exact);
+    longint start_low;
+    longint start_high;
+    start_low = test_request + 1;
+    if (last_served + 1 > start_low) start_low = last_served + 1;
+    start_high = test_ack;
+    if (first_dropped >= 0 && first_dropped < start_high) start_high = first_dropped;
+    if (exact) begin
+      if (done_edge - test_length < start_low || done_edge - test_length > start_high) begin
+        fail($sformatf("test ended at core cycle %0d, %0d to %0d cycles after its start, expected %0d",
+          done_edge, done_edge - start_high, done_edge - start_low, test_length));
+      end
+      if (!window_measured) begin
+        window_measured = 1'b1;
+        measured_start_ns = edge_time(start_high);
+        measured_done_ns = edge_time(done_edge);
+      end
+    end
+    if (trace && exact) $display("test done at core cycle %0d, accepting edge %0d to %0d", done_edge, start_low, start_high);
+    if (trace && !exact) $display("test done by core cycle %0d from the DONE read", done_edge);
+    awaiting_done = 1'b0;
+    test_ended = 1'b1;
+    observations.delete();
+    held_up_i = '0;
+    held_up_q = '0;
+    held_lo_i = '0;
+    held_lo_q = '0;
+    segment = segment + 1;
+    segment_base = done_edge;
+  endfunction
+
   // Correction monitor
   // Every output is judged in every cycle once the reset has acted: the
   // strobe exactly 64 cycles after each accepted input, and the data held
@@ -266,6 +335,20 @@ module honeyguide_dpd_tb;
     end
 
     due = expected.size() > 0 && expected[0].accept_cycle + longint'(LATENCY) == core_cycle;
+
+    // Strobes around the start of a test. Once one is dropped, and from the
+    // start's reg_ack on, none may be served.
+    if (due && expected[0].optional) begin
+      if (first_dropped >= 0 || (test_ack >= 0 && expected[0].accept_cycle >= test_ack)) begin
+        void'(expected.pop_front());
+        due = 1'b0;
+      end else if (tx_corr_valid !== 1'b1) begin
+        first_dropped = expected[0].accept_cycle;
+        void'(expected.pop_front());
+        due = 1'b0;
+      end
+    end
+
     if (tx_corr_valid !== due) begin
       fail($sformatf("tx_corr_valid is %b at core cycle %0d, expected %b", tx_corr_valid, core_cycle, due));
     end
@@ -287,6 +370,13 @@ module honeyguide_dpd_tb;
       held_up_q = entry.up_q;
       held_lo_i = entry.lo_i;
       held_lo_q = entry.lo_q;
+      last_served = entry.accept_cycle;
+    end
+
+    // End of a test
+    if (awaiting_done && expected.size() == 0 && corrections_held() && tx_corr_up_i === '0 && tx_corr_up_q === '0
+        && tx_corr_lo_i === '0 && tx_corr_lo_q === '0) begin
+      end_test_segment(core_cycle - 1, 1'b1);
     end
     if (tx_corr_up_i !== held_up_i || tx_corr_up_q !== held_up_q || tx_corr_lo_i !== held_lo_i || tx_corr_lo_q !== held_lo_q) begin
       fail($sformatf("corrections %h %h %h %h at core cycle %0d, expected %h %h %h %h",
@@ -338,6 +428,7 @@ module honeyguide_dpd_tb;
     RECORD_NONE,
     RECORD_STROBE,
     RECORD_RESET,
+    RECORD_TEST_END,
     RECORD_END
   } record_kind_t;
 
@@ -351,6 +442,7 @@ module honeyguide_dpd_tb;
     logic [15:0] c1_i;
     logic [15:0] c1_q;
     bit accepted;
+    bit optional;
     bit band;
     int delay;
     logic [15:0] spur_i;
@@ -394,6 +486,7 @@ module honeyguide_dpd_tb;
             record.c0_i, record.c0_q, record.c1_i, record.c1_q, flags, record.band, record.delay,
             record.spur_i, record.spur_q, record.up_i, record.up_q, record.lo_i, record.lo_q);
           record.accepted = flags[0];
+          record.optional = flags[1];
           if (fields != 14) fail("bad strobe record");
         end
         "R": begin
@@ -410,6 +503,11 @@ module honeyguide_dpd_tb;
           fields = $fscanf(core_file, " %d %d %d %d", compare.slot_a, compare.slot_b, compare.num, compare.den);
           if (fields != 4) fail("bad compare record");
           compares.push_back(compare);
+        end
+        "X": begin
+          record.kind = RECORD_TEST_END;
+          fields = $fscanf(core_file, " %d", record.rel);
+          if (fields != 1) fail("bad test end record");
         end
         "E": begin
           record.kind = RECORD_END;
@@ -455,7 +553,7 @@ module honeyguide_dpd_tb;
     longint next_rel;
 
     drive_idle_carrier();
-    if (core_done) return;
+    if (core_done || awaiting_done) return;
     if (core_in_reset || segment < record_segment) begin
       drive_reset_traffic();
       return;
@@ -488,6 +586,7 @@ module honeyguide_dpd_tb;
             entry.spur_i = record.spur_i;
             entry.spur_q = record.spur_q;
             entry.slot = slot;
+            entry.optional = record.optional;
             expected.push_back(entry);
           end
           read_record();
@@ -498,6 +597,15 @@ module honeyguide_dpd_tb;
           fork
             pulse_core_reset(core_period / 4.0, real'(record.width_ps) / 1000.0);
           join_none
+          record_segment++;
+          read_record();
+        end
+      end
+      // Once the test of this segment has started, the next segment's records
+      // wait for its done edge
+      RECORD_TEST_END: begin
+        if (test_segment == segment && !test_ended) begin
+          awaiting_done = 1'b1;
           record_segment++;
           read_record();
         end
@@ -519,6 +627,7 @@ module honeyguide_dpd_tb;
       held_lo_i = '0;
       held_lo_q = '0;
       core_settle = RESET_SETTLE;
+      test_ended = 1'b1;
       if (segment == record_segment) skip_segment();
     end
     if (core_file != 0) begin
@@ -533,6 +642,7 @@ module honeyguide_dpd_tb;
   bit access_open = 1'b0;
   bit back_to_back = 1'b0;
   longint cfg_cycle = 0;
+  longint cfg_release_cycle = 0;
 
   always @(posedge clk_cfg) cfg_cycle++;
 
@@ -655,10 +765,78 @@ module honeyguide_dpd_tb;
     #(width_ns);
     @(negedge clk_cfg);
     rst_cfg_n = 1'b1;
+    cfg_release_cycle = cfg_cycle;
     cfg_settle = 0;
     // The next access starts at the release, so the first edge after the
     // reset already sees the request.
     back_to_back = 1'b1;
+  endtask
+
+  // The first read that returns DONE bounds the test from above, with its
+  // request: the figure is never below the specified length.
+  function automatic void done_read(logic [31:0] status);
+    longint cycles;
+    if (status[1] !== 1'b1 || test_done_read >= 0 || test_request < 0) return;
+    test_done_read = core_cycle;
+    cycles = test_done_read - test_request;
+    if (cycles < test_length || cycles > test_length + CROSSING_CYCLES) begin
+      fail($sformatf("DONE read %0d cycles after the start's request, expected %0d and at most %0d more", cycles,
+        test_length, CROSSING_CYCLES));
+    end
+    if (!cycles_measured) begin
+      cycles_measured = 1'b1;
+      measured_cycles = cycles;
+    end
+  endfunction
+
+  // Status reads back to back through a test, until DONE. No read may return
+  // part of a record, and PASS reads 0 until DONE.
+  task automatic watch_test(logic [31:0] final_status, logic [31:0] record_word, int needed);
+    logic [31:0] status;
+    logic [31:0] failure;
+    bit done_seen;
+    bit failed_seen;
+    int reads;
+    int busy_reads;
+    int failed_reads;
+    done_seen = 1'b0;
+    failed_seen = 1'b0;
+    reads = 0;
+    busy_reads = 0;
+    failed_reads = 0;
+    while (!done_seen && reads < 20000 && errors < MAX_ERRORS) begin
+      back_to_back = 1'b1;
+      register_access(1'b0, MBIST_STATUS, '0, 0, '0, '0, status);
+      if ((status & ~32'h0000ff07) != 0) fail($sformatf("MBIST_STATUS %h has bits outside its fields", status));
+      if (status[1] !== 1'b1 && status[15:8] != 0) fail($sformatf("MBIST_STATUS %h: PASS before DONE", status));
+      if (failed_seen && status[2] !== 1'b1) fail("FAILED fell during the test");
+      done_read(status);
+      if (status[0] === status[1]) fail($sformatf("MBIST_STATUS %h after the start: BUSY and DONE alike", status));
+      if (status[1] === 1'b1) begin
+        done_seen = 1'b1;
+        if ((status[15:0] & 16'hff06) != (final_status[15:0] & 16'hff06)) begin
+          fail($sformatf("MBIST_STATUS %h at DONE, expected %h", status, final_status));
+        end
+      end
+      if (status[0] === 1'b1) busy_reads++;
+      if (status[2] === 1'b1) failed_seen = 1'b1;
+      if (status[2] === 1'b1 && status[1] !== 1'b1) failed_reads++;
+
+      back_to_back = 1'b1;
+      register_access(1'b0, MBIST_FAIL, '0, 0, '0, '0, failure);
+      if (failure != 0 && failure != record_word) begin
+        fail($sformatf("MBIST_FAIL %h, expected 0 or %h", failure, record_word));
+      end
+      if (done_seen && failure != record_word) begin
+        fail($sformatf("MBIST_FAIL %h after DONE, expected %h", failure, record_word));
+      end
+      reads += 2;
+    end
+    register_access(1'b0, MBIST_STATUS, '0, 0, final_status, 32'hffffffff, status);
+    if (!done_seen) fail("DONE never read while watching the test");
+    if (busy_reads == 0) fail("BUSY never read while watching the test");
+    if (failed_reads < needed) fail("no read saw FAILED before DONE");
+    if (trace) $display("watched %0d reads, %0d busy, %0d failed before DONE", reads, busy_reads, failed_reads);
   endtask
 
   // Register script
@@ -756,6 +934,71 @@ module honeyguide_dpd_tb;
           fields = $fscanf(reg_file, " %h %h %h %h", addr, refused_data, data, mask);
           register_access(1'b0, addr, '0, 0, started_err ? refused_data : data, mask, rdata);
         end
+        "readeither": begin
+          logic [31:0] other;
+          fields = $fscanf(reg_file, " %h %h %h %h", addr, data, other, mask);
+          register_access(1'b0, addr, '0, 0, '0, '0, rdata);
+          if (((rdata ^ data) & mask) != 0 && ((rdata ^ other) & mask) != 0) begin
+            fail($sformatf("read %h: %h, expected %h or %h under mask %h", addr, rdata, data, other, mask));
+          end
+        end
+        "teststart": begin
+          fields = $fscanf(reg_file, " %h %d", data, test_length);
+          start_access(1'b1, MBIST_START, data);
+          test_request = core_cycle;
+          test_segment = segment;
+          test_ended = 1'b0;
+          test_ack = -1;
+          test_done_read = -1;
+          first_dropped = -1;
+          finish_access(err, rdata, answered);
+          test_ack = core_cycle;
+          if (!answered) fail("start of a test cut by a configuration reset");
+          else if (err) fail($sformatf("start of a test with mask %h refused", data));
+          if (trace) $display("test start requested at core cycle %0d, acknowledged at %0d", test_request, test_ack);
+        end
+        "testdone": begin
+          fields = $fscanf(reg_file, " %d", count);
+          rdata = '0;
+          while (count > 0 && rdata[1] !== 1'b1) begin
+            register_access(1'b0, MBIST_STATUS, '0, 0, '0, '0, rdata);
+            done_read(rdata);
+            count--;
+          end
+          if (rdata[1] !== 1'b1) begin
+            fail("MBIST_STATUS never read DONE");
+          end else if (!test_ended) begin
+            if (!awaiting_done) fail("DONE read before the core stream reached the end of the test");
+            else if (corrections_held()) fail("corrections did not fall to zero at the end of the test");
+            end_test_segment(core_cycle, 1'b0);
+          end
+        end
+        // From the first cycle after a configuration reset a field may read 0.
+        // A read answered at the sixth clk_cfg edge after the release, five
+        // after the first that samples rst_cfg_n high, gives the core's status.
+        "cfgwindow": begin
+          int edge_number;
+          fields = $fscanf(reg_file, " %h %h", data, mask);
+          edge_number = 0;
+          while (edge_number < 8 && errors < MAX_ERRORS) begin
+            back_to_back = 1'b1;
+            register_access(1'b0, MBIST_STATUS, '0, 0, '0, '0, rdata);
+            edge_number = int'(cfg_cycle - cfg_release_cycle);
+            if (edge_number >= 6 && ((rdata ^ data) & mask) != 0) begin
+              fail($sformatf("MBIST_STATUS %h at clk_cfg edge %0d after the reset, expected %h", rdata, edge_number, data));
+            end else if ((rdata & ~data & mask) != 0) begin
+              fail($sformatf("MBIST_STATUS %h at clk_cfg edge %0d after the reset, expected %h or less", rdata,
+                edge_number, data));
+            end
+          end
+        end
+        "watch": begin
+          logic [31:0] final_status;
+          logic [31:0] record_word;
+          int needed;
+          fields = $fscanf(reg_file, " %h %h %d", final_status, record_word, needed);
+          watch_test(final_status, record_word, needed);
+        end
         "testmode": begin
           fields = $fscanf(reg_file, " %d", count);
           @(negedge clk_cfg);
@@ -839,7 +1082,9 @@ module honeyguide_dpd_tb;
       errors++;
       finish_run();
     end
-    fields = $fscanf(core_file, " %s %d %d", kind, watchdog_cycles, print_figures);
+    fields = $fscanf(core_file, " %s %d %d", kind, watchdog_cycles, count);
+    print_figures = count[0];
+    print_test_figures = count[1];
     if (fields != 3 || kind != "H") begin
       $display("ERROR: bad header in the core stream of %s", test_name);
       errors++;
@@ -892,6 +1137,12 @@ module honeyguide_dpd_tb;
       $display("FIGURE latency_min_cycles %0d", latency_min);
       $display("FIGURE latency_max_cycles %0d", latency_max);
       foreach (figure_names[k]) $display("FIGURE %s %0d", figure_names[k], figure_values[k]);
+    end
+    if (print_test_figures && !(cycles_measured && window_measured)) fail("no test had its length measured");
+    if (print_test_figures && errors == 0) begin
+      $display("FIGURE mbist_cycles %0d", measured_cycles);
+      $display("FIGURE mbist_start_ns %0d", longint'($ceil(measured_start_ns)));
+      $display("FIGURE mbist_done_ns %0d", longint'($floor(measured_done_ns)));
     end
     $display("%0d corrections checked, latency %0d to %0d cycles", corrections_seen, latency_min, latency_max);
     finish_run();
