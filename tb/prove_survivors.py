@@ -190,10 +190,10 @@ endmodule
 """
 
 ENGINE_BLACKBOXES = ["envelope_unit", "basis_term", "p_store", "rls_seed_table", "rls_complex_mac", "rls_round",
-                     "rls_matrix_update"]
-ENGINE_FILES = ["dpd_pkg.sv", "p_schedule_pkg.sv", "clock_gate.sv", "sram_256x64.sv", "rls_multiplier.sv",
-                "envelope_unit.sv", "basis_term.sv", "p_store.sv", "rls_seed_table.sv", "rls_complex_mac.sv",
-                "rls_round.sv", "rls_matrix_update.sv"]
+                     "rls_matrix_update", "mbist_collar"]
+ENGINE_FILES = ["dpd_pkg.sv", "p_schedule_pkg.sv", "clock_gate.sv", "mbist_collar.sv", "sram_256x64.sv",
+                "rls_multiplier.sv", "envelope_unit.sv", "basis_term.sv", "p_store.sv", "rls_seed_table.sv",
+                "rls_complex_mac.sv", "rls_round.sv", "rls_matrix_update.sv"]
 
 PROOFS = {
     "rls_multiplier": {
