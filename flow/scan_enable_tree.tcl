@@ -12,8 +12,10 @@ if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] g
 }
 
 # Sinks, through what buffers and inverters the timing-driven placement put in, which are removed.
-# Every sink must see an even number of inverters.
+# Synthesis drives a few gates from an inverted scan_en (the macro enables, which shift turns off);
+# those sinks are kept apart and get inverters of their own below.
 set items {}
+set inverted_items {}
 set removed {}
 set nets [list [list $root 0]]
 while {[llength $nets] > 0} {
@@ -30,15 +32,18 @@ while {[llength $nets] > 0} {
         lappend next [list [[$inst findITerm Y] getNet] $flip]
         continue
       }
-      if {$inverted} { error "scan_enable_tree: [$iterm getName] sees scan_en inverted" }
       lassign [$iterm getAvgXY] found x y
       if {!$found} { lassign [$inst getLocation] x y }
-      lappend items [list $x $y $iterm]
+      if {$inverted} {
+        lappend inverted_items [list $x $y $iterm]
+      } else {
+        lappend items [list $x $y $iterm]
+      }
     }
   }
   set nets $next
 }
-foreach item $items {
+foreach item [concat $items $inverted_items] {
   set iterm [lindex $item 2]
   $iterm disconnect
   $iterm connect $root
@@ -49,7 +54,7 @@ foreach inst $removed {
   odb::dbNet_destroy $net
 }
 puts "scan_enable_tree: [llength $removed] buffers and inverters of the placement removed"
-puts "scan_enable_tree: [llength $items] sinks"
+puts "scan_enable_tree: [llength $items] sinks, [llength $inverted_items] inverted"
 
 # Groups of at most limit items, as few as that allows, by cutting along the longer side of their box
 proc split_groups {items limit} {
@@ -73,6 +78,46 @@ proc split_groups {items limit} {
 # to BUFx2 in RVT and slow the edges at the scan enable pins.
 set core [$block getCoreArea]
 set tree_buffers {}
+
+# Inverted sinks: an inverter at the centroid of each pair, which then joins the tree as a sink. The
+# pairs keep each inverter beside its macro.
+proc place_at_centroid {inst group core} {
+  set master [$inst getMaster]
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $x $y]
+}
+
+set inverter_master [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+set index 0
+if {[llength $inverted_items] > 0} {
+  foreach group [split_groups $inverted_items 2] {
+    set inverter [odb::dbInst_create $block $inverter_master "scan_en_invert_$index"]
+    set net [odb::dbNet_create $block "scan_en_inverted_$index"]
+    [$inverter findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [place_at_centroid $inverter $group $core] x y
+    lappend tree_buffers $inverter
+    lappend items [list $x $y [$inverter findITerm A]]
+    incr index
+  }
+  puts "scan_enable_tree: $index inverters for the inverted sinks"
+}
+
 set level 0
 while {[llength $items] > [lindex $fanouts end]} {
   set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
