@@ -332,8 +332,8 @@ command in flight), as did the 15,488 cycles and the 300 cycles to ready after `
    * - M2
      - The bench may not reach inside the design, and the netlists name the macros apart from the RTL, so a fault cannot be planted from the bench. Fourteen fault cases would not fit in the twelve runs.
      - medium
-     - A fault option in the macros' simulation models, chosen by plusargs (instance key, address, bit, kind); one run plants a stuck bit in each macro in turn and a fault between two addresses.
-     - bench ``mbist_faults`` on the RTL and both netlists (sign-off bench and gatesim)
+     - A fault option in the macros' simulation models, chosen by plusargs (instance key, address, bit, kind). One run plants a stuck bit in each macro in turn; the faults between two addresses go into another run, since in the same macro they would hide the stuck bits.
+     - bench ``mbist_faults`` and ``mbist_rules`` on the RTL and both netlists (sign-off bench and gatesim)
    * - M3
      - A 15-bit record written at core edge T and taken by one synchronizer per bit at a ``clk_cfg`` edge near T reads macro 5, address 0x00 while the core holds 5, 0x3C.
      - medium
