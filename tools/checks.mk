@@ -110,7 +110,7 @@ check-util:
 	mkdir -p $(CHECK_DIR)
 	UTIL_DB=$(FLOORPLAN_ODB) UTIL_TARGET=$(UTIL_START_PCT) UTIL_TOLERANCE=$(UTIL_TOLERANCE) \
 	  $(LAYPNR) -threads 1 -exit scripts/check_util.tcl > $(CHECK_DIR)/util.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|  )" $(CHECK_DIR)/util.log || tail -5 $(CHECK_DIR)/util.log; test $$status -eq 0
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|  )" $(CHECK_DIR)/util.log || tail -5 $(CHECK_DIR)/util.log; test $$status -eq 0
 
 check-util-bad: $(FLOORPLAN_ODB)
 	mkdir -p $(CHECK_DIR)/bad
