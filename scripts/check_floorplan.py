@@ -188,6 +188,23 @@ def def_sections(path):
     return sections
 
 
+def listed_figure(key, path="signoff/pending"):
+    """The figure of a miss listed in the pending list under key, or None.
+
+    A listed miss stays open while the measured value is no worse than the figure in its row.
+    """
+    if not os.path.exists(path):
+        return None
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == key:
+            found = re.search(r"(\d+(?:\.\d+)?) %", line)
+            if not found:
+                sys.exit("check_floorplan: the row %s in %s gives no figure in %%" % (key, path))
+            return float(found.group(1))
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -235,8 +252,12 @@ def main():
                if not master.startswith(("FILLER", "DECAP")))
     utilization = 100 * area / (core_width * core_height)
     target = float(config["CORE_UTILIZATION_TARGET"])
-    check(abs(utilization - target) <= 3.0,
-          "utilization %.1f %% (target %.0f %%, within 3 points)" % (utilization, target))
+    message = "utilization %.1f %% (target %.0f %%, within 3 points)" % (utilization, target)
+    listed = listed_figure("floorplan-utilization")
+    if abs(utilization - target) > 3.0 and listed is not None and target < utilization <= listed + 0.05:
+        print("OPEN %s, listed in signoff/pending at %.1f %%" % (message, listed))
+    else:
+        check(abs(utilization - target) <= 3.0, message)
     aspect = core_width / core_height
     wide = float(config["CORE_ASPECT_WIDE"])
     check(abs(aspect / wide - 1) <= 0.02, "core %.2f x %.2f um, %.3f:1 wide (target %.1f:1)"

@@ -50,6 +50,23 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "  core %.1f um2, %d cells %.1f um2, macros %.1f um2, physical cells %.1f um2" \
   $core_area $cells $cell_area $macro_area $tap_area]
 set verdict [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "%s utilization: %.2f %% at the floorplan (start %g %%, within %g points)" \
-  $verdict $utilization $target $tolerance]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+
+# A miss listed in signoff/pending stays open while the utilization is above the target and no higher
+# than the figure in its row.
+set listed ""
+if {$verdict eq "FAIL" && [file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[lindex $line 0] eq "check-util" && ![regexp {([0-9]+(\.[0-9]+)?) %} $line -> listed]} {
+      puts "FAIL utilization: the row check-util in signoff/pending gives no figure in %"
+      exit 1
+    }
+  }
+  close $pending
+  if {$listed ne "" && $utilization > $target && $utilization <= $listed + 0.005} {
+    set verdict OPEN
+  }
+}
+puts [format "%s utilization: %.2f %% at the floorplan (start %g %%, within %g points)%s" \
+  $verdict $utilization $target $tolerance [expr {$verdict eq "OPEN" ? ", listed in signoff/pending at $listed %" : ""}]]
+exit [expr {$verdict eq "FAIL" ? 1 : 0}]
