@@ -56,7 +56,7 @@ MACRO_SETTINGS := MACRO_PLACEMENT_TCL MACRO_HALO_UM MACRO_ROWS_HALO_X MACRO_ROWS
 TAPCELL_SETTINGS := TAPCELL_TCL POST_TAPCELL_TCL SPARE_PITCH_UM SPARE_REACH_UM
 PDN_SETTINGS := PDN_TCL POST_PDN_TCL
 GLOBAL_PLACE_SETTINGS := SCAN_CHAINS_CORE SCAN_ENABLE_TCL SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS POST_GLOBAL_PLACE_SKIP_IO_TCL PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL
-DETAIL_PLACE_SETTINGS := POST_DETAIL_PLACE_TCL
+DETAIL_PLACE_SETTINGS := PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 GLOBAL_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT \
 	SKIP_INCREMENTAL_REPAIR
@@ -82,7 +82,7 @@ STITCH_KEY := $(call step_key,3_1_place_gp_skip_io,--after $(KEYS)/2_4_floorplan
 PINS_KEY := $(call step_key,3_2_place_iop,--after $(KEYS)/3_1_place_gp_skip_io.key)
 GLOBAL_PLACE_KEY := $(call step_key,3_3_place_gp,--after $(KEYS)/3_2_place_iop.key --files flow/port_buffers.tcl flow/scan_enable_tree.tcl)
 RESIZE_KEY := $(call step_key,3_4_place_resized,--after $(KEYS)/3_3_place_gp.key)
-DETAIL_PLACE_KEY := $(call step_key,3_5_place_dp,--after $(KEYS)/3_4_place_resized.key --files flow/placed_def.tcl \
+DETAIL_PLACE_KEY := $(call step_key,3_5_place_dp,--after $(KEYS)/3_4_place_resized.key --files flow/placed_repair.tcl flow/placed_def.tcl \
 	--settings $(DETAIL_PLACE_SETTINGS))
 CTS_KEY := $(call step_key,4_cts,--after $(KEYS)/3_5_place_dp.key --files flow/cts_setup.tcl flow/cts_repair.tcl \
 	--settings $(CTS_SETTINGS))
