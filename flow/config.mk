@@ -62,6 +62,7 @@ export SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_def.tcl
 
 # Clock tree

@@ -117,6 +117,35 @@ foreach inst $placed {
     [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $inputs $band]
 }
 
+# Collars
+# Each memory's self-test collar drives every macro input through its multiplexer and compares the read
+# data, so its registers are held to a region beside the macro's pin edge, half a channel deep, where
+# the placer would otherwise draw the sequencers towards the controller. Other cells may share it.
+set reach [expr {$channel / 2 - $halo}]
+set reach_dbu [expr {round($reach * $dbu)}]
+foreach inst $placed {
+  set wrapper [string range [$inst getName] 0 end-[string length ".u_macro"]]
+  set members {}
+  foreach cell [$block getInsts] {
+    if {[string first "$wrapper.u_collar." [$cell getName]] == 0} { lappend members $cell }
+  }
+  if {[llength $members] == 0} { error "macro_place: no collar registers beside [$inst getName]" }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] + $halo_dbu}]
+    set x1 [expr {$x0 + $reach_dbu}]
+  } else {
+    set x1 [expr {[$box xMin] - $halo_dbu}]
+    set x0 [expr {$x1 - $reach_dbu}]
+  }
+  set region [odb::dbRegion_create $block "collar_[string map {. _} $wrapper]"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+  foreach cell $members { $region addInst $cell }
+  puts [format "macro_place: %d collar registers of %s in %.2f x %.2f um" [llength $members] $wrapper $reach \
+    [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+}
+
 # Legality
 foreach inst $placed {
   set box [$inst getBBox]
