@@ -903,6 +903,28 @@ only the controller's clocks and the scan enable held across the two pulses.
 RTL freeze
 ----------
 
+The RTL of release 3.0 is frozen at commit ``cbfb52a``: release 2.2's reset
+values and the memory self-test. Synthesis with the unit borders kept
+(``make unit-cells``) gives 72,427 cells and 13,917 registers, against 69,299
+and 13,266 for the RTL of release 2.2 at ``a5f6e16`` by the same run, so the
+self-test adds 3,128 cells and 651 registers (4.5%).
+
+=====================================  ===========  ===========
+Unit                                   Cells added  Registers
+=====================================  ===========  ===========
+Capture bank collars (two)             1,227        184
+Matrix bank collars (four)             1,531        288
+Coefficient collar                     364          70
+Controller                             283          61
+Register interface                     95           39
+Core control, bridge and the rest      -372         9
+=====================================  ===========  ===========
+
+The last row is the net change of every other unit, whose synthesis moves by a
+few hundred cells when its neighbours change. With the self-test the cells
+and macros fill 55.7% of the fixed core at the floorplan, where the
+requirements start from 54% (`Floorplan and clocking`_).
+
 The RTL of release 2.0 is frozen at commit ``ae6e949``, the time-shared update
 engine. Release 1.1 was frozen at ``61e1ce3``. A later change needs a reason
 from a report, a review or a failing test, and gets its own record in
