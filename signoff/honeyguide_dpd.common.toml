@@ -170,7 +170,8 @@ reason = "in capture the reset pins are tester inputs with input delays, and tes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_bridge.ack_level", "u_core_bridge.cfg_rst_echo", "u_core_bridge.core_rst_flag", "u_core_control.core_ready", "u_core_control.sticky", "u_core_control.adapting", "u_core_control.active", "u_mbist_controller.started", "u_mbist_controller.done", "u_mbist_controller.failed", "u_reg_interface.cfg_rst_flag", "u_reg_interface.core_rst_echo", "u_reg_interface.req_level"]
-reason = "handshake levels, reset flags and status bits, each from one flop into a two-flop synchronizer"
+gated_by = ["u_mbist_controller.restart"]
+reason = "handshake levels, reset flags and status bits, each from one flop into a two-flop synchronizer; the core-side stages also clear with the rest of the core at the end of a memory self-test"
 
 [[crossing]]
 scheme = "qualified"
