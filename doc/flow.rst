@@ -96,6 +96,18 @@ fakeram_256x64       74           42 um       1.28 um
 
 Repair and the clock tree may place cells in the band. Only global placement keeps out of it.
 
+Memory collars
+~~~~~~~~~~~~~~
+
+From release 3.0 each memory wrapper holds a self-test collar, whose multiplexers drive every macro
+input and whose comparator reads every output. Left to itself the placer drew the collars' sequencers
+towards the self-test controller and the core: the coefficient collar's median register sat 111 um from
+its macro. ``macro_place.tcl`` therefore gives each collar a region beside its macro's pin edge, half a
+channel deep (8.92 um) and as tall as the macro, and puts the collar's registers in it. The region is
+inclusive, so other cells may share it, and the collar's gates follow their registers. Every collar
+register now lies within 10 um of its macro (``runs/mbist-3.0.rst``). The regions face each other across
+the capture and matrix channels without overlapping.
+
 Pins
 ----
 
@@ -297,6 +309,21 @@ The spares count as cells in the utilization of the floorplan (``make -f tools/c
 like any other logic, and the taps do not. They add 107.8 um2 to the 31,034 um2 core, and the figure
 goes from 53.89 % to 54.24 %, well within the point that the check allows.
 
+Release 3.0's self-test adds 465 um2 of cells, and cells and macros fill 55.74 % of the core at the
+floorplan. That is outside the point that the check allows, and the outline is held by the
+specification's die area, so the miss stands in ``signoff/pending`` with its figure. A 54 % start
+would need a die of about 33,600 um2.
+
+Setup repair before legalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing-driven global placement sizes and buffers as it spreads, but it leaves some weak drivers on
+long late wires. In the first build of release 3.0 with the collar regions, the placed design missed
+5 % of the period by 0.17 ps on the envelope unit's last partial-product stage, an ``AO32x1`` that
+drove a 9.2 fF wire with a 120 ps edge. ``placed_repair.tcl`` (``PRE_DETAIL_PLACE_TCL``) repairs setup
+on the placed design before legalization, which took the placed design from -48.8 ps to 0.0 ps and
+removed 1,276 of the placement's buffers.
+
 Build with the spares
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -365,6 +392,10 @@ an insertion delay of 154 to 1,139 ps at SS. ``scan_enable_tree.tcl``, sourced a
 * the buffers of one level are grouped in the same way into the level above, with a fanout of 16 and
   then 4 and 4, because the upper nets span a quarter of the die or more,
 * the port buffer drives the four top buffers.
+
+Synthesis drives the macro enables, which shift turns off, from an inverted ``scan_en``. Those 16
+sinks are kept apart, and each pair gets an ``INVx4`` at its centroid, which joins the tree as a sink,
+so every macro's enable has its own inverter beside it.
 
 ==========  ===============  =======  ======
 Level       Cell (LVT)       Fanout   Count
@@ -482,7 +513,9 @@ P block and the coefficient macro. The router's further rounds bring that to 17 
 Metal-only change of release 2.2
 --------------------------------
 
-Release 2.2 is release 2.1's routed layout with the new reset values of ``LAMBDA_N`` (6 to 8) and
+This section describes the build of release 2.2, which commit ``fb7903b`` keeps. Release 3.0 takes the
+reset values into its RTL, and the change's build left main with it. Release 2.2 is release 2.1's
+routed layout with the new reset values of ``LAMBDA_N`` (6 to 8) and
 ``LOOP_DELAY`` (4 to 6). The RTL, model and testbench of release 2.1 stay in the tree as they are, and
 the change is kept as patches in ``eco/eco1``. ``make eco`` copies the sources into
 ``build/honeyguide_dpd_eco1/src``, applies the patches there, synthesizes the patched RTL with the same

@@ -1,13 +1,12 @@
 Honeyguide-DPD integration notes
 ================================
 
-These notes describe release 2.2, the signed-off release: release 2.1's layout with a metal-only
-change that gives ``LAMBDA_N`` and ``LOOP_DELAY`` new reset values (``runs/eco1.rst``). Release 2.1
-(``2d66035``) was the signed-off release before it: release 2.0 with a scan capture mode in the
-sign-off, a designed scan enable tree and spare cells (``runs/release-2.1.rst``). Everything below
-holds for both releases except where the section Release 2.2 says otherwise, and the figures are
-those of release 2.1's release run, which release 2.2 keeps. Release 2.0 (``9c2de05``) was the
-signed-off release before 2.1, and its integration notes are this file at that commit.
+These notes describe release 3.0, the signed-off release: release 2.2's function with a memory
+self-test of the seven macros, and release 2.2's reset values in its RTL, on a new netlist, placement
+and route in the same outline with the same pins (``runs/mbist-3.0.rst``, ``runs/release-3.0.rst``).
+Where a figure below comes from an earlier release, it names that release's run. Release 2.2
+(``fb7903b``) was the signed-off release before it, and its integration notes are this file at that
+commit.
 
 Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
 153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
@@ -19,50 +18,63 @@ The function of every port is given in *Honeyguide-DPD interface* (section Ports
 behind it in *Honeyguide-DPD specification*. Each figure below names the run that made it, by its
 record in ``runs/`` and its commit.
 
-Release 2.2
+Release 3.0
 -----------
 
-Two reset values change, and nothing else that the SoC can see from the ports or the registers:
+The SoC sees three changes:
 
-==============  ========  ===========  ===========
-Register        Field     Release 2.1  Release 2.2
-==============  ========  ===========  ===========
-``ADAPT_CFG``   LAMBDA_N  6            8
-``LOOP_DELAY``  bits 7:0  4            6
-==============  ========  ===========  ===========
+* Three registers run the memory self-test (``MBIST_START``, ``MBIST_STATUS``, ``MBIST_FAIL``), and
+  ``STATUS.CORE_READY`` is 0 while a test runs and during the initialization after it (see Memory
+  self-test).
+* ``LAMBDA_N`` and ``LOOP_DELAY`` reset to 8 and 6, as in release 2.2. Release 2.1 reset them to 6
+  and 4, so software that must run on both writes both fields before its first commit.
+* The netlist, placement and route are new. The outline, the pins and their places, the macro places,
+  the supply pins and the spare grid are those of release 2.2, so the LEF has the same pins and
+  shapes. The views' arcs move by the new layout's timing (see Views).
 
-The configuration registers read the new values after a configuration reset, and the core's pending
-and active settings take them after a core reset (specification, Settings). ``ADAPT_CFG`` reads 0x20
-after reset in release 2.2 and 0x18 in release 2.1. Software that must run on both writes both fields
-before its first commit.
+Memory self-test
+----------------
 
-The cells, their places, the pins, the outline, the clock tree and the power grid are those of release
-2.1. Twelve spare gates and one spare buffer are rewired, and 43 nets are routed again on M1 to M4, so
-the masks M1 to M4 and V1 to V3 change and every mask from V4 up is the same.
+The self-test writes and reads every word of the selected macros at speed, with March C- on a solid
+and on a checkerboard background (specification, Memory self-test). The same register sequence serves
+production test and a power-on test by software. It runs in functional mode, so ``test_mode`` and
+``scan_en`` stay at 0 and both clocks run at their functional rates.
 
-===========================  ==================================================================
-View                         Release 2.2 against release 2.1
-===========================  ==================================================================
-``honeyguide_dpd.lef``       identical, byte for byte
-``honeyguide_dpd_ss.lib``    the same pins and arcs; every value within 0.7 ps
-``honeyguide_dpd_ff.lib``    the same pins and arcs; every value within 0.4 ps
-``honeyguide_dpd.v``         13 spare cells rewired, 13 new nets named ``eco1_*``
-``honeyguide_dpd.spef``      the 43 rerouted nets, and the coupling of their neighbours
-``honeyguide_dpd.sdc``       the same budgets, tied to other port registers' clock pins [1]
-``honeyguide_dpd.gds``       M1 to M4 and V1 to V3
-===========================  ==================================================================
+The sequence:
 
-[1] The budgets are tied to the register nearest the mean clock arrival, which moved by a fraction of
-a picosecond: ``u_core_bridge.cfg_rst_echo`` for ``clk_core`` and ``u_reg_interface.settings[75]`` for
-``clk_cfg``, whose arrivals lie within 0.5 ps of release 2.1's references at SS and FF.
+1. Wait until ``STATUS.CORE_READY`` is 1, and stop adaptation (``ADAPT`` 0, committed, and
+   ``STATUS.ADAPTING`` 0). The test is refused while either is not so.
+2. Write the macro mask to ``MBIST_START``, 0x7f for all seven. ``reg_err`` means the test did not
+   start.
+3. Poll ``MBIST_STATUS`` until ``DONE`` is 1. A test of all seven macros takes 15,488 ``clk_core``
+   cycles (12.6 us) from the start; one of the coefficient macro alone takes 1,376.
+4. ``PASS`` gives one bit per macro. A macro whose bit is 0 failed, and ``MBIST_FAIL`` gives the first
+   failing read: the macro, the word address, the march element and the background.
+5. Wait until ``STATUS.CORE_READY`` is 1 again, 300 cycles (0.25 us) after the end, then load the
+   coefficients and commit the settings, as after a core reset.
 
-No register tells the two releases apart: ``ID`` reads 0x48474450 in both. The SoC tells them by
-their files. The netlist of release 2.2 has the nets ``eco1_*``, and in it ``spare_c4_r2_buf_0`` drives
-the net ``eco1__023380__buffered``, while in release 2.1 every spare output is open. The DEF of release
-2.2 has SHA-256 ``9af504548498df7e...`` and that of release 2.1 ``f60be7f2875448ca...``. The GDS
-writer stamps the time of each run into the library and cell headers, so a GDS is compared with those
-dates set to zero (``scripts/gds_digest.py``): ``b4e3c9ecdafd87f1...`` for release 2.2 and
-``0b843eff390ac026...`` for release 2.1. The full digests are in ``runs/eco1.rst``.
+The test destroys the contents of the macros that it selects, and its end resets the whole core as a
+core reset does, whatever the mask: coefficients, matrices, captures, the active and pending
+settings, the sticky flags, ``UPDATE_MAX`` and the window count are lost. The configuration registers
+keep their values, so a commit afterwards sends the values written before the test. ``MBIST_STATUS``
+and the record hold until the next accepted start or a core reset.
+
+A start may come during traffic. From the edge that takes it, strobes and ``obs_valid`` are ignored
+and set no flag. The samples accepted before it still leave with their corrections 64 cycles after
+their strobes, the last at most 64 cycles after the start. The collars take the macros 80 cycles after
+the start. ``tx_corr_valid`` then stays low, the correction outputs hold their last values and are 0
+from the end of the test, and core accesses and commits complete with ``reg_err``. The SoC should
+therefore hold the transmit path quiet, or ignore the block's corrections, from the start until it
+has sent new strobes after the core is ready again.
+
+A configuration reset during a test leaves the test running, and its result is read once the reset
+has ended. A start whose ``reg_ack`` the reset cut off may or may not have been taken, so software
+starts the test again. A core reset abandons the test and clears its status.
+
+With every macro switching at once within its group, the test draws 56.1 mW by the sign-off's power
+analysis, against the workload's figure below, and the block's static drop is 0.83% on VDD and 0.69%
+on VSS (5.84 and 4.83 mV, both beside the coefficient macro), within the block's 1.5% share
+(``runs/release-3.0.rst``).
 
 Pins
 ----
@@ -144,14 +156,16 @@ each SRAM its Liberty power plus the 2.5, 2 or 1 mW that the specification assum
 The specification's limit of 3% static drop covers both levels, because the drop of the SoC's grid
 down to the feed points adds to the block's own. The block takes at most half of it on each rail.
 
-====  ===============================  ===========================  =============================
-Rail  Block, at ideal feed points      Left for the SoC's grid      Run
-====  ===============================  ===========================  =============================
-VDD   1.01% (7.09 mV)                  1.99% (about 13.9 mV)        ``runs/release-2.1.rst``
-VSS   0.70% (4.89 mV)                  2.30% (about 16.1 mV)        ``runs/release-2.1.rst``
-====  ===============================  ===========================  =============================
+====  =====================  ===================  ===========================  ==========================
+Rail  Block, workload        Block, self-test     Left for the SoC's grid      Run
+====  =====================  ===================  ===========================  ==========================
+VDD   0.91% (6.35 mV)        0.83% (5.84 mV)      2.09% (about 14.6 mV)        ``runs/release-3.0.rst``
+VSS   0.70% (4.89 mV)        0.69% (4.83 mV)      2.30% (about 16.1 mV)        ``runs/release-3.0.rst``
+====  =====================  ===================  ===========================  ==========================
 
-Release 2.0 read 1.05% on VDD and 0.70% on VSS, release 1.1 1.19% and 0.65%, the first pass of release 2.0, with half the
+The self-test column is the same analysis with the activity of the bench's full-pass run between the
+start and the end of the test (``signoff/honeyguide_dpd_mbist.toml``). Both worst nodes lie beside the
+coefficient macro. Release 2.1 and 2.2 read 1.01% on VDD and 0.70% on VSS, release 2.0 1.05% on VDD and 0.70% on VSS, release 1.1 1.19% and 0.65%, the first pass of release 2.0, with half the
 feed points, 1.35% and 0.81%, and the grid of ``runs/grid-2.0.rst``, with its straps 0.13 um off the
 feed rows, 1.02% and 0.71%. The SoC's grid must bring each rail to all of its feed
 points within that share while the block draws about 93 mA (see Power).
@@ -218,14 +232,17 @@ balance should be made with both Liberty views and not with one number.
 The first table gives the mean clock arrival at the port registers of each clock, which the sign-off's
 clock check reports and from which the budgets count. The second gives the clock-tree arcs of the
 Liberty views, the earliest and latest arrival at any register, for a clock pin driven with a 0 ps
-transition. Both are from the release run (``runs/release-2.1.rst``). Release 2.0 gave 199.5 ps and
-148.3 ps at SS, and release 1.1 309.9 ps for ``clk_core`` by another measure.
+transition. The first is from the recorded sign-off of release 3.0 (``runs/release-3.0.rst``) and the
+second from release 2.1's release run (``runs/release-2.1.rst``), since the arcs of release 3.0's
+views were checked against its timing (``make check-views``) but not tabulated here. Release 2.1 gave
+202.7 ps and 134.1 ps at SS, release 2.0 199.5 ps and 148.3 ps, and release 1.1 309.9 ps for
+``clk_core`` by another measure.
 
 ==========  ==========  ========  ========
 Clock       SS          TT        FF
 ==========  ==========  ========  ========
-clk_core    202.7 ps    153.8 ps  127.5 ps
-clk_cfg     134.1 ps    100.2 ps  81.3 ps
+clk_core    194.7 ps    146.9 ps  121.2 ps
+clk_cfg     127.0 ps    94.4 ps   76.3 ps
 ==========  ==========  ========  ========
 
 ==========  =====================  =====================
@@ -235,8 +252,9 @@ clk_core    181.0 to 241.3 ps      112.6 to 152.0 ps
 clk_cfg     120.2 to 137.8 ps      72.6 to 87.5 ps
 ==========  =====================  =====================
 
-Every port register sits within 8.9 ps of the mean arrival of its clock at every corner (the limit
-is 5% of the period, 40.7 ps; release 2.0: 9.5 ps at SS).
+Every port register sits within 9.2 ps of the mean arrival of its clock at every corner in
+functional mode (the limit is 5% of the period, 40.7 ps; release 2.1: 8.9 ps, release 2.0: 9.5 ps at
+SS).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
 output delay that the SoC may use from the common edge. The minimum is 0 ps in every case, so an
@@ -321,21 +339,21 @@ have an asynchronous set and are left off the chains.
 ==========================  ==============  =========  ==========
 Chains                      Shift clock     Flops      Inverting
 ==========================  ==============  =========  ==========
-0 to 3 and 5 to 9           ``clk_core``    1,158      no
-4                           ``clk_core``    1,161      yes
-10                          ``clk_core``    1,159      yes
-11                          ``clk_cfg``     520        no
+0, 3 and 7                  ``clk_core``    1,213      yes
+1, 2, 4, 6 and 8 to 10      ``clk_core``    1,214      no
+5                           ``clk_core``    1,217      yes
+11                          ``clk_cfg``     559        yes
 ==========================  ==============  =========  ==========
 
-The lengths are those of the release run, as the own scan check traced and shifted them on its final
-netlist (release 2.0 had the chain of 1,161 flops at index 5). The 132 spare flops are on no chain.
+The lengths are those of release 3.0, as the own scan check traced and shifted them on its final
+netlist. The 132 spare flops are on no chain.
 The scan flops have only a ``QN`` output, so the data inverts at every flop and
 a chain of odd length inverts from ``scan_in`` to ``scan_out``.
 
 The tester shifts at 100 MHz on both clock pins, with ``scan_en`` and ``test_mode`` at 1. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``test_mode`` lets each reset pin act
 on the logic directly instead of through its synchronizer. In functional mode the SoC must tie both to
-0. The longest chain takes 11.6 us to load (release 1.1: 15.2 us).
+0. The longest chain takes 12.2 us to load (release 1.1: 15.2 us).
 
 A capture cycle keeps ``test_mode`` at 1. The tester lowers ``scan_en`` after the last shift edge,
 applies the functional inputs and the resets, and pulses one clock pin once. It holds the other clock
@@ -352,15 +370,17 @@ must meet these budgets at the block's pins, counted from the mean clock arrival
 
 Capture is constrained by ``constraints/capture.sdc`` and shift by ``constraints/shift.sdc``, which the
 SoC's test timing should read with the block's views. At-speed capture is not constrained
-(specification, Test modes). In the release run capture met setup with +562.4 ps at SS and hold
-with +11.4 ps at FF, the same worst endpoints as the other modes. The enable's own paths kept
-+5,311 ps of setup at SS and +91.6 ps of hold at FF, and the reset pins +4,744 ps of setup through the
-bypass and +32.6 ps of removal at the synchronizer stages (FF).
+(specification, Test modes). In release 3.0 capture met setup with +507.7 ps at SS and hold with
++11.3 ps at FF, the same worst endpoints as shift (``runs/release-3.0.rst``).
 
-``scan_en`` reaches its 13,317 pins through a tree of its own, 904 buffers in four levels from the
-port buffer (``doc/flow.rst``, Scan enable tree), and two that the design repair added on long upper
-nets. From the pin to the SE pins it takes 232 to 348 ps at SS and 128 to 211 ps at FF, with a worst
-edge of 123 ps at SS, in the release build (``runs/release-2.1.rst``).
+``scan_en`` reaches its 13,986 pins (13,913 SE pins, 57 clock gates and 16 gates that hold the macro
+enables off in shift) through a tree of its own: 874 ``BUFx4``, 55 ``BUFx8`` and 18 ``BUFx12f`` by
+place from the port buffer (``doc/flow.rst``, Scan enable tree), an ``INVx4`` beside each macro for the
+macro enables, and 17 buffers that the design repair added on long nets. From the pin it takes 241 to
+544 ps at SS and 130 to 281 ps at FF, the latest at capture bank 1's enable through its inverter, with
+a worst edge of 207 ps at SS at a collar flop of matrix bank 0 (``make scan-enable-report`` on the
+release build). Release 2.1 took 232 to 348 ps with a worst edge of 123 ps; the collar regions crowd
+the leaves beside the macros.
 
 Spare cells
 -----------
@@ -384,12 +404,10 @@ leakage and the LEF's obstructions, which already cover the whole block.
 Views
 -----
 
-``make final`` writes release 2.1's GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes
-its other views into ``build/honeyguide_dpd/views``, both from the same routed database. ``make eco``
-writes release 2.2's into ``build/honeyguide_dpd_eco1/final`` and ``build/honeyguide_dpd_eco1/views``
-in the same way. The set handed over is that of release 2.2, built by ``make`` in the release run's
-clone, on which ``make check-views-eco`` passed (``runs/eco1.rst``). The views cover the functional
-mode; the test modes are given by
+``make final`` writes the GDS into ``build/honeyguide_dpd/final`` and ``make views`` writes the other
+views into ``build/honeyguide_dpd/views``, both from the same routed database. The set handed over is
+that of release 3.0, built by ``make`` in the release run's clone, on which ``make check-views``
+passed (``runs/release-3.0.rst``). The views cover the functional mode; the test modes are given by
 ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
 
 ==========================  ==========================  ===============================================
@@ -417,7 +435,7 @@ The timing models carry each clock tree as arcs on its clock pin, so the SoC mus
 propagated clocks. With ideal clocks OpenSTA drops those arcs, and every port check moves by the
 insertion delay. The models' setup and hold values already hold the block's 5% OCV, but their
 clock-to-output arcs do not, so the SoC applies its own cell-delay derate to them. ``make check-views``
-(``make check-views-eco`` for release 2.2) compares the models with the block's own timing at both
+compares the models with the block's own timing at both
 corners, within 3 ps.
 
 Power
@@ -426,19 +444,22 @@ Power
 The power comes from the testbench's sustained workload run, both bands flowing and the engine
 adapting, at TT.
 
-=============================  ==========  ==========  ==========
-Figure                         2.1         2.0         1.1
-=============================  ==========  ==========  ==========
-Total                          65.3 mW     65.6 mW     66.8 mW
-SRAM macros (estimate)         41.4 mW     41.4 mW     41.4 mW
-Registers                      10.6 mW     10.5 mW     11.4 mW
-Combinational cells            9.2 mW      9.3 mW      9.1 mW
-Clock network                  4.1 mW      4.4 mW      4.9 mW
-Leakage, within the above      1.1 mW      1.1 mW      1.1 mW
-=============================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==========  ==========
+Figure                         3.0         3.0 test    2.1         2.0         1.1
+=============================  ==========  ==========  ==========  ==========  ==========
+Total                          65.9 mW     56.1 mW     65.3 mW     65.6 mW     66.8 mW
+SRAM macros (estimate)         41.4 mW     41.6 mW     41.4 mW     41.4 mW     41.4 mW
+Registers                      11.5 mW     8.2 mW      10.6 mW     10.5 mW     11.4 mW
+Combinational cells            8.6 mW      2.5 mW      9.2 mW      9.3 mW      9.1 mW
+Clock network                  4.5 mW      3.9 mW      4.1 mW      4.4 mW      4.9 mW
+Leakage, within the above      1.0 mW      1.1 mW      1.1 mW      1.1 mW      1.1 mW
+=============================  ==========  ==========  ==========  ==========  ==========
 
-The 2.1 and 2.0 columns are from the release runs (``runs/release-2.1.rst``, ``runs/release-2.0.rst``)
-and the 1.1 column from ``2f1ac53``. The spares add only their leakage, since their inputs are tied. The time-shared engine has a quarter fewer registers, but the register power fell by only
+The 3.0 columns are from the recorded sign-off of release 3.0 (``runs/release-3.0.rst``), the second
+over the memory self-test alone. The 2.1 and 2.0 columns are from the release runs
+(``runs/release-2.1.rst``, ``runs/release-2.0.rst``) and the 1.1 column from ``2f1ac53``. Release 2.2
+is release 2.1's layout and has its figures. The self-test draws less than the workload, because the
+macros' power is mostly their clock and the datapath is idle while it runs. The spares add only their leakage, since their inputs are tied. The time-shared engine has a quarter fewer registers, but the register power fell by only
 8%, most likely because the engine's registers switch only while it iterates, and the new engine
 iterates for a third of each 1,000 cycles where the old one did for a fifth. The SRAMs, which did not
 change, draw most of the power.
@@ -450,15 +471,17 @@ in all), and the static drop analysis uses the same figures.
 Known limits
 ------------
 
-* Setup at SS keeps +34.3 ps and hold at FF +11.4 ps in release 2.2 (``runs/eco1.rst``), +35.4 ps
+* Setup at SS keeps +32.4 ps and hold at FF +11.3 ps in release 3.0 (``runs/release-3.0.rst``), +34.3
+  ps and +11.4 ps in release 2.2 (``runs/eco1.rst``), +35.4 ps
   and +11.4 ps in release 2.1 (``runs/release-2.1.rst``), against +40.4 ps and +11.3 ps in release 2.0
   and +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse
   than the block alone, so the SoC should not spend that margin.
 * Every figure that passes an SRAM rests on the typical-only SRAM models and is an estimate (see
   Views).
 * The block's drop figures hold for the SoC's M8 straps at the assumed offsets only (see Supply).
-* At-speed capture is not constrained, and there is no memory test. The SRAMs are reached only
-  through the functional paths.
+* At-speed capture is not constrained. The memory self-test runs March C- at speed, which finds
+  stuck-at, transition and coupling faults between words, but no retention or address-decoder delay
+  fault.
 * The block runs one kernel lane, so it has seven SRAM macros instead of eight. With the time-shared
-  engine it synthesizes to about 69,000 cells, against the first estimate of 50,000 (specification,
+  engine and the self-test it synthesizes to about 72,400 cells, against the first estimate of 50,000 (specification,
   Size).
