@@ -45,39 +45,9 @@ specification's outline goal of release 2.0, at most 32,600 um2 (release 1.1: 41
 This is larger than the 190 x 136 um of the plan, because the netlist holds about twice the
 7,800 um2 of cells that the plan assumed.
 
-The die is the core plus 2.16 um on the west, south and east sides. The margin holds the pins at the
-die edge and gives their wires room to turn into the core. It is a whole number of rows and tracks too,
-so the core keeps the same alignment inside the die.
-
-Outline
-~~~~~~~
-
-Until release 2.2 the core kept the same 2.16 um margin on the north side too, where there is no pin.
-Release 3.0's self-test grew the cells at the floorplan to 11,448 um2 with the spares, so cells and
-macros filled 55.74 % of the 208.224 x 149.040 um core, outside the point that the starting
-utilization allows, and the specification's ``die_area_um2`` of at most 32,600 um2 holds the die.
-Since release 3.0 the core takes in the north margin (``CORE_MARGIN_NORTH_UM`` 0), so the same die holds
-a taller core:
-
-=========================  =============================================================
-Quantity                   Release 3.0
-=========================  =============================================================
-Core                       208.224 x 151.200 um, 31,483 um2 (release 2.2: 208.224 x 149.040)
-Margins                    2.16 um west, south and east; none north
-Die                        212.544 x 153.360 um, 32,596 um2, as release 2.0
-Aspect                     1.377 to 1 for the core, 1.386 to 1 for the die
-Starting utilization       54.95 % (with 55.74 % in the old core)
-=========================  =============================================================
-
-The extra 2.16 um is 8 rows, so the core keeps its alignment to rows and tracks. Every macro is placed from
-the north edge of the core, directly or below its neighbour, so all seven moved 2.16 um north with it
-and keep their distances to each other and to the west and east edges. The west and east pin stretches still
-count from 2.16 um below the die's top, so every signal pin keeps release 2.0's place, and only the
-supply pins on the M7 straps grew with the straps to the north edge. The spare grid keeps its 11 x 10
-steps over the taller core (section Spare cells). The south ends of the M7 straps, which place the
-drop analysis's nodes, did not move, and the floorplan check finds every feed node 144 nm inside its
-box on both rails as before. The choice and its figures are in ``runs/mbist-3.0.rst``, section
-Outline.
+The die is the core plus 2.16 um on every side. The margin holds the pins at the die edge and gives
+their wires room to turn into the core. It is a whole number of rows and tracks too, so the core keeps
+the same alignment inside the die.
 
 Macros
 ------
@@ -289,10 +259,10 @@ edges:
 =======================  ==============================================================
 Quantity                 Value
 =======================  ==============================================================
-Steps                    208.224 / 11 = 18.929 um in x, 151.200 / 10 = 15.120 um in y (release 2.2: 14.904)
+Steps                    208.224 / 11 = 18.929 um in x, 149.040 / 10 = 14.904 um in y
 Clusters                 every other point of 12 x 11: 66, six in each grid row
-Reach in the open core   (18.929 + 15.120) / 2 = 17.02 um (release 2.2: 16.92)
-Reach beside the macros  19.33 um, measured on the placed layout (release 2.2: 19.20)
+Reach in the open core   (18.929 + 14.904) / 2 = 16.92 um
+Reach beside the macros  19.20 um, measured on the placed layout
 =======================  ==============================================================
 
 The open-core reach leaves 3 um for the grid points that fall on a macro, its halo or the hold buffer
@@ -339,10 +309,10 @@ The spares count as cells in the utilization of the floorplan (``make -f tools/c
 like any other logic, and the taps do not. They add 107.8 um2 to the 31,034 um2 core, and the figure
 goes from 53.89 % to 54.24 %, well within the point that the check allows.
 
-Release 3.0's self-test adds 465 um2 of cells. In release 2.2's core, cells and macros would fill
-55.74 % at the floorplan, outside the point that the check allows. With the north margin taken into
-the core (section Outline) they fill 54.95 % of the same die, and the floorplan check reads 55.4 %
-after the placement's repair.
+Release 3.0's self-test adds 465 um2 of cells, and cells and macros fill 55.74 % of the core at the
+floorplan. That is outside the point that the check allows, and the outline is held by the
+specification's die area, so the miss stands in ``signoff/pending`` with its figure. A 54 % start
+would need a die of about 33,600 um2.
 
 Setup repair before legalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

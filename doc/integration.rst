@@ -9,7 +9,7 @@ Where a figure below comes from an earlier release, it names that release's run.
 commit.
 
 Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
-153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 151.200 um (release 2.2: 208.224 x 149.040 um), and it runs from
+153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
 one supply pair, VDD and VSS, at 0.7 V nominal. The SoC places two instances, one for each transmit
 chain, and they share nothing but the SoC's grid. Each has its own clocks, resets, register port and
 scan ports, takes the carriers of its own chain and returns the corrections to it.
@@ -211,9 +211,7 @@ Placement rules
        SoC's rows end in their own end caps and leaves the pin wires room to turn.
    * - Pins reached from outside, on the pin's layer
      - Every pin sits on the outline on its own layer (M4 west and east, M5 south), and the block's
-       2.16 um margin inside the west, south and east edges belongs to the block. Since release 3.0
-       the block's rows reach its north edge, which has no pin, and the SoC keeps its cells 1.08 um
-       from that edge as from the others.
+       2.16 um margin around the core belongs to the block.
 
 Clocks and port budgets
 -----------------------

@@ -2,9 +2,8 @@ Memory self-test, release 3.0
 =============================
 
 Release 3.0 adds the memory self-test of the seven macros and takes release 2.2's reset values into the
-RTL. These runs took the new netlist through the layout of release 2.0's outline, with the same pins.
-Builds A to C kept release 2.0's core; build D, the release, takes the die's north margin into the
-core (section Outline), which moved every macro 2.16 um north. The flow's figures are those of its own reports at four threads.
+RTL. These runs took the new netlist through the layout of release 2.0's outline, with the same pins,
+macro places and spare grid. The flow's figures are those of its own reports at four threads.
 
 Specification and review
 ------------------------
@@ -45,19 +44,19 @@ Without a placement rule (build A) the collars' registers went towards the contr
 The coefficient collar's median register sat 111 um from its macro, and the east matrix banks' 55 um,
 against about 6 um for the capture banks, whose controller lies close. A region half a channel deep
 (8.92 um) beside each macro's pin edge now holds each collar's registers, and other cells may share it
-(build B). Every collar register then lies within 10 um of its macro, in build D too:
+(build B). Every collar register then lies within 10 um of its macro:
 
-=====================  =================  =================  =================
-Collar                 A: median / max    B: median / max    D: median / max
-=====================  =================  =================  =================
-capture bank 0         5.3 / 13.8 um      3.6 / 8.6 um       3.6 / 8.6 um
-capture bank 1         6.6 / 13.0 um      5.7 / 10.0 um      4.9 / 10.0 um
-coefficients           110.7 / 128.8 um   7.9 / 8.7 um       7.9 / 8.7 um
-matrix bank 0          21.6 / 47.2 um     3.6 / 8.6 um       3.7 / 8.6 um
-matrix bank 1          55.3 / 115.6 um    8.6 / 9.9 um       9.3 / 9.9 um
-matrix bank 2          19.4 / 50.7 um     4.7 / 8.6 um       4.5 / 8.6 um
-matrix bank 3          57.0 / 87.6 um     6.9 / 9.9 um       6.9 / 9.9 um
-=====================  =================  =================  =================
+=====================  =================  =================
+Collar                 A: median / max    B: median / max
+=====================  =================  =================
+capture bank 0         5.3 / 13.8 um      3.6 / 8.6 um
+capture bank 1         6.6 / 13.0 um      5.7 / 10.0 um
+coefficients           110.7 / 128.8 um   7.9 / 8.7 um
+matrix bank 0          21.6 / 47.2 um     3.6 / 8.6 um
+matrix bank 1          55.3 / 115.6 um    8.6 / 9.9 um
+matrix bank 2          19.4 / 50.7 um     4.7 / 8.6 um
+matrix bank 3          57.0 / 87.6 um     6.9 / 9.9 um
+=====================  =================  =================
 
 Placed timing with the regions was -40.86 ps, 0.17 ps outside the 5% of the period that the placed
 design must reach. The worst path was not the self-test's: the envelope unit's last partial-product
@@ -74,7 +73,6 @@ Build  Change                                  Placed          Before repair   F
 A      self-test, no collar regions            -70.1 / -6.07   n/a             +32.3 / +12.1   16.9%
 B      collar regions                          -40.9 / -0.10   -48.8 / -0.18   +32.2 / +12.1   13.9%
 C      regions and repair before legalization  0.0 / 0         -48.8 / -0.18   +32.6 / +12.1   12.7%
-D      C with the north margin in the core     0.0 / 0         not kept        +33.3 / +12.1   13.3%
 =====  ======================================  ==============  ==============  ==============  =====
 
 The regions crowd the channels beside the pin edges. After the tree, the global router reports 136
@@ -84,39 +82,12 @@ the hold-buffer bands, and the detailed router finishes with no violation in eac
 Utilization
 -----------
 
-The self-test adds 465 um2 of cells at the floorplan, so in builds A to C cells and macros filled
-55.74% of release 2.0's core, against the requirements' 54% start within the one point that grid steps
-explain. After global placement the floorplan check read 57.5%, against 54% within three points, and
-56.2% after the repair of build C. The outline is held by the specification's ``die_area_um2`` of
-32,600 um2; a 54% start in a core with 2.16 um on every side would need a die of about 33,600 um2. Both
-misses were listed in ``signoff/pending`` with their figures.
-
-Outline
--------
-
-The die's 2.16 um margin holds the pins and gives their wires room to turn, but the north edge has no
-pin. Build D takes that margin into the core (``CORE_MARGIN_NORTH_UM`` 0, ``ace49b4``): the core grows
-from 208.224 x 149.040 um to 208.224 x 151.200 um (8 rows), the die stays 212.544 x 153.360 um
-(32,596 um2), and the core's aspect goes from 1.397 to 1.377 to 1, within the floorplan check's 2%.
-
-=====================================  ==================  ==================
-Figure                                 Build C             Build D
-=====================================  ==================  ==================
-Utilization at the floorplan           55.74 %             54.95 %
-Utilization after placement (check)    56.2 %              55.4 %
-Placed WNS / TNS (ps / ns)             0.0 / 0             0.0 / 0
-Final setup / hold in the flow (ps)    +32.6 / +12.1       +33.3 / +12.1
-Spares: farthest row site              19.20 um            19.33 um
-Feed nodes inside their boxes          144 nm, both rails  144 nm, both rails
-=====================================  ==================  ==================
-
-Every macro is placed from the core's north edge, so all seven moved 2.16 um north, as one group. The
-first trial of D spread the west and east pins from the new core top, which moved them; the pin
-stretches now count from 2.16 um below the die's top, and every one of the 274 signal pins has the same
-place, layer and shape in build D's final DEF as in build C's. Only the supply pins on the M7 straps
-are longer, since the straps reach the north edge. The spare grid keeps 11 x 10 steps, now 15.12 um
-apart in y. The south ends of the M7 straps did not move, so the feed points and the drop analysis's
-nodes are those of release 2.0. The two rows left ``signoff/pending`` with this build.
+The self-test adds 465 um2 of cells at the floorplan, so cells and macros now fill 55.74% of the fixed
+core, against the requirements' 54% start within the one point that grid steps explain. After global
+placement the floorplan check reads 57.5%, against 54% within three points, and 56.2% after the
+repair of build C. The outline is held by the specification's ``die_area_um2`` of 32,600 um2; a 54%
+start would need a die of about 33,600 um2. Both misses stand in ``signoff/pending`` with their
+figures, and the two checks keep a listed miss open only while the figure holds.
 
 Macro timing
 ------------
@@ -126,23 +97,20 @@ with the flow's parasitics. Release 2.2's figures come from the same script on i
 "Into" is the collar's multiplexer and every path through it, "out of" the functional output
 registers and the collar's comparator.
 
-=====================  ==========================  ==========================
-Macro                  Into, 2.2 / C / D (ps)      Out of, 2.2 / C / D (ps)
-=====================  ==========================  ==========================
-capture bank 0         185.5 / 66.4 / 134.2        439.7 / 223.1 / 224.2
-capture bank 1         202.9 / 44.3 / 156.5        444.1 / 155.4 / 182.9
-coefficients           130.2 / 79.6 / 128.4        361.7 / 210.1 / 202.5
-matrix bank 0          414.2 / 164.3 / 175.7       453.9 / 119.4 / 97.6
-matrix bank 1          491.6 / 170.1 / 56.4        447.2 / 146.5 / 80.5
-matrix bank 2          394.1 / 163.4 / 126.6       440.4 / 186.6 / 137.9
-matrix bank 3          480.0 / 180.9 / 33.3        451.4 / 280.8 / 255.4
-=====================  ==========================  ==========================
+=====================  ==================  ==================
+Macro                  Into, 2.2 / 3.0     Out of, 2.2 / 3.0
+=====================  ==================  ==================
+capture bank 0         185.5 / 66.4 ps     439.7 / 223.1 ps
+capture bank 1         202.9 / 44.3 ps     444.1 / 155.4 ps
+coefficients           130.2 / 79.6 ps     361.7 / 210.1 ps
+matrix bank 0          414.2 / 164.3 ps    453.9 / 119.4 ps
+matrix bank 1          491.6 / 170.1 ps    447.2 / 146.5 ps
+matrix bank 2          394.1 / 163.4 ps    440.4 / 186.6 ps
+matrix bank 3          480.0 / 180.9 ps    451.4 / 280.8 ps
+=====================  ==================  ==================
 
-Every macro keeps positive slack on both sides in every build. The margins fall because the multiplexer
-sits on every input and the comparator's first stage on every output, which the release 2.2 layout did
-not have. They also move with the placement by more than 100 ps: from build C to build D, the release,
-the worst into matrix bank 3 went from 180.9 to 33.3 ps and the worst into capture bank 1 from 44.3 to
-156.5 ps. Build D's worst, 33.3 ps into matrix bank 3, is the smallest margin at any macro pin.
+Every macro keeps positive slack on both sides. The margins fall because the multiplexer sits on every
+input and the comparator's first stage on every output, which the release 2.2 layout did not have.
 
 Crossings
 ---------
