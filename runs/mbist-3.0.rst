@@ -160,3 +160,25 @@ Not run
 
 Two lanes (macro 7) were simulated only by the RTL's unit bench. A start whose ``reg_ack`` a
 configuration reset cuts off is not in the bench (row M13 is answered by the document alone).
+
+Outline trial (build D, not taken)
+----------------------------------
+
+The north edge of the die has no pin, so build D took its 2.16 um margin into the core (core
+208.224 x 151.200 um in the same 212.544 x 153.360 um die, every signal pin at its place, all seven
+macros 2.16 um north). Cells and macros then filled 54.95% at the floorplan and 55.4% after placement,
+and the flow ended at +33.3 ps setup and +12.1 ps hold. Its recorded whole sign-off on main (commit
+``7cf8187``, 14:22 to 15:08) failed two checks:
+
+.. code-block:: text
+
+   fail slew/func/SS: 9 pins over; worst rebuffer17163/A 0.3997 ns (at most 0.32),
+   u_rls_update_engine.u_p_store.u_p_bank0.u_collar.report[7]$_SDFF_PP0_/D 0.3969 ns (at most 0.32)
+   fail slew/func/TT: 72.349 ps (at most 60),
+   u_rls_update_engine.u_p_store.u_p_bank0.u_collar.slice_bad[0]$_SDFF_PP0_/CLK; 11 of 13917 pins over
+   SIGNOFF FAIL honeyguide_dpd (not signed off): 26 passed; failed: clocks, electrical
+
+Both misses sit at matrix bank 0's collar, whose region the moved macro crowds. The change was reverted
+(``73affa9``, ``17c9086``), so main builds release 3.0's signed-off layout again, and the two
+utilization rows stay in ``signoff/pending``. A repair of slew at that collar after the tree and in the
+ECO stage was not tried.
