@@ -59,6 +59,12 @@ eco1, C                    4b20ece     GDS, sign-off timing   +37     0       +1
 eco1, D                    (working)   full sign-off, FAIL    +37     0       +11    0         0      11,732
 signoff-2.2                6e81345     full sign-off, PASS    +34     0       +11    0         0      11,732
 release-2.2                fb7903b     full sign-off, PASS    +34     0       +11    0         0      11,732
+mbist-3.0, A               (working)   GDS                    +32     0       +12    n/a       0      12,285
+mbist-3.0, B               (working)   GDS                    +32     0       +12    n/a       0      12,229
+mbist-3.0, C               baf4cc3     GDS                    +33     0       +12    136       0      11,966
+signoff-3.0                32ed6de     full sign-off, PASS    +32     0       +11    0         0      11,966
+release-3.0                32ed6de     full sign-off, PASS    +32     0       +11    0         0      11,966
+mbist-3.0, D               7cf8187     full sign-off, FAIL    +33     0       +12    n/a       0      n/a
 =========================  ==========  =====================  ======  ======  =====  ========  =====  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -104,3 +110,8 @@ had no rows yet. ``signoff-2.2`` is the recorded whole sign-off of both configur
 the review, whose ``honeyguide_dpd`` run gave release 2.1's figures again; its row gives the change.
 ``release-2.2`` is the release run of both from a clean clone (``runs/release-2.2.rst``), whose final
 DEFs equal the recorded run's.
+
+The ``mbist-3.0`` rows are the builds of ``runs/mbist-3.0.rst`` (flow figures; C's overflow is the global
+router's after the tree). ``signoff-3.0`` is the recorded whole sign-off on main and ``release-3.0`` the
+release run from a clean clone (``runs/release-3.0.rst``). D, the outline trial, failed slew in its
+whole sign-off and was reverted; its area was not kept.
