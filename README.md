@@ -122,6 +122,9 @@ Open, and known limits:
   in `signoff/pending` with their figures, and the two checks pass a listed
   miss only while its figure holds. The release therefore has a non-empty
   pending list, though none of its rows is a sign-off item.
+  A trial that took the pinless north margin into the core started at
+  54.95%, but its whole sign-off failed slew at matrix bank 0's collar, and
+  it was reverted (`runs/mbist-3.0.rst`, section Outline trial).
 - Setup at SS is +32.4 ps, 1.9 ps less than release 2.2's +34.3 ps. The
   worst path is of the same kind as before, a transmit input to its pin
   register (`tx_in_c0_q[11]` to `u_carrier_frontend.pin_x0_q[11]`, against
