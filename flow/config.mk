@@ -24,12 +24,15 @@ export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Floorplan
-# Fixed outline, derived in doc/flow.rst from the frozen netlist at 54 % and 1.4 to 1
+# Fixed outline, derived in doc/flow.rst from the frozen netlist at 54 % and 1.4 to 1. The die keeps
+# release 2.0's size; since release 3.0 the core reaches the north edge, which has no pins (doc/flow.rst,
+# Outline).
 export CORE_UTILIZATION_TARGET = 54
 export CORE_ASPECT_WIDE = 1.4
 export CORE_WIDTH_UM = 208.224
-export CORE_HEIGHT_UM = 149.040
+export CORE_HEIGHT_UM = 151.200
 export CORE_MARGIN_UM = 2.16
+export CORE_MARGIN_NORTH_UM = 0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl

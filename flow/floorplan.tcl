@@ -29,9 +29,12 @@ foreach inst [$block getInsts] {
 set core_width $::env(CORE_WIDTH_UM)
 set core_height $::env(CORE_HEIGHT_UM)
 
+# The margin holds the pins on the west, south and east edges. The north edge has none, so the core
+# reaches it (CORE_MARGIN_NORTH_UM 0) and the die keeps release 2.0's size.
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set north_margin $::env(CORE_MARGIN_NORTH_UM)
+set die_height [expr {$core_height + $margin + $north_margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)

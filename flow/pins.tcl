@@ -8,8 +8,10 @@ set die [$block getDieArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
+# The west and east stretches count down from where the core's top edge stood before the core took in the
+# north margin (doc/flow.rst, Outline), so every pin keeps release 2.0's place.
+set pin_top [expr {[$die yMax] / double($dbu) - $::env(CORE_MARGIN_UM)}]
 set middle [expr {($core_left + $core_right) / 2}]
 set keep_clear [expr {$::env(MACRO_HALO_UM) + 1.0}]
 
@@ -44,11 +46,11 @@ set p_height [expr {2 * [[$db findMaster fakeram_256x64] getHeight] / double($db
 # Transmit interface, west, carriers above corrections
 set tx_ports [list tx_in_valid {*}[bits tx_in_c0_i 16] {*}[bits tx_in_c0_q 16] {*}[bits tx_in_c1_i 16] {*}[bits tx_in_c1_q 16] \
   tx_corr_valid {*}[bits tx_corr_up_i 16] {*}[bits tx_corr_up_q 16] {*}[bits tx_corr_lo_i 16] {*}[bits tx_corr_lo_q 16]]
-spread $tx_ports M4 west [expr {$core_top - $coef_height - $keep_clear}] [expr {$core_bottom + $coef_height + $keep_clear}]
+spread $tx_ports M4 west [expr {$pin_top - $coef_height - $keep_clear}] [expr {$core_bottom + $coef_height + $keep_clear}]
 
 # Observation input, east, below the P banks
 set obs_ports [list obs_valid {*}[bits obs_i 16] {*}[bits obs_q 16]]
-spread $obs_ports M4 east [expr {$core_top - $p_height - $keep_clear}] [expr {$core_bottom + $keep_clear}]
+spread $obs_ports M4 east [expr {$pin_top - $p_height - $keep_clear}] [expr {$core_bottom + $keep_clear}]
 
 # Register port, south-west
 set reg_ports [list reg_req reg_we {*}[bits reg_addr 12] {*}[bits reg_wdata 32] reg_ack reg_err {*}[bits reg_rdata 32] reg_irq]

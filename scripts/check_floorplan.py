@@ -219,7 +219,8 @@ def main():
     dbu = float(sections["UNITS"][0][3])
     die = [int(word) / dbu for word in sections["DIEAREA"][0] if word.lstrip("-").isdigit()]
     margin = float(config["CORE_MARGIN_UM"])
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    north_margin = float(config["CORE_MARGIN_NORTH_UM"])
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - north_margin)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     failures = []
 
@@ -242,7 +243,7 @@ def main():
     macros = {name: master for name, master in masters.items() if master.startswith("fake")}
 
     # Fixed outline
-    want = (float(config["CORE_WIDTH_UM"]) + 2 * margin, float(config["CORE_HEIGHT_UM"]) + 2 * margin)
+    want = (float(config["CORE_WIDTH_UM"]) + 2 * margin, float(config["CORE_HEIGHT_UM"]) + margin + north_margin)
     check(die[0] == 0 and die[1] == 0 and abs(die[2] - want[0]) < 0.0005 and abs(die[3] - want[1]) < 0.0005,
           "die %.3f x %.3f um, %.0f um2 (fixed outline %.3f x %.3f um)"
           % (die[2] - die[0], die[3] - die[1], (die[2] - die[0]) * (die[3] - die[1]), want[0], want[1]))
