@@ -45,9 +45,39 @@ specification's outline goal of release 2.0, at most 32,600 um2 (release 1.1: 41
 This is larger than the 190 x 136 um of the plan, because the netlist holds about twice the
 7,800 um2 of cells that the plan assumed.
 
-The die is the core plus 2.16 um on every side. The margin holds the pins at the die edge and gives
-their wires room to turn into the core. It is a whole number of rows and tracks too, so the core keeps
-the same alignment inside the die.
+The die is the core plus 2.16 um on the west, south and east sides. The margin holds the pins at the
+die edge and gives their wires room to turn into the core. It is a whole number of rows and tracks too,
+so the core keeps the same alignment inside the die.
+
+Outline
+~~~~~~~
+
+Until release 2.2 the core kept the same 2.16 um margin on the north side too, where there is no pin.
+Release 3.0's self-test grew the cells at the floorplan to 11,448 um2 with the spares, so cells and
+macros filled 55.74 % of the 208.224 x 149.040 um core, outside the point that the starting
+utilization allows, and the specification's ``die_area_um2`` of at most 32,600 um2 holds the die.
+Since release 3.0 the core takes in the north margin (``CORE_MARGIN_NORTH_UM`` 0), so the same die holds
+a taller core:
+
+=========================  =============================================================
+Quantity                   Release 3.0
+=========================  =============================================================
+Core                       208.224 x 151.200 um, 31,483 um2 (release 2.2: 208.224 x 149.040)
+Margins                    2.16 um west, south and east; none north
+Die                        212.544 x 153.360 um, 32,596 um2, as release 2.0
+Aspect                     1.377 to 1 for the core, 1.386 to 1 for the die
+Starting utilization       54.95 % (with 55.74 % in the old core)
+=========================  =============================================================
+
+The extra 2.16 um is 8 rows, so the core keeps its alignment to rows and tracks. Every macro is placed from
+the north edge of the core, directly or below its neighbour, so all seven moved 2.16 um north with it
+and keep their distances to each other and to the west and east edges. The west and east pin stretches still
+count from 2.16 um below the die's top, so every signal pin keeps release 2.0's place, and only the
+supply pins on the M7 straps grew with the straps to the north edge. The spare grid keeps its 11 x 10
+steps over the taller core (section Spare cells). The south ends of the M7 straps, which place the
+drop analysis's nodes, did not move, and the floorplan check finds every feed node 144 nm inside its
+box on both rails as before. The choice and its figures are in ``runs/mbist-3.0.rst``, section
+Outline.
 
 Macros
 ------
@@ -259,10 +289,10 @@ edges:
 =======================  ==============================================================
 Quantity                 Value
 =======================  ==============================================================
-Steps                    208.224 / 11 = 18.929 um in x, 149.040 / 10 = 14.904 um in y
+Steps                    208.224 / 11 = 18.929 um in x, 151.200 / 10 = 15.120 um in y (release 2.2: 14.904)
 Clusters                 every other point of 12 x 11: 66, six in each grid row
-Reach in the open core   (18.929 + 14.904) / 2 = 16.92 um
-Reach beside the macros  19.20 um, measured on the placed layout
+Reach in the open core   (18.929 + 15.120) / 2 = 17.02 um (release 2.2: 16.92)
+Reach beside the macros  19.33 um, measured on the placed layout (release 2.2: 19.20)
 =======================  ==============================================================
 
 The open-core reach leaves 3 um for the grid points that fall on a macro, its halo or the hold buffer
@@ -309,10 +339,10 @@ The spares count as cells in the utilization of the floorplan (``make -f tools/c
 like any other logic, and the taps do not. They add 107.8 um2 to the 31,034 um2 core, and the figure
 goes from 53.89 % to 54.24 %, well within the point that the check allows.
 
-Release 3.0's self-test adds 465 um2 of cells, and cells and macros fill 55.74 % of the core at the
-floorplan. That is outside the point that the check allows, and the outline is held by the
-specification's die area, so the miss stands in ``signoff/pending`` with its figure. A 54 % start
-would need a die of about 33,600 um2.
+Release 3.0's self-test adds 465 um2 of cells. In release 2.2's core, cells and macros would fill
+55.74 % at the floorplan, outside the point that the check allows. With the north margin taken into
+the core (section Outline) they fill 54.95 % of the same die, and the floorplan check reads 55.4 %
+after the placement's repair.
 
 Setup repair before legalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,17 +524,37 @@ extracts the parasitics, writes the final database, DEF, netlist and SPEF, and m
 ``final_report.tcl`` reads the SPEF once for each corner, because the stock report reads it once for
 both and leaves hold at the fast corner a few ps off.
 
-Between the route and the final step, ``eco.tcl`` closes what routing took back. It extracts the routed
-database, reads the parasitics for each corner and lists every endpoint under the flow's margins (setup
-below 0, hold below the 10 ps of ``HOLD_SLACK_MARGIN``). With none it passes the database on unchanged.
-Otherwise it takes the fillers out, repairs setup and then hold with ``-hold_missed_only``, legalizes
-only the new and resized cells while the others are locked, takes up the wires of every net on a
-changed cell, routes them again incrementally and puts the fillers back. Without
-``-hold_missed_only`` the repair also pads endpoints that already meet the margin, and took 2,228
-buffers for seven endpoints. ``reports/5_4_eco.rpt`` gives each endpoint with its slack before and after
-and each cell that changed. Detailed routing takes most of its hold back at the SRAM write-data pins,
-which need about 50 ps of hold, so that is where the ECO acts. Run again on its own result, the stage
-finds no endpoint short and passes the database on byte for byte.
+Between the route and the final step, ``eco.tcl`` closes what routing took back, in two rounds on
+the routed database. Each round takes the fillers out, makes its edits, legalizes only the new and
+resized cells while the others are locked, takes up the wires of every net on a changed cell and of
+every net whose pins changed, routes them again incrementally and puts the fillers back.
+
+1. Slew. It extracts the routed database, reads the parasitics for each corner and lists every pin
+   over its Liberty slew limit and every register clock pin over 65 ps at SS. The sign-off holds
+   register clock pins to 60 ps at TT, which the flow does not load; on release 3.0's layout a clock
+   pin's slew at SS is 1.15 to 1.32 times its slew at TT, so 65 ps at SS keeps them under 57 ps at TT.
+   A slow clock pin goes to a new buffer of its leaf's own cell at the centre of the slow pins, fed
+   from the net that feeds the leaf buffer, so the pins keep the tree's depth. Data pins get
+   ``repair_design`` with a 5 % slew margin. With nothing over, the round does nothing.
+2. Timing. On parasitics extracted again, it lists every endpoint under the flow's margins (setup
+   below 0, hold below the 12 ps of ``HOLD_SLACK_MARGIN``) and repairs setup and then hold with
+   ``-hold_missed_only``. Without ``-hold_missed_only`` the repair also pads endpoints that already
+   meet the margin, and took 2,228 buffers for seven endpoints.
+
+It extracts the result once more, and stops the flow if any pin is still over its slew limit.
+``reports/5_4_eco.rpt`` gives the slew misses, each split leaf, each endpoint with its slack before and
+after, and each cell that changed. Detailed routing takes most of its hold back at the SRAM write-data
+pins, which need about 50 ps of hold, so that is where the timing round acts. Before the slew round
+was added, the stage run again on its own result found no endpoint short and passed the database on
+byte for byte; that has not been run again with the slew round.
+
+Release 3.0's route took one leaf of the register tree across matrix bank 0 to the eleven collar
+registers on its far side (slew 84 ps at SS, 72 ps at TT), and left six data pins of that collar's
+nets from the macro's other side over 320 ps (up to 414 ps at SS). The slew round moved the eleven
+clock pins to a new leaf buffer beside them, resized four cells and added three buffers, and
+afterwards no pin was over at any corner in the sign-off (worst register clock pin 37.6 ps at TT).
+The stop was seen to fire: the same routed database checked with no repair round ended the flow with
+the 17 pins listed (``runs/mbist-3.0.rst``, section Outline).
 
 The first global routes overflow on about 1,200 gcell edges (1,655 tracks), most of them around the
 P block and the coefficient macro. The router's further rounds bring that to 17 tracks on 17 edges, with no edge short of tracks (build of

@@ -9,7 +9,7 @@ Where a figure below comes from an earlier release, it names that release's run.
 commit.
 
 Honeyguide-DPD is hardened flat as one block, ``honeyguide_dpd``, on ASAP7. Its outline is 212.544 x
-153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 149.040 um, and it runs from
+153.360 um (release 1.1: 240.192 x 172.800 um) with a core of 208.224 x 151.200 um (release 2.2: 208.224 x 149.040 um), and it runs from
 one supply pair, VDD and VSS, at 0.7 V nominal. The SoC places two instances, one for each transmit
 chain, and they share nothing but the SoC's grid. Each has its own clocks, resets, register port and
 scan ports, takes the carriers of its own chain and returns the corrections to it.
@@ -71,9 +71,9 @@ A configuration reset during a test leaves the test running, and its result is r
 has ended. A start whose ``reg_ack`` the reset cut off may or may not have been taken, so software
 starts the test again. A core reset abandons the test and clears its status.
 
-With every macro switching at once within its group, the test draws 56.1 mW by the sign-off's power
-analysis, against the workload's figure below, and the block's static drop is 0.83% on VDD and 0.69%
-on VSS (5.84 and 4.83 mV, both beside the coefficient macro), within the block's 1.5% share
+With every macro switching at once within its group, the test draws 56.3 mW by the sign-off's power
+analysis, against the workload's figure below, and the block's static drop is 0.90% on VDD and 0.70%
+on VSS (6.27 and 4.88 mV, beside the coefficient macro at the north edge), within the block's 1.5% share
 (``runs/release-3.0.rst``).
 
 Pins
@@ -159,8 +159,8 @@ down to the feed points adds to the block's own. The block takes at most half of
 ====  =====================  ===================  ===========================  ==========================
 Rail  Block, workload        Block, self-test     Left for the SoC's grid      Run
 ====  =====================  ===================  ===========================  ==========================
-VDD   0.91% (6.35 mV)        0.83% (5.84 mV)      2.09% (about 14.6 mV)        ``runs/release-3.0.rst``
-VSS   0.70% (4.89 mV)        0.69% (4.83 mV)      2.30% (about 16.1 mV)        ``runs/release-3.0.rst``
+VDD   0.98% (6.89 mV)        0.90% (6.27 mV)      2.02% (about 14.1 mV)        ``runs/release-3.0.rst``
+VSS   0.70% (4.94 mV)        0.70% (4.88 mV)      2.30% (about 16.1 mV)        ``runs/release-3.0.rst``
 ====  =====================  ===================  ===========================  ==========================
 
 The self-test column is the same analysis with the activity of the bench's full-pass run between the
@@ -211,7 +211,9 @@ Placement rules
        SoC's rows end in their own end caps and leaves the pin wires room to turn.
    * - Pins reached from outside, on the pin's layer
      - Every pin sits on the outline on its own layer (M4 west and east, M5 south), and the block's
-       2.16 um margin around the core belongs to the block.
+       2.16 um margin inside the west, south and east edges belongs to the block. Since release 3.0
+       the block's rows reach its north edge, which has no pin, and the SoC keeps its cells 1.08 um
+       from that edge as from the others.
 
 Clocks and port budgets
 -----------------------
@@ -370,8 +372,8 @@ must meet these budgets at the block's pins, counted from the mean clock arrival
 
 Capture is constrained by ``constraints/capture.sdc`` and shift by ``constraints/shift.sdc``, which the
 SoC's test timing should read with the block's views. At-speed capture is not constrained
-(specification, Test modes). In release 3.0 capture met setup with +507.7 ps at SS and hold with
-+11.3 ps at FF, the same worst endpoints as shift (``runs/release-3.0.rst``).
+(specification, Test modes). In release 3.0 capture met setup with +515.2 ps at SS and hold with
++10.9 ps at FF, the same worst endpoints as shift (``runs/release-3.0.rst``).
 
 ``scan_en`` reaches its 13,986 pins (13,913 SE pins, 57 clock gates and 16 gates that hold the macro
 enables off in shift) through a tree of its own: 874 ``BUFx4``, 55 ``BUFx8`` and 18 ``BUFx12f`` by
@@ -447,11 +449,11 @@ adapting, at TT.
 =============================  ==========  ==========  ==========  ==========  ==========
 Figure                         3.0         3.0 test    2.1         2.0         1.1
 =============================  ==========  ==========  ==========  ==========  ==========
-Total                          65.9 mW     56.1 mW     65.3 mW     65.6 mW     66.8 mW
+Total                          65.9 mW     56.3 mW     65.3 mW     65.6 mW     66.8 mW
 SRAM macros (estimate)         41.4 mW     41.6 mW     41.4 mW     41.4 mW     41.4 mW
-Registers                      11.5 mW     8.2 mW      10.6 mW     10.5 mW     11.4 mW
-Combinational cells            8.6 mW      2.5 mW      9.2 mW      9.3 mW      9.1 mW
-Clock network                  4.5 mW      3.9 mW      4.1 mW      4.4 mW      4.9 mW
+Registers                      11.6 mW     8.2 mW      10.6 mW     10.5 mW     11.4 mW
+Combinational cells            8.5 mW      2.6 mW      9.2 mW      9.3 mW      9.1 mW
+Clock network                  4.4 mW      3.8 mW      4.1 mW      4.4 mW      4.9 mW
 Leakage, within the above      1.0 mW      1.1 mW      1.1 mW      1.1 mW      1.1 mW
 =============================  ==========  ==========  ==========  ==========  ==========
 
@@ -471,7 +473,7 @@ in all), and the static drop analysis uses the same figures.
 Known limits
 ------------
 
-* Setup at SS keeps +32.4 ps and hold at FF +11.3 ps in release 3.0 (``runs/release-3.0.rst``), +34.3
+* Setup at SS keeps +39.9 ps and hold at FF +10.9 ps in release 3.0 (``runs/release-3.0.rst``), +34.3
   ps and +11.4 ps in release 2.2 (``runs/eco1.rst``), +35.4 ps
   and +11.4 ps in release 2.1 (``runs/release-2.1.rst``), against +40.4 ps and +11.3 ps in release 2.0
   and +7.9 ps and +7.6 ps in release 1.1. Flat timing at the SoC can read a block's hold a few ps worse

@@ -795,9 +795,12 @@ Floorplan and clocking
 The block is one rectangle 1.4 times as wide as it is tall. Its outline is
 fixed: it was sized for 54% utilization from the cell area of the release 2.0
 netlist (plain flops counted at the size of their scan twins) and the 5,852
-um2 of the seven macros. That gives a core of 208.224 x 149.040 um in a die of
-212.544 x 153.360 um (32,596 um2). ``doc/flow.rst`` derives it and places every
-macro and pin. Release 1.1 had a die of 240.192 x 172.800 um (41,505 um2).
+um2 of the seven macros. That gives a die of 212.544 x 153.360 um (32,596
+um2). Release 3.0's core is 208.224 x 151.200 um inside it, with a margin of
+2.16 um for the pins on the west, south and east edges and none on the north
+edge, which has no pin (release 2.2: 208.224 x 149.040 um, 2.16 um on every
+side). ``doc/flow.rst`` derives it and places every macro and pin. Release 1.1
+had a die of 240.192 x 172.800 um (41,505 um2).
 
 ==========  =====================================================================
 Region      Contents
@@ -922,8 +925,9 @@ Core control, bridge and the rest      -372         9
 
 The last row is the net change of every other unit, whose synthesis moves by a
 few hundred cells when its neighbours change. With the self-test the cells
-and macros fill 55.7% of the fixed core at the floorplan, where the
-requirements start from 54% (`Floorplan and clocking`_).
+and macros fill 54.95% of release 3.0's core at the floorplan, where the
+requirements start from 54% (`Floorplan and clocking`_); in release 2.2's
+core they would fill 55.7%.
 
 The RTL of release 2.0 is frozen at commit ``ae6e949``, the time-shared update
 engine. Release 1.1 was frozen at ``61e1ce3``. A later change needs a reason

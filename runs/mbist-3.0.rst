@@ -2,8 +2,11 @@ Memory self-test, release 3.0
 =============================
 
 Release 3.0 adds the memory self-test of the seven macros and takes release 2.2's reset values into the
-RTL. These runs took the new netlist through the layout of release 2.0's outline, with the same pins,
-macro places and spare grid. The flow's figures are those of its own reports at four threads.
+RTL. These runs took the new netlist through the layout of release 2.0's outline, with the same pins.
+Builds A to C kept release 2.0's core. Build D takes the die's north margin into the core (section
+Outline), which moved every macro 2.16 um north, and build E, the release, adds a slew round to the
+ECO on the routed database (section Slew at matrix bank 0's collar). The flow's figures are those of
+its own reports at four threads.
 
 Specification and review
 ------------------------
@@ -44,19 +47,20 @@ Without a placement rule (build A) the collars' registers went towards the contr
 The coefficient collar's median register sat 111 um from its macro, and the east matrix banks' 55 um,
 against about 6 um for the capture banks, whose controller lies close. A region half a channel deep
 (8.92 um) beside each macro's pin edge now holds each collar's registers, and other cells may share it
-(build B). Every collar register then lies within 10 um of its macro:
+(build B). Every collar register then lies within 10 um of its macro, in build D too, whose placement
+build E keeps:
 
-=====================  =================  =================
-Collar                 A: median / max    B: median / max
-=====================  =================  =================
-capture bank 0         5.3 / 13.8 um      3.6 / 8.6 um
-capture bank 1         6.6 / 13.0 um      5.7 / 10.0 um
-coefficients           110.7 / 128.8 um   7.9 / 8.7 um
-matrix bank 0          21.6 / 47.2 um     3.6 / 8.6 um
-matrix bank 1          55.3 / 115.6 um    8.6 / 9.9 um
-matrix bank 2          19.4 / 50.7 um     4.7 / 8.6 um
-matrix bank 3          57.0 / 87.6 um     6.9 / 9.9 um
-=====================  =================  =================
+=====================  =================  =================  =================
+Collar                 A: median / max    B: median / max    D: median / max
+=====================  =================  =================  =================
+capture bank 0         5.3 / 13.8 um      3.6 / 8.6 um       3.6 / 8.6 um
+capture bank 1         6.6 / 13.0 um      5.7 / 10.0 um      4.9 / 10.0 um
+coefficients           110.7 / 128.8 um   7.9 / 8.7 um       7.9 / 8.7 um
+matrix bank 0          21.6 / 47.2 um     3.6 / 8.6 um       3.7 / 8.6 um
+matrix bank 1          55.3 / 115.6 um    8.6 / 9.9 um       9.3 / 9.9 um
+matrix bank 2          19.4 / 50.7 um     4.7 / 8.6 um       4.5 / 8.6 um
+matrix bank 3          57.0 / 87.6 um     6.9 / 9.9 um       6.9 / 9.9 um
+=====================  =================  =================  =================
 
 Placed timing with the regions was -40.86 ps, 0.17 ps outside the 5% of the period that the placed
 design must reach. The worst path was not the self-test's: the envelope unit's last partial-product
@@ -73,21 +77,52 @@ Build  Change                                  Placed          Before repair   F
 A      self-test, no collar regions            -70.1 / -6.07   n/a             +32.3 / +12.1   16.9%
 B      collar regions                          -40.9 / -0.10   -48.8 / -0.18   +32.2 / +12.1   13.9%
 C      regions and repair before legalization  0.0 / 0         -48.8 / -0.18   +32.6 / +12.1   12.7%
+D      C with the north margin in the core     0.0 / 0         not kept        +33.3 / +12.1   13.3%
+E      D with the routed ECO's slew round      0.0 / 0         not kept        +33.5 / +12.1   13.3%
 =====  ======================================  ==============  ==============  ==============  =====
 
 The regions crowd the channels beside the pin edges. After the tree, the global router reports 136
-tracks of overflow on 134 gcell edges in build C (build A: 1 on 1), all of it where the collars meet
-the hold-buffer bands, and the detailed router finishes with no violation in each build.
+tracks of overflow on 134 gcell edges in build C (build A: 1 on 1; build E: 132), all of it where the
+collars meet the hold-buffer bands, and the detailed router finishes with no violation in each build.
 
 Utilization
 -----------
 
-The self-test adds 465 um2 of cells at the floorplan, so cells and macros now fill 55.74% of the fixed
-core, against the requirements' 54% start within the one point that grid steps explain. After global
-placement the floorplan check reads 57.5%, against 54% within three points, and 56.2% after the
-repair of build C. The outline is held by the specification's ``die_area_um2`` of 32,600 um2; a 54%
-start would need a die of about 33,600 um2. Both misses stand in ``signoff/pending`` with their
-figures, and the two checks keep a listed miss open only while the figure holds.
+The self-test adds 465 um2 of cells at the floorplan, so in builds A to C cells and macros filled
+55.74% of release 2.0's core, against the requirements' 54% start within the one point that grid steps
+explain. After global placement the floorplan check read 57.5%, against 54% within three points, and
+56.2% after the repair of build C. The outline is held by the specification's ``die_area_um2`` of
+32,600 um2; a 54% start in a core with 2.16 um on every side would need a die of about 33,600 um2. Both
+misses were listed in ``signoff/pending`` with their figures until build D.
+
+Outline
+-------
+
+The die's 2.16 um margin holds the pins and gives their wires room to turn, but the north edge has no
+pin. Build D takes that margin into the core (``CORE_MARGIN_NORTH_UM`` 0, ``ebd1181``): the core grows
+from 208.224 x 149.040 um to 208.224 x 151.200 um (8 rows), the die stays 212.544 x 153.360 um
+(32,596 um2), and the core's aspect goes from 1.397 to 1.377 to 1, within the floorplan check's 2%.
+
+=====================================  ==================  ==================  ==================
+Figure                                 Build C             Build D             Build E
+=====================================  ==================  ==================  ==================
+Utilization at the floorplan           55.74 %             54.95 %             54.95 %
+Utilization after placement (check)    56.2 %              55.4 %              55.4 %
+Placed WNS / TNS (ps / ns)             0.0 / 0             0.0 / 0             0.0 / 0
+Final setup / hold in the flow (ps)    +32.6 / +12.1       +33.3 / +12.1       +33.5 / +12.1
+Spares: farthest row site              19.20 um            19.33 um            19.33 um
+Feed nodes inside their boxes          144 nm, both rails  144 nm, both rails  144 nm, both rails
+=====================================  ==================  ==================  ==================
+
+Every macro is placed from the core's north edge, so all seven moved 2.16 um north, as one group. The
+first trial of D spread the west and east pins from the new core top, which moved them; the pin
+stretches now count from 2.16 um below the die's top, and every one of the 274 signal pins has the same
+place, layer and shape in build D's final DEF as in build C's. Only the supply pins on the M7 straps
+are longer, since the straps reach the north edge. The spare grid keeps 11 x 10 steps, now 15.12 um
+apart in y. The south ends of the M7 straps did not move, so the feed points and the drop analysis's
+nodes are those of release 2.0. The two rows left ``signoff/pending`` with this build. Build D's
+whole sign-off failed slew at matrix bank 0's collar; build E repairs it on the routed database and
+keeps D's placement, tree and route elsewhere (next section but two).
 
 Macro timing
 ------------
@@ -97,20 +132,24 @@ with the flow's parasitics. Release 2.2's figures come from the same script on i
 "Into" is the collar's multiplexer and every path through it, "out of" the functional output
 registers and the collar's comparator.
 
-=====================  ==================  ==================
-Macro                  Into, 2.2 / 3.0     Out of, 2.2 / 3.0
-=====================  ==================  ==================
-capture bank 0         185.5 / 66.4 ps     439.7 / 223.1 ps
-capture bank 1         202.9 / 44.3 ps     444.1 / 155.4 ps
-coefficients           130.2 / 79.6 ps     361.7 / 210.1 ps
-matrix bank 0          414.2 / 164.3 ps    453.9 / 119.4 ps
-matrix bank 1          491.6 / 170.1 ps    447.2 / 146.5 ps
-matrix bank 2          394.1 / 163.4 ps    440.4 / 186.6 ps
-matrix bank 3          480.0 / 180.9 ps    451.4 / 280.8 ps
-=====================  ==================  ==================
+=====================  ==========================  ==========================
+Macro                  Into, 2.2 / C / E (ps)      Out of, 2.2 / C / E (ps)
+=====================  ==========================  ==========================
+capture bank 0         185.5 / 66.4 / 134.0        439.7 / 223.1 / 224.2
+capture bank 1         202.9 / 44.3 / 157.3        444.1 / 155.4 / 182.0
+coefficients           130.2 / 79.6 / 128.4        361.7 / 210.1 / 202.5
+matrix bank 0          414.2 / 164.3 / 185.4       453.9 / 119.4 / 97.6
+matrix bank 1          491.6 / 170.1 / 56.3        447.2 / 146.5 / 80.6
+matrix bank 2          394.1 / 163.4 / 131.0       440.4 / 186.6 / 133.9
+matrix bank 3          480.0 / 180.9 / 37.4        451.4 / 280.8 / 251.4
+=====================  ==========================  ==========================
 
-Every macro keeps positive slack on both sides. The margins fall because the multiplexer sits on every
-input and the comparator's first stage on every output, which the release 2.2 layout did not have.
+Every macro keeps positive slack on both sides in every build. The margins fall because the multiplexer
+sits on every input and the comparator's first stage on every output, which the release 2.2 layout did
+not have. They also move with the placement by more than 100 ps: from build C to build E, the release,
+the worst into matrix bank 3 went from 180.9 to 37.4 ps and the worst into capture bank 1 from 44.3 to
+157.3 ps. Build E's worst, 37.4 ps into matrix bank 3, is the smallest margin at any macro pin. Build
+D's figures were within 10 ps of E's (into matrix bank 3: 33.3 ps).
 
 Crossings
 ---------
@@ -161,14 +200,10 @@ Not run
 Two lanes (macro 7) were simulated only by the RTL's unit bench. A start whose ``reg_ack`` a
 configuration reset cuts off is not in the bench (row M13 is answered by the document alone).
 
-Outline trial (build D, not taken)
-----------------------------------
+Slew at matrix bank 0's collar
+------------------------------
 
-The north edge of the die has no pin, so build D took its 2.16 um margin into the core (core
-208.224 x 151.200 um in the same 212.544 x 153.360 um die, every signal pin at its place, all seven
-macros 2.16 um north). Cells and macros then filled 54.95% at the floorplan and 55.4% after placement,
-and the flow ended at +33.3 ps setup and +12.1 ps hold. Its recorded whole sign-off on main (commit
-``7cf8187``, 14:22 to 15:08) failed two checks:
+Build D's recorded whole sign-off on main (commit ``7cf8187``, 14:22 to 15:08) failed two checks:
 
 .. code-block:: text
 
@@ -178,7 +213,46 @@ and the flow ended at +33.3 ps setup and +12.1 ps hold. Its recorded whole sign-
    u_rls_update_engine.u_p_store.u_p_bank0.u_collar.slice_bad[0]$_SDFF_PP0_/CLK; 11 of 13917 pins over
    SIGNOFF FAIL honeyguide_dpd (not signed off): 26 passed; failed: clocks, electrical
 
-Both misses sit at matrix bank 0's collar, whose region the moved macro crowds. The change was reverted
-(``73affa9``, ``17c9086``), so main builds release 3.0's signed-off layout again, and the two
-utilization rows stay in ``signoff/pending``. A repair of slew at that collar after the tree and in the
-ECO stage was not tried.
+The change was reverted then (``73affa9``, ``17c9086``) and taken again for build E (``ebd1181``). Both
+misses lie at matrix bank 0, which stands at the north edge with its pins on its east side (x 157.0 to
+173.7 um, y 111.4 um to the top). Its collar's registers sit in their region east of the macro (x 175 to
+182 um), but some of the logic that feeds them was placed west of it:
+
+- The tree builder clustered by distance, not round the macro: leaf ``clknet_leaf_222_clk_core``, a
+  ``BUFx6f`` at (154.7, 112.9) um, drives 14 registers beside it and 11 of the collar's on the far
+  side, on 106.5 um of wire. Those 11 pins were the only ones over 60 ps at TT (71.4 to 72.4 ps); the
+  next was 48.1 ps. At SS the flow's own extraction gave 83.1 to 84.0 ps, and the timer on the sign-off's SS parasitics 82.7 to 83.6 ps.
+- Data: ``NOR2xp33`` cells at x 154.7 to 154.9 um drive collar inputs at x 176 to 181 um on 40 to 52 um
+  of wire (``_057775_``, ``_057682_``), 0.40 ns at SS.
+
+The flow's extraction after routing agreed with the sign-off's within 15 ps on these pins, so the ECO
+on the routed database can find and repair them. Its new slew round (``d753a01``, ``doc/flow.rst``
+section Routing and finishing) moved the 11 clock pins to a new ``BUFx6f`` at their centre (176.29, 113.28) um, fed
+from the net that feeds the leaf buffer, and ``repair_design`` resized 4 cells and added 3 buffers for
+the 6 data pins over 320 ps in its extraction. 8 cells and 20 nets changed, and the timing round then
+added 38 hold buffers, as in the other builds.
+
+=====================================  ==============================  ==============================
+Figure                                 Build D                         Build E
+=====================================  ==============================  ==============================
+Data pins over the limit, SS (flow)    6, worst 413.7 ps               0
+Register clock pins over 65 ps, SS     11, worst 84.0 ps               0
+Sign-off slew, SS (data)               9 over, worst 399.7 ps          0 over, worst 304.9 ps
+Sign-off clock slew, TT                72.3 ps, 11 over                37.6 ps, 0 over
+Sign-off setup at SS / hold at FF      n/a                             +39.9 / +10.9 ps
+=====================================  ==============================  ==============================
+
+Before the whole sign-off, ``--only slack,electrical,clocks`` on build E passed all three (setup +39.9 ps,
+hold +10.9 ps). The recorded whole sign-off on main then gave SIGNOFF PASS with ``signoff/pending``
+empty (``584f72f``, 18:31 to 19:13 with the self-test's power run beside it, 42 minutes). The stop at
+the end of the ECO was seen to fire: build D's routed database, checked with the same script and no
+repair round, ended the flow with
+
+.. code-block:: text
+
+   eco: slew, no repair: 6 pins over their slew limit, 11 register clock pins over 65 ps at SS
+   Error: eco_check.tcl, 257 eco: 17 pins still over their slew limit, listed in .../reports/5_4_eco.rpt
+
+The clock pin's limit in the flow is 65 ps at SS, since the flow loads no TT view; the ratio of SS to
+TT on this layout (1.15 to 1.32) is measured, not derived, and another layout may need the figure
+checked again against the sign-off.
