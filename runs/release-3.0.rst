@@ -1,9 +1,59 @@
 Release 3.0
 ===========
 
-Release commit ``32ed6de``. The run used a clean clone of that commit with a copy of the locked files
+Release commit ``584f72f``. The run used a clean clone of that commit with a copy of the locked files
 one folder above it and an empty build folder, and ran ``make`` and then
-``make signoff SIGNOFF_FLAGS=--release`` (2026-12-22).
+``make signoff SIGNOFF_FLAGS=--release`` (2026-12-22, 19:16 to 20:01).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS honeyguide_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  power        4 of 4 items passed, 367 s     (self-test activity)
+   PASS  ir           2 of 2 items passed, 516 s     (self-test activity)
+   sign-off exit codes: block 0, self-test power 0
+
+- ``signoff/pending`` was empty, and ``report.json`` marks the run as a release run.
+- ``record`` compared 22 of 22 figures of ``runs/signoff.csv``, written by the recorded whole sign-off
+  on main of the same commit's layout (18:31 to 19:13).
+- Time: ``make`` 3 min 38 s, ``make signoff`` 41 min (2,459 s), 44.6 minutes in all. Peak memory in
+  use on the machine, sampled every 10 s: 19.4 GB.
+- The final DEF (SHA-256 ``a7e81a86be850ab0d4df...``) equals the recorded run's on main, and so does
+  the GDS by ``scripts/gds_digest.py`` (``701aabbe60d3b9fa...``, with the writer's dates set to zero),
+  as do all six hand-off views byte for byte. ``make check-views`` passed 3 of 3 on main's build of
+  the same layout (LEF to 1 nm; SS and FF models within 0.43 ps of the block's own timing; the SDC
+  read without a warning).
+
+Figures of the run:
+
+==================================  ======================================================================
+Figure                              Release 3.0 (``584f72f``)
+==================================  ======================================================================
+Setup, func, SS                     +39.9 ps, ``u_basis_generator.u_upper.b_last_i[1][4]`` to ``second_qi_low[23]``
+Hold, func, FF                      +10.9 ps, ``u_core_control.cmd_response[61]`` to ``u_rls_update_engine.tap_x1_i[55]/SI``
+Hold, func, SS                      +27.3 ps
+Setup, shift and capture, SS        +515.2 ps
+Register clock-pin slew, TT         37.6 ps (at most 60)
+Data slew, SS                       304.9 ps worst (at most 320)
+Workload power and drop             65.86 mW; VDD 0.985 % (6.89 mV), VSS 0.705 % (4.94 mV)
+Self-test power and drop            56.26 mW; VDD 0.896 % (6.27 mV), VSS 0.697 % (4.88 mV)
+Cells                               72,420 synthesized, 82,722 placed; cell area 11,887 um2
+Core and die                        208.224 x 151.200 um in 212.544 x 153.360 um (32,596 um2)
+==================================  ======================================================================
+
+Against release 2.2 (+34.3 ps setup, +11.4 ps hold), setup gained 5.6 ps and hold lost 0.5 ps. The
+worst setup path is now in the basis generator; the transmit input's pin-register path, the worst in
+release 2.2 and in release 3.0's first layout, no longer is at SS. The worst hold end is a scan input, where the flow
+repairs hold to 12 ps on its own extraction and the sign-off's reads 1.1 ps less.
+
+First release run of 3.0
+------------------------
+
+An earlier release run, in release 2.0's core, used commit ``32ed6de``: a clean clone of that commit
+with a copy of the locked files one folder above it and an empty build folder, ``make`` and then
+``make signoff SIGNOFF_FLAGS=--release`` (2026-12-22). Its pending list was not empty, so it did not
+release 3.0.
 
 .. code-block:: text
 

@@ -65,6 +65,9 @@ mbist-3.0, C               baf4cc3     GDS                    +33     0       +1
 signoff-3.0                32ed6de     full sign-off, PASS    +32     0       +11    0         0      11,966
 release-3.0                32ed6de     full sign-off, PASS    +32     0       +11    0         0      11,966
 mbist-3.0, D               7cf8187     full sign-off, FAIL    +33     0       +12    n/a       0      n/a
+mbist-3.0, E               d753a01     sign-off timing        +40     0       +11    132       0      11,887
+signoff-3.0, E             584f72f     full sign-off, PASS    +40     0       +11    0         0      11,887
+release-3.0, E             584f72f     full sign-off, PASS    +40     0       +11    0         0      11,887
 =========================  ==========  =====================  ======  ======  =====  ========  =====  ========
 
 The grid rows (``runs/grid-1.1.rst``) give the sign-off's timing and, as overflow, the global router's
@@ -113,5 +116,9 @@ DEFs equal the recorded run's.
 
 The ``mbist-3.0`` rows are the builds of ``runs/mbist-3.0.rst`` (flow figures; C's overflow is the global
 router's after the tree). ``signoff-3.0`` is the recorded whole sign-off on main and ``release-3.0`` the
-release run from a clean clone (``runs/release-3.0.rst``). D, the outline trial, failed slew in its
-whole sign-off and was reverted; its area was not kept.
+release run from a clean clone, both in release 2.0's core with ``signoff/pending`` not empty. D, the
+first build with the north margin in the core, failed slew in its whole sign-off and was reverted; its
+area was not kept. E is D with the slew round of the routed ECO, through the sign-off's slack,
+electrical and clocks checks; ``signoff-3.0, E`` is its recorded whole sign-off on main and
+``release-3.0, E`` its release run from a clean clone (``runs/release-3.0.rst``), with
+``signoff/pending`` empty. E's overflow is the global router's after the tree.

@@ -13,25 +13,25 @@ macros at speed. The block is hardened flat on ASAP7.
 ![Routed layout](doc/layout.png)
 
 The picture is the layout of release 3.0, made by `make views` in the build
-of the sign-off record on main (`32ed6de`), whose final DEF the release run
+of the sign-off record on main (`584f72f`), whose final DEF the release run
 rebuilt (`runs/release-3.0.rst`).
 
 ## Status
 
-**Release 3.0 (`32ed6de`) is the signed-off release.** It adds the memory
+**Release 3.0 (`584f72f`) is the signed-off release.** It adds the memory
 self-test (specification, Memory self-test; `runs/mbist-3.0.rst`) and holds
 release 2.2's reset values of `LAMBDA_N` and `LOOP_DELAY` (8 and 6) in its
-RTL, on a new netlist, placement and route in release 2.0's outline with the
-same pins, macro places and spare grid. `signoff/honeyguide_dpd.toml` gives
-SIGNOFF PASS at the release bars from a clean clone with the locked files
-beside it and an empty build folder, in every mode (`runs/release-3.0.rst`).
-`signoff/pending` is not empty: it lists the requirements' 54% starting
-utilization, which release 3.0's netlist misses in the fixed outline (see
-Closed and open). Those rows are the project's own checks, which the sign-off
-does not read. To rebuild release 3.0 and sign it off:
+RTL, on a new netlist, placement and route in release 2.0's die with the
+same pins and spare grid. Its core takes in the die's north margin, which
+holds no pin, so that the larger netlist starts at 54.95% (`doc/flow.rst`,
+Outline); every macro moved 2.16 um north with the core's north edge.
+`signoff/honeyguide_dpd.toml` gives SIGNOFF PASS at the release bars from a
+clean clone with the locked files beside it and an empty build folder, in
+every mode, with `signoff/pending` empty (`runs/release-3.0.rst`). To
+rebuild release 3.0 and sign it off:
 
     git clone <this repository> main && cd main
-    git checkout 32ed6de
+    git checkout 584f72f
     make
     make signoff SIGNOFF_FLAGS=--release
 
@@ -64,7 +64,7 @@ records are `runs/release-2.1.rst`, `runs/release-2.0.rst` and
 ## Targets and results
 
 Every figure of release 3.0 comes from its recorded sign-off on main and its
-release run (`runs/release-3.0.rst`, commit `32ed6de`), and every figure of
+release run (`runs/release-3.0.rst`, commit `584f72f`), and every figure of
 release 2.2 from its release run (`runs/release-2.2.rst`, `fb7903b`),
 except where the source names another run. The iteration and engine rows
 come from the engine's unit testbench and a synthesis with the unit borders
@@ -72,32 +72,32 @@ kept (`runs/engine-2.0.rst`); the engine is unchanged since release 2.0. The
 last column names the sign-off check, or the project's own check that
 `make signoff` runs first.
 
-| Target | Limit | Release 3.0 (`32ed6de`) | Release 2.2 (`fb7903b`) | Source |
+| Target | Limit | Release 3.0 (`584f72f`) | Release 2.2 (`fb7903b`) | Source |
 |---|---|---|---|---|
 | Memory self-test of all seven macros | at most 20,000 cycles | 15,488 cycles by the specification and the RTL's unit bench; 15,532 as the bench measures it from the ports (an upper bound) | none | bench, `mbist_pass`; goals |
 | Planted faults | each reported with its macro and first failing address | 7 stuck bits, 3 couplings between words and a bridge of two bits, each reported as specified on the RTL and both netlists | none | bench, `mbist_faults`, `mbist_rules`; gatesim |
-| Static IR drop during the self-test | at most 1.5% per rail for the block | VDD 0.83%, VSS 0.69% (5.84 and 4.83 mV), 56.1 mW | none | power, ir with `signoff/honeyguide_dpd_mbist.toml` |
+| Static IR drop during the self-test | at most 1.5% per rail for the block | VDD 0.90%, VSS 0.70% (6.27 and 4.88 mV), 56.3 mW | none | power, ir with `signoff/honeyguide_dpd_mbist.toml` |
 | Reset values | `LAMBDA_N` 8, `LOOP_DELAY` 6 | 8 and 6, in the RTL | 8 and 6, by a metal-only change | bench, `reset_values`, `reset_adapt` |
 | Sample interval | at most 20 cycles | 20 | 20 | bench, `workload` |
 | Latency, every sample and both bands | exactly 64 cycles | 64 to 64 | 64 to 64 | bench; own check on the final netlist |
 | RLS iteration | at most 1,000 cycles | 315 (371 with a reload; 822 at 20 terms, 721 with a reload) | the same | bench, `workload`; engine unit bench |
-| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +32.4 ps (func), +507.7 ps (shift and capture) | +34.3 ps (func), +562.3 ps | slack |
-| Hold at SS, TT and FF | slack >= 0 | +11.3 ps at FF, +23.1 ps at SS, in every mode | +11.4 ps at FF, +28.7 ps at SS | slack |
+| Setup, SS 0.63 V 100 C, 5% OCV, 813.8 ps | slack >= 0 | +39.9 ps (func), +515.2 ps (shift and capture) | +34.3 ps (func), +562.3 ps | slack |
+| Hold at SS, TT and FF | slack >= 0 | +10.9 ps at FF, +27.3 ps at SS, in every mode | +11.4 ps at FF, +28.7 ps at SS | slack |
 | Placed timing before the clock tree | within 5% of the period (40.7 ps) | 0.0 ps | -40.7 ps (release 2.1) | flow, `runs/mbist-3.0.rst` |
-| Worst setup into and out of a macro at SS | positive | into 44.3 ps (capture bank 1), out of 119.4 ps (matrix bank 0) | 130.2 ps and 361.7 ps | `make macro-slack` |
+| Worst setup into and out of a macro at SS | positive | into 37.4 ps (matrix bank 3), out of 80.6 ps (matrix bank 1) | 130.2 ps and 361.7 ps | `make macro-slack` |
 | West ports, 529 ps in and out | met | met | met | slack, sdc |
 | Observation input, 366 ps | met | met | met | slack, sdc |
 | Register port, 1.6 ns | met | met | met | slack, sdc |
-| Port registers near the mean clock arrival | 5% of the period (40.7 ps) | 9.2 ps in func | 8.9 ps | clocks |
+| Port registers near the mean clock arrival | 5% of the period (40.7 ps) | 26.8 ps in func (`obs_pin_q[0]`) | 8.9 ps | clocks |
 | Sinks per register | at most 24 | at most 22 | at most 22 | own check, final netlist |
-| SLVT share | at most 32% of cells | 12.7% | 16.2% | own check, final netlist |
+| SLVT share | at most 32% of cells | 13.3% | 16.2% | own check, final netlist |
 | Die area | at most 32,600 um2 | 32,596 um2 (212.544 x 153.360 um) | the same | goals |
-| Starting utilization | 54% (requirements) | 55.74% at the floorplan, 57.5% after global placement: open, listed in `signoff/pending` | 54.24% | own checks |
-| Static IR drop per rail, workload | at most 3% for block and SoC together, at most 1.5% for the block | VDD 0.91%, VSS 0.70% (6.35 and 4.89 mV) | VDD 1.01%, VSS 0.70% | ir; goals |
+| Starting utilization | 54% (requirements) | 54.95% at the floorplan, 55.4% after placement (in release 2.2's core it would be 55.74%) | 54.24% | own checks |
+| Static IR drop per rail, workload | at most 3% for block and SoC together, at most 1.5% for the block | VDD 0.98%, VSS 0.70% (6.89 and 4.94 mV) | VDD 1.01%, VSS 0.70% | ir; goals |
 | Clock-domain crossings | each listed with its scheme | 12 of 12 items pass | 10 of 10 | crossings |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | drc, lvs, routing |
 | Equivalence of the netlists | equal | final to synthesized proved; to RTL but for 1,878 of 13,917 next states, which 64 random runs of 20,000 cycles cover | final to the patched RTL's synthesis proved | equiv, rtl |
-| Cells | about 50,000 (estimate of the requirements); a ceiling of 100,000 synthesized in the limits | 72,420 synthesized, 83,435 placed | 69,284 synthesized, 79,127 placed | size, placement |
+| Cells | about 50,000 (estimate of the requirements); a ceiling of 100,000 synthesized in the limits | 72,420 synthesized, 82,722 placed | 69,284 synthesized, 79,127 placed | size, placement |
 | SRAM macros | eight | seven (one lane needs one coefficient memory) | seven | layout |
 | Power, typical workload | | 65.9 mW, 41.4 mW of it in the SRAMs (estimate) | 65.3 mW | power |
 | Testbench | | 12 runs (16 of 16 items); 99.7% of lines, 99.3% of branches; mutants 27 of 30 and 18 of 20 | 9 runs | bench, coverage, mutants |
@@ -113,27 +113,32 @@ with the test's activity, and the whole sign-off at the release bars.
 
 Open, and known limits:
 
-- The requirements start the floorplan at 54% utilization. The self-test
-  adds 465 um2 of cells, so cells and macros fill 55.74% of the core at the
-  floorplan (57.5% after global placement, 56.2% after the placement's
-  repair), and the specification's `die_area_um2` of 32,600 um2 holds the
-  outline; a 54% start would need about 33,600 um2. The limit and that
-  requirement cannot both hold for release 3.0's netlist. Both misses stand
-  in `signoff/pending` with their figures, and the two checks pass a listed
-  miss only while its figure holds. The release therefore has a non-empty
-  pending list, though none of its rows is a sign-off item.
-  A trial that took the pinless north margin into the core started at
-  54.95%, but its whole sign-off failed slew at matrix bank 0's collar, and
-  it was reverted (`runs/mbist-3.0.rst`, section Outline trial).
-- Setup at SS is +32.4 ps, 1.9 ps less than release 2.2's +34.3 ps. The
-  worst path is of the same kind as before, a transmit input to its pin
-  register (`tx_in_c0_q[11]` to `u_carrier_frontend.pin_x0_q[11]`, against
-  `tx_in_c1_q[4]` in 2.2), whose hold buffers at FF take setup at SS; the
-  new placement moved it. Hold at FF is +11.3 ps against +11.4 ps, on a
-  scan input (`u_rls_update_engine.weights[87]`).
+- The requirements start the floorplan at 54% utilization within a point.
+  The self-test adds 465 um2 of cells, so in release 2.2's core cells and
+  macros would fill 55.74%, and the specification's `die_area_um2` of
+  32,600 um2 holds the die. Release 3.0 takes the pinless north margin into
+  the core and starts at 54.95%, 0.05 points inside the bar; a netlist that
+  grows by another 20 um2 or so needs a larger die.
+- The north-margin layout first failed slew at matrix bank 0's collar: the
+  route took a clock leaf and six data nets round the macro (72.3 ps at TT
+  against 60, and 0.40 ns against 0.32). The routed ECO's new slew round
+  repairs such pins; its clock limit of 65 ps at SS stands for the
+  sign-off's 60 ps at TT by a ratio measured on this layout only
+  (`runs/mbist-3.0.rst`, section Slew at matrix bank 0's collar).
+- Setup at SS is +39.9 ps, 5.6 ps more than release 2.2's +34.3 ps; the
+  worst path is now in the basis generator
+  (`u_basis_generator.u_upper.b_last_i[1][4]` to `second_qi_low[23]`). Hold
+  at FF is +10.9 ps, 0.5 ps less than release 2.2's +11.4 ps, on a scan
+  input (`u_core_control.cmd_response[61]` to
+  `u_rls_update_engine.tap_x1_i[55]/SI`): the flow repairs hold to 12 ps on
+  its own extraction, and the sign-off's reads 1.1 ps less there.
+- The port registers' clock arrivals spread 26.8 ps from their mean in func
+  at SS (`u_capture_buffer.obs_pin_q[0]`, 26.8 ps late), within the 40.7 ps
+  bar but three times release 2.2's 8.9 ps; the observation input's budget
+  of 366 ps is met. The tree was not balanced for it again.
 - The collars' multiplexers and comparators take margin at the macros:
-  into capture bank 1 the worst setup is 44.3 ps against 202.9 ps in
-  release 2.2 (`runs/mbist-3.0.rst`). The collar regions leave 136 tracks of
+  into matrix bank 3 the worst setup is 37.4 ps against 480.0 ps in
+  release 2.2 (`runs/mbist-3.0.rst`). The collar regions leave 132 tracks of
   global-route overflow in the channels beside the pin edges, which the
   detailed router resolves.
 - The bench measures the self-test from the ports, so its figure (15,532
@@ -173,8 +178,8 @@ Open, and known limits:
   cells; the specification's limits set a ceiling of 100,000 synthesized
   cells; the block synthesizes to 72,420 standard cells.
 - Where the specification's limits misstate or omit the requirements: the
-  die area holds the outline where the requirements' 54% start needs more
-  room (above); the macro power of the limits is added to each macro's
+  die area fixes release 2.0's outline, which leaves release 3.0's netlist
+  only 0.05 points of the requirements' start (above); the macro power of the limits is added to each macro's
   Liberty power instead of standing for it; the limits have no port entries
   for the scan ports in functional mode, the functional ports in shift and
   capture, the reset pins in capture or the drivers of the clock, reset and
@@ -206,11 +211,11 @@ with an empty build folder and an empty HOME, `.ci/run` passed in 12
 minutes.
 
 `make` builds everything from the committed files: the routed layout, its
-views and the picture, in about 25 minutes on four threads. `make signoff`
-also runs the own netlist checks on the final netlist, then the whole
-sign-off at four jobs with the self-test's power and drop analysis beside
-it, in about 38 minutes with a peak of 25.6 GB of memory in use on the whole
-machine (the recorded run). `make signoff SIGNOFF_FLAGS=--record` renews
+views and the picture, in about 4 minutes on four threads (3 min 38 s in
+the release run of `584f72f`). `make signoff` also runs the own netlist
+checks on the final netlist, then the whole sign-off at four jobs with the
+self-test's power and drop analysis beside it, in about 41 minutes with a
+peak of 19.4 GB of memory in use on the whole machine (the same run). `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars.
 Other targets: `synth`, `unit-cells` (cells and registers per unit),
 `floorplan`, `place`, `cts`, `grt`, `route` (with the ECO), `final`, `views`,
