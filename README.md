@@ -206,9 +206,9 @@ generator writes, the proofs of the surviving mutants, the sign-off's
 `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis and the
 layout flow through global placement with the floorplan, scan and constraint
 checks, the equivalence proof of the placed netlist against the RTL, and the
-early sign-off run on the placed design. From a fresh clone of `d503269`
-with an empty build folder and an empty HOME, `.ci/run` passed in 12
-minutes.
+early sign-off run on the placed design. From a fresh clone of `ce7eabc`
+with an empty build folder and an empty HOME, `.ci/run` passed in 12.6
+minutes (756 s).
 
 `make` builds everything from the committed files: the routed layout, its
 views and the picture, in about 4 minutes on four threads (3 min 38 s in
