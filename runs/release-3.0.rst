@@ -44,8 +44,9 @@ Core and die                        208.224 x 151.200 um in 212.544 x 153.360 um
 
 Against release 2.2 (+34.3 ps setup, +11.4 ps hold), setup gained 5.6 ps and hold lost 0.5 ps. The
 worst setup path is now in the basis generator; the transmit input's pin-register path, the worst in
-release 2.2 and in release 3.0's first layout, no longer is at SS. The worst hold end is a scan input, where the flow
-repairs hold to 12 ps on its own extraction and the sign-off's reads 1.1 ps less.
+release 2.2 and in release 3.0's first layout, no longer is at SS. The worst hold end is a scan input; the flow
+repairs hold to a 12 ps margin and ends at +12.1 ps on its own extraction, and the sign-off reads
+1.2 ps less.
 
 First release run of 3.0
 ------------------------

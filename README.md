@@ -108,8 +108,10 @@ Closed for release 3.0: everything that `runs/mbist-3.0.rst` and
 `runs/release-3.0.rst` record. That is the self-test's specification and its
 review (rows M1 to M14, the seventh review in `doc/design_review.rst`), the
 RTL frozen at `cbfb52a`, the bench's three new runs with faults planted in
-the macro models, the collars placed by their macros, the drop analysed again
-with the test's activity, and the whole sign-off at the release bars.
+the macro models, the collars placed by their macros, the core that takes in
+the north margin and starts at 54.95%, the routed ECO's slew round, the drop
+analysed again with the test's activity, and the whole sign-off at the
+release bars with `signoff/pending` empty.
 
 Open, and known limits:
 
@@ -118,7 +120,7 @@ Open, and known limits:
   macros would fill 55.74%, and the specification's `die_area_um2` of
   32,600 um2 holds the die. Release 3.0 takes the pinless north margin into
   the core and starts at 54.95%, 0.05 points inside the bar; a netlist that
-  grows by another 20 um2 or so needs a larger die.
+  grows by another 16 um2 of cells needs a larger die.
 - The north-margin layout first failed slew at matrix bank 0's collar: the
   route took a clock leaf and six data nets round the macro (72.3 ps at TT
   against 60, and 0.40 ns against 0.32). The routed ECO's new slew round
@@ -130,8 +132,9 @@ Open, and known limits:
   (`u_basis_generator.u_upper.b_last_i[1][4]` to `second_qi_low[23]`). Hold
   at FF is +10.9 ps, 0.5 ps less than release 2.2's +11.4 ps, on a scan
   input (`u_core_control.cmd_response[61]` to
-  `u_rls_update_engine.tap_x1_i[55]/SI`): the flow repairs hold to 12 ps on
-  its own extraction, and the sign-off's reads 1.1 ps less there.
+  `u_rls_update_engine.tap_x1_i[55]/SI`): the flow repairs hold to a 12 ps
+  margin and ends at +12.1 ps on its own extraction, and the sign-off reads
+  1.2 ps less.
 - The port registers' clock arrivals spread 26.8 ps from their mean in func
   at SS (`u_capture_buffer.obs_pin_q[0]`, 26.8 ps late), within the 40.7 ps
   bar but three times release 2.2's 8.9 ps; the observation input's budget
