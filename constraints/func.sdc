@@ -83,13 +83,16 @@ set_max_delay 4000 -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
 # Crossings between clk_core and clk_cfg
-# Committed settings are held by the toggle handshake and read two core cycles after the toggle passes
-# its synchronizer. One core period bounds their skew against the toggle.
+# Commits and core commands cross by a four-phase level handshake. The core copies the payload at the
+# edge after its synchronized request level rises and starts the command three edges later; the cfg
+# side holds the payload until the core answers. One core period bounds its skew against the request.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # The settings are held until the core answers, so a path from a cfg flop to the core has no hold check.
 set_false_path -hold -from [all_registers -clock clk_cfg] -to [get_clocks clk_core]
-# Status and acknowledge words are held by the handshake and read two cfg cycles after their toggle.
-# One core period bounds their skew against the toggle.
+# The response comes back by the same handshake: the cfg side copies it at the edge after its
+# synchronized acknowledge level rises and uses it three edges later. The self-test's pass bits and
+# record are copied at the edge after the synchronized done or failed rises, and the core holds them
+# until the next accepted start. One core period bounds their skew against their level.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The words are held until the cfg side answers, so a path from a core flop to the cfg side has no
 # hold check.

@@ -234,17 +234,17 @@ balance should be made with both Liberty views and not with one number.
 The first table gives the mean clock arrival at the port registers of each clock, which the sign-off's
 clock check reports and from which the budgets count. The second gives the clock-tree arcs of the
 Liberty views, the earliest and latest arrival at any register, for a clock pin driven with a 0 ps
-transition. The first is from the recorded sign-off of release 3.0 (``runs/release-3.0.rst``) and the
-second from release 2.1's release run (``runs/release-2.1.rst``), since the arcs of release 3.0's
-views were checked against its timing (``make check-views``) but not tabulated here. Release 2.1 gave
-202.7 ps and 134.1 ps at SS, release 2.0 199.5 ps and 148.3 ps, and release 1.1 309.9 ps for
-``clk_core`` by another measure.
+transition. The first is from the sign-off's clock check of release 3.0's layout
+(``runs/release-3.0.rst``, Clock check of the released layout) and the second from release 2.1's
+release run (``runs/release-2.1.rst``), since the arcs of release 3.0's views were checked against
+its timing (``make check-views``) but not tabulated here. Release 2.1 gave 202.7 ps and 134.1 ps at
+SS, release 2.0 199.5 ps and 148.3 ps, and release 1.1 309.9 ps for ``clk_core`` by another measure.
 
 ==========  ==========  ========  ========
 Clock       SS          TT        FF
 ==========  ==========  ========  ========
-clk_core    194.7 ps    146.9 ps  121.2 ps
-clk_cfg     127.0 ps    94.4 ps   76.3 ps
+clk_core    206.3 ps    155.7 ps  128.2 ps
+clk_cfg     127.0 ps    94.4 ps   76.5 ps
 ==========  ==========  ========  ========
 
 ==========  =====================  =====================
@@ -254,9 +254,10 @@ clk_core    181.0 to 241.3 ps      112.6 to 152.0 ps
 clk_cfg     120.2 to 137.8 ps      72.6 to 87.5 ps
 ==========  =====================  =====================
 
-Every port register sits within 9.2 ps of the mean arrival of its clock at every corner in
-functional mode (the limit is 5% of the period, 40.7 ps; release 2.1: 8.9 ps, release 2.0: 9.5 ps at
-SS).
+In functional mode every port register of ``clk_core`` sits within 26.8 ps of the clock's mean
+arrival at SS, 18.3 ps at TT and 14.0 ps at FF, the farthest being ``u_capture_buffer.obs_pin_q[0]``,
+late, at each corner; those of ``clk_cfg`` sit within 3.0 ps, 3.3 ps and 4.8 ps (the limits are 5%
+of each period, 40.7 ps and 200 ps; release 2.1: 8.9 ps, release 2.0: 9.5 ps at SS for ``clk_core``).
 
 The budgets below are those of ``constraints/func.sdc``. The outside figure is the largest input or
 output delay that the SoC may use from the common edge. The minimum is 0 ps in every case, so an
@@ -318,7 +319,9 @@ edge 0. The core is ready at edge 300.
    * - ``reg_*``, registers of the port
      - ``rst_cfg_n``
      - A request raised in the cycle in which ``rst_cfg_n`` rises is served, with every register at
-       its reset value.
+       its reset value. ``STATUS`` bits 0 and 2 to 7 may read 0, and ``CORE_CMD`` and
+       ``MBIST_START`` may complete at once with ``reg_err``, up to the fourth ``clk_cfg`` edge after
+       the first edge that samples ``rst_cfg_n`` high.
    * - ``reg_*``, core access or commit
      - ``rst_core_n``
      - Completes with ``reg_err`` until the core is ready. ``STATUS.CORE_READY`` shows readiness up

@@ -76,7 +76,8 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds all four until it sees ``reg_ack``. ``reg_ack`` is high for exactly
 one ``clk_cfg`` cycle; ``reg_err`` and ``reg_rdata`` are valid in that cycle.
 The host drops ``reg_req`` in the cycle after ``reg_ack`` at the latest, or
-raises it again for the next access; the port serves one access at a time,
+keeps it high and presents the next access in that cycle; the port serves one
+access at a time,
 in order. ``reg_rdata`` is 0 on a write and on an error.
 
 An access to an address that is not in the map, a write to a read-only
@@ -135,8 +136,11 @@ must run on both releases writes both fields before its first commit.
 1 ``COMMIT_BUSY``, 2 ``ADAPTING``, 3 ``FROZEN`` (active ``FREEZE``),
 7:4 the sticky flags ``PRELOAD_U``, ``PRELOAD_L``, ``STROBE_ERR``, ``WINDOW``.
 Bits 0 and 2 to 7 are core signals seen through synchronizers, so they lag
-the core by up to three ``clk_cfg`` cycles. ``CORE_READY`` is 0 while a memory
-self-test runs and during the initialization after it.
+the core by up to three ``clk_cfg`` cycles, and may read 0 up to the fourth
+edge after a configuration reset. ``reg_irq`` follows a flag within four
+``clk_cfg`` cycles of the core edge that sets or clears it, and a write to
+``IRQ_MASK`` from the cycle after its ``reg_ack``. ``CORE_READY`` is 0 while a
+memory self-test runs and during the initialization after it.
 
 Writing the settings registers changes nothing in the core. Writing 1 to
 ``CONTROL.COMMIT`` sends all seven settings registers to the core. The
@@ -158,8 +162,10 @@ Coefficients, capture banks, the matrices and core status are reached through
 sent to the core, and its ``reg_ack`` comes when the core has finished the
 operation, with ``reg_err`` if it was refused. Read data is then in
 ``CORE_RDATA0`` to ``CORE_RDATA3``; a refused read leaves them unchanged.
-Every core access, and every commit, completes at once with ``reg_err`` while
-``CORE_READY`` is 0.
+While ``CORE_READY`` is 0, every core access and every start completes at
+once with ``reg_err``, and so does a commit while the core is in reset. Any
+other commit goes to the core, which refuses it with ``reg_err`` unless it has
+become ready by then.
 
 ========  ===========  =============================================================
 ``op``    Name         Action
@@ -172,19 +178,26 @@ Every core access, and every commit, completes at once with ``reg_err`` while
 5 to 7    reserved     ``reg_err``
 ========  ===========  =============================================================
 
-========  =============  ===============================  ===============================================
+========  =============  ===============================  ==========================================================================
 Target    Resource       Index (``CORE_ADDR[11:0]``)      Data
-========  =============  ===============================  ===============================================
+========  =============  ===============================  ==========================================================================
 0         coefficients   6 lane, 5 set, 4 band, 3:0 term  word 0 real, word 1 imaginary, sign-extended
 1         capture        7:0 entry                        words 0 to 3: entry bits 31:0 to 127:96
-2         matrix         10 band, 9:5 row, 4:0 column     word 0 real, word 1 imaginary, word 2 ``E``
+2         matrix         10 band, 9:5 row, 4:0 column     word 0 real, word 1 imaginary, sign-extended, word 2 ``E`` as a signed
+                                                          32-bit number
 3         core status    0                                see below
-========  =============  ===============================  ===============================================
+========  =============  ===============================  ==========================================================================
+
+Index bits that the table does not name are ignored, and a core status read
+ignores the index. A ``READ`` or ``WRITE`` of targets 4 to 15 completes with
+``reg_err``. ``CORE_RDATA`` words that the Data column does not name read 0
+after a read, and commands other than ``READ`` leave ``CORE_RDATA`` unchanged.
 
 Core status words: word 0 the sticky flags (bit 0 ``PRELOAD_U`` to bit 3
 ``WINDOW``), word 1 the active bits (bit 0 upper, bit 1 lower), word 2
-``UPDATE_MAX``, word 3 the window count since the core reset (16 bits,
-wrapping).
+``UPDATE_MAX``, word 3 the number of window boundaries since the core reset
+(16 bits, wrapping), which steps at the edge before each boundary, so a read at
+a boundary edge returns the new count with ``WINDOW`` not yet set.
 
 A capture read returns the entry of the bank that capture is not writing.
 A matrix read of a row greater than its column, or outside ``TERMS``, is
@@ -275,11 +288,12 @@ running or active set             band, and not within 64 cycles after a swap of
 Coefficient read                  Served from the lane's own read of that address as a kernel frame
                                   passes, or from the memory's read port in a cycle that no kernel frame
                                   uses. If neither happens within 64 core cycles the read completes with
-                                  ``reg_err``. In continuous traffic every active word is read by the
-                                  lanes within 40 cycles, so a read of the active set returns data and a
-                                  read of the shadow set completes with ``reg_err``. With no traffic both
-                                  return data. Between the two, either outcome is allowed, and returned
-                                  data is always the word's value at some cycle of the access.
+                                  ``reg_err``. In continuous traffic (a strobe every 20 cycles) every
+                                  active word is read by the lanes within 40 cycles, so a read of the
+                                  active set returns data and a read of the shadow set completes with
+                                  ``reg_err``. With no traffic both return data. Between the two, either
+                                  outcome is allowed, and returned data is always the word's value at some
+                                  cycle of the access.
 Capture read                      Served only while adaptation is stopped, from the bank that capture is
                                   not writing. Without ``FREEZE`` that bank can change at a window
                                   boundary between two reads; with ``FREEZE`` active it holds one
@@ -314,6 +328,9 @@ Status read during a test         ``BUSY`` and, once a read has failed, ``FAILED
                                   ``PASS`` reads 0 until ``DONE``. A read never returns part of a
                                   record.
 Access in the first cycle after   After ``rst_cfg_n`` rises: served normally, registers at reset values.
-a reset                           After ``rst_core_n`` rises: core accesses and commits get ``reg_err``
+a reset                           ``STATUS`` bits 0 and 2 to 7 may read 0, and ``CORE_CMD`` and
+                                  ``MBIST_START`` may complete at once with ``reg_err``, up to the fourth
+                                  ``clk_cfg`` edge after the first edge that samples ``rst_cfg_n`` high.
+                                  After ``rst_core_n`` rises: core accesses and commits get ``reg_err``
                                   until ``CORE_READY``; other registers are served normally.
 ================================  =======================================================================

@@ -522,7 +522,8 @@ swaps.
 Iteration length
 ~~~~~~~~~~~~~~~~
 
-The engine's unit testbench and the workload run measure these lengths:
+The engine's unit testbench and the workload run measure these lengths. With a
+strobe every 20 cycles every iteration takes exactly these counts.
 
 =========  ==============  ==============  =========================
 Terms      Write pass      Reload          Release 1.1 (write pass)
@@ -540,9 +541,9 @@ Reset and initialization
 A reset of one domain leaves the other domain working.
 
 After ``rst_core_n`` is released, the core clears both coefficient memories,
-clears the active bits, loads both initial matrices and clears the capture
-state. This ends exactly 300 cycles after the first rising edge of ``clk_core``
-at which ``rst_core_n`` is sampled high. Only then is the core *ready*: strobes
+clears the active bits, loads both initial matrices and writes 0 into every
+entry of both capture banks. This ends exactly 300 cycles after the first
+rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high. Only then is the core *ready*: strobes
 are accepted from that edge on, and core accesses are served. Before it,
 strobes and ``obs_valid`` are ignored, and every core access and every commit
 completes with ``reg_err``. The active settings return to their reset values
@@ -583,7 +584,9 @@ lanes' coefficient reads can reach.
 Adaptation is *stopped* while neither the active ``ADAPT`` nor the tag that
 the engine is processing in the current window has ``ADAPT`` set. Coefficient
 writes, ``SWAP``, ``PINIT``, and reads of the capture bank and of ``P`` are
-served only while adaptation is stopped.
+served only while adaptation is stopped. With no strobes no window boundary
+passes, so a commit of ``ADAPT`` 0 stays pending and ``ADAPTING`` stays 1 until
+strobes resume or the core is reset.
 
 Memory self-test
 ----------------

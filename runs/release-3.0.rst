@@ -48,6 +48,31 @@ release 2.2 and in release 3.0's first layout, no longer is at SS. The worst hol
 repairs hold to a 12 ps margin and ends at +12.1 ps on its own extraction, and the sign-off reads
 1.2 ps less.
 
+Clock check of the released layout
+----------------------------------
+
+The integration notes' clock arrivals come from this run. Main at ``98ebec6``, whose layout inputs
+are those of ``584f72f``, was rebuilt with ``make`` from an empty build folder (2026-12-23, 7 min
+38 s); the final DEF's SHA-256 (``a7e81a86be850ab0d4df...``) equals the release run's. The sign-off's
+clock check alone (``--only clocks``) passed 24 of 24 items. Its functional-mode items, with each
+clock pin shortened to its register's name:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed
+   port_skew/func/SS/clk_core  0.02681 ns (at most 0.04069), u_capture_buffer.obs_pin_q[0] at 0.2331, mean 0.2063
+   port_skew/func/SS/clk_cfg   0.0030127 ns (at most 0.2), u_reg_interface.host_wdata[8] at 0.124, mean 0.127
+   port_skew/func/TT/clk_core  0.018267 ns (at most 0.04069), u_capture_buffer.obs_pin_q[0] at 0.1739, mean 0.1557
+   port_skew/func/TT/clk_cfg   0.0032922 ns (at most 0.2), u_reg_interface.reg_ack at 0.09769, mean 0.0944
+   port_skew/func/FF/clk_core  0.013963 ns (at most 0.04069), u_capture_buffer.obs_pin_q[0] at 0.1422, mean 0.1282
+   port_skew/func/FF/clk_cfg   0.0048261 ns (at most 0.2), u_reg_interface.reg_ack at 0.08129, mean 0.07646
+   slew/func/TT                37.646 ps (at most 60), u_capture_buffer.entry[93]; 0 of 13917 pins over
+
+The mean arrival of ``clk_core`` at its 185 port registers is 206.3 ps at SS, against 194.7 ps in
+the first layout of release 3.0, and the farthest register is 26.8 ps from it, against 9.2 ps.
+Between the two layouts the core took in the north margin, which moved every macro 2.16 um north,
+and the routed ECO gained its slew round, which moved 11 register clock pins onto new leaf buffers.
+
 First release run of 3.0
 ------------------------
 
